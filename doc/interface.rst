@@ -1,0 +1,469 @@
+=====================================
+cowbridge-xbf interface specification
+=====================================
+
+1. Overview
+===========
+
+``xbf_top`` is the tied-array beamformer and cross-correlator of the 8-station
+correlator chip. It takes two streams of station vectors from the corner-turn
+block, correlates each burst of 64 vectors of one frequency channel in one of
+four identical partitions (``xbf_part``), integrates the burst sums in four
+visibility banks, and forms one weighted beam sample for every vector. At the
+close of an integration it sends the visibilities out on the dump port and
+adapts the beam weights from them.
+
+All signals are active high unless the name ends in ``_n``. Every port except
+the AXI4-Lite ports is timed against ``clk``. The AXI4-Lite ports are timed
+against ``axi_clk``.
+
+2. Number formats
+=================
+
+A station sample is complex with 4-bit two's complement parts. A station
+vector holds the eight stations of one channel at one instant. The packing of
+station ``s`` (0 to 7) into a 64-bit word is given in the table below.
+
+=================  =========  ===========================================
+Field              Bits       Range
+=================  =========  ===========================================
+real part of s     8s+3:8s    -8 to 7
+imaginary part     8s+7:8s+4  -8 to 7
+=================  =========  ===========================================
+
+A weight is complex with 8-bit two's complement parts, real in bits 7:0 and
+imaginary in bits 15:8. A weight word holds the weights of stations 2i (bits
+15:0) and 2i+1 (bits 31:16), where i is the station pair (0 to 3).
+
+Baseline (i, j) with 0 <= i <= j <= 7 has the index
+``b = 8i - i(i-1)/2 + (j - i)``, so (0,0) is 0, (0,7) is 7, (1,1) is 8 and
+(7,7) is 35. The channel has 36 baselines, the eight autos included.
+
+3. Function
+===========
+
+3.1 Correlation
+---------------
+
+For every vector x of a burst and every baseline (i, j) the partition adds
+``x_i * conj(x_j)`` to the burst sum of that baseline::
+
+    re += xr_i * xr_j + xi_i * xi_j
+    im += xi_i * xr_j - xr_i * xi_j
+
+A burst sum is a pair of 15-bit signed numbers. It cannot overflow, because 64
+products of at most 128 add to at most 8,192.
+
+The visibility of a baseline is the sum of its burst sums over one
+integration of ``int_length`` bursts, as two 32-bit signed numbers. It cannot
+overflow for ``int_length`` up to 65,535.
+
+3.2 Beam
+--------
+
+Every vector that a partition accepts gives one beam sample. With the active
+weights w of the vector's channel::
+
+    re = sum over s of (wr_s * xr_s - wi_s * xi_s)      (16-bit signed)
+    im = sum over s of (wr_s * xi_s + wi_s * xr_s)      (16-bit signed)
+
+The sample is bits ``beam_shift+7`` to ``beam_shift`` of each 16-bit sum.
+Higher bits are dropped, so the sample wraps on overflow, and lower bits are
+truncated.
+
+3.3 Integration framing
+-----------------------
+
+Each channel counts its complete bursts modulo ``int_length``. The burst with
+index 0 starts an integration: its sums are written into the bank, not added.
+After the burst with index ``int_length``-1 has been added, the channel is
+closed and its 36 visibilities are queued for the dump port. The counters and
+``int_length`` are restarted by the RESTART register (section 6.4), never by a
+write of INT_LENGTH alone.
+
+A burst counts only once its 64th vector has been accepted. An abandoned burst
+(section 4.3) leaves no trace in the bank or in the counters.
+
+3.4 Weight update
+-----------------
+
+The weight store holds two sets of weights for every channel. One set is
+active and is used by the beam. The other, the shadow set, is the one that
+software writes and the updater fills.
+
+When the update is enabled (CTRL.UPDATE_EN) at the close of channel c, the
+updater computes a new shadow set from the visibilities of that integration.
+With r the reference station (REF_STATION), n the shift (UPDATE_SHIFT) and
+V(i, j) the stored visibility of baseline (i, j), the correction of station s
+is ``D = conj(V(s, r))``, that is
+
+- ``D = V(r, s)`` for s >= r, and
+- ``D = (Re V(s, r), -Im V(s, r))`` for s < r.
+
+Each part of D is shifted right arithmetically by n (after the negation, in
+33-bit arithmetic), and the new weight is::
+
+    new_re = sat8(base_re + (D_re >>> n))
+    new_im = sat8(base_im + (D_im >>> n))
+
+where sat8 limits to -128 to 127. The base is the shadow set when a commit of
+c is pending at the close, and the active set otherwise. The rule has no
+decay, and the arithmetic shift rounds negative terms down, so weights drift
+towards saturation over many integrations. Software is expected to rescale
+them.
+
+3.5 Weight swap
+---------------
+
+A swap of channel c is due after either of these events:
+
+- the close of c with CTRL.UPDATE_EN set, or
+- a write of WGT_COMMIT with bit c set.
+
+A due swap is carried out once the shadow set is ready (the updater has
+written all eight weights of c, or the swap came from a commit alone) and the
+first burst of c that completes after the event with burst index 0 has
+passed the products stage of its partition. The shadow set then becomes
+active and is loaded into the partition's weight cache. Until the load is
+done, a burst start of c is held at the input (the stream's ``ready`` stays
+low while that vector is at its head).
+
+The weights derived from integration k are therefore used from the second
+burst (index 1) of integration k+1 on, in every input order. A swap never
+happens within a burst. With the update disabled and no commit, the active
+set never changes.
+
+A commit of c while a swap of c is already due changes nothing further. The
+swap loads the shadow words as they are when the load reads them.
+
+4. Input streams
+================
+
+4.1 Ports
+---------
+
+The two streams have the same ports, with ``vec0_`` and ``vec1_`` as
+prefixes. They are listed below for stream 0.
+
+================  ====  =====  ===============================================
+Port              Dir   Width  Function
+================  ====  =====  ===============================================
+vec0_valid        in    1      a vector is offered
+vec0_ready        out   1      the vector is taken in this cycle if valid
+vec0_data         in    64     station vector (section 2)
+vec0_channel      in    5      frequency channel, 0 to 23
+vec0_first        in    1      first vector of a burst
+================  ====  =====  ===============================================
+
+A transfer takes place in each cycle in which ``valid`` and ``ready`` are both
+high. ``valid`` must stay high, with the data unchanged, until the transfer.
+``ready`` is low while the core reset is active (section 7).
+
+4.2 Order
+---------
+
+Channel c belongs to partition c/6 (integer division). Stream 0 carries
+channels 0 to 11 (partitions 0 and 1), and stream 1 carries channels 12 to
+23 (partitions 2 and 3). A burst is 64 vectors of one channel, the first
+with ``first`` high.
+
+A partition takes one vector every two cycles. The full rate of two vectors
+per cycle is therefore reached only when each stream interleaves, beat by
+beat, one burst of its even partition with one burst of its odd partition.
+The corner-turn block must send in this order. Any other order is served
+correctly at a lower rate.
+
+4.3 Malformed input
+-------------------
+
+Every vector is taken, even one that cannot be used. Each stream keeps two
+counters, ERR_DROP and ERR_ABANDON (section 6). The rules below are applied
+in order to each vector of stream s (0 or 1).
+
+=========================================================  ==========================================
+Vector                                                     Outcome
+=========================================================  ==========================================
+channel 24 or higher, or a channel of the other stream     dropped, ERR_DROP[s] + 1
+``first`` high                                             opens a burst of its channel in partition
+                                                           c/6; if that partition had an open burst,
+                                                           the open burst is abandoned and
+                                                           ERR_ABANDON[s] + 1
+``first`` low, continues the partition's open burst        accepted; the 64th vector completes it
+``first`` low, any other case                              dropped, ERR_DROP[s] + 1
+=========================================================  ==========================================
+
+A vector continues the open burst when its channel equals the burst's and
+fewer than 64 vectors have been taken. A partition has at most one open burst.
+A dropped vector gives no beam sample. Every accepted vector gives one, also in
+a burst that is later abandoned. The counters stop at 65,535.
+
+5. Output ports
+===============
+
+5.1 Beam
+--------
+
+The beam port carries two lanes. Lane 0 carries the samples of stream 0 and
+lane 1 those of stream 1.
+
+================  ====  =====  ===============================================
+Port              Dir   Width  Function
+================  ====  =====  ===============================================
+beam_valid        out   1      at least one lane holds a sample
+beam_ready        in    1      the beat is taken in this cycle if valid
+beam_data         out   32     lane 0 in 15:0, lane 1 in 31:16; real part in
+                               the low byte of each lane
+beam_lane_valid   out   2      bit l: lane l holds a sample
+beam_channel      out   10     lane 0 in 4:0, lane 1 in 9:5
+beam_first        out   2      bit l: the sample's vector was a burst start
+================  ====  =====  ===============================================
+
+The fields of a lane without a sample are zero. The samples of one lane leave
+in the order of their vectors. With ``beam_ready`` high, a sample leaves
+exactly 6 cycles after its vector's transfer at the input, so samples of the
+two streams taken in the same cycle share a beat. When ``beam_ready`` is
+low, samples wait in a buffer of 16 per lane, and the inputs stop taking
+vectors once the samples in flight would fill it. A beat then carries the
+oldest waiting sample of each lane.
+
+5.2 Visibility dump
+-------------------
+
+================  ====  =====  ===============================================
+Port              Dir   Width  Function
+================  ====  =====  ===============================================
+dump_valid        out   1      a visibility is offered
+dump_ready        in    1      the beat is taken in this cycle if valid
+dump_data         out   64     real part in 31:0, imaginary part in 63:32
+dump_channel      out   5      channel, 0 to 23
+dump_baseline     out   6      baseline index, 0 to 35
+dump_last         out   1      the last visibility of the channel's dump
+================  ====  =====  ===============================================
+
+Each close of a channel gives 36 beats, in baseline order, the last with
+``dump_last`` high. The dumps of the channels of one bank (channels 6p to
+6p+5) leave in the order in which the channels closed. Beats of dumps from
+different banks may interleave in any order. While ``dump_ready`` is low, the
+banks keep accumulating the other channels, and a channel whose dump has not
+been read when its next integration starts holds the sums of that burst in
+its partition. The inputs stop when the partition can hold no more.
+
+6. Registers
+============
+
+6.1 AXI4-Lite port
+------------------
+
+The register block is an AXI4-Lite slave with 32-bit data and 12-bit byte
+addresses, on ``axi_clk``. The port names are the AXI4 names with the prefix
+``s_axi_``: awvalid, awready, awaddr[11:0], awprot[2:0], wvalid, wready,
+wdata[31:0], wstrb[3:0], bvalid, bready, bresp[1:0], arvalid, arready,
+araddr[11:0], arprot[2:0], rvalid, rready, rdata[31:0] and rresp[1:0].
+
+The slave takes one write and one read at a time; the address and data of a
+write may arrive in either order or together. ``awprot`` and ``arprot`` are
+ignored. A write uses ``wstrb`` on every register; bytes whose strobe is low
+keep their value. An address that is not in the map below, or that is not a
+multiple of 4, gives SLVERR; a read of it returns zero and a write changes
+nothing. All ready signals are low while ``axi_rst_n`` is active.
+
+6.2 Map
+-------
+
+The registers are listed below. RW registers read back as written, within
+their fields; other bits read as zero.
+
+======  =================  ======  ===========  ===================================================
+Offset  Name               Access  Reset        Fields
+======  =================  ======  ===========  ===================================================
+0x000   ID                 RO      0x1808_1201  channels (31:24), stations (23:16), units a
+                                                partition (15:8), version (7:0)
+0x004   CTRL               RW      0            0: UPDATE_EN
+0x008   STATUS             RO      see text     0: CORE_RESET, 1: CLEAR_BUSY, 2: RESTART_BUSY
+0x00C   INT_LENGTH         RW      16           15:0; 0 and 1 are stored as 2
+0x010   INT_LENGTH_ACTIVE  RO      16           15:0, the length in use by the core
+0x014   BEAM_SHIFT         RW      0            3:0; values above 8 are stored as 8
+0x018   UPDATE_SHIFT       RW      0            4:0
+0x01C   REF_STATION        RW      0            2:0
+0x020   ERR_DROP0          RO      0            15:0, stream 0
+0x024   ERR_DROP1          RO      0            15:0, stream 1
+0x028   ERR_ABANDON0       RO      0            15:0, stream 0
+0x02C   ERR_ABANDON1       RO      0            15:0, stream 1
+0x030   ACTIVE_SET         RO      0            bit c: which physical set is active for channel c
+0x034   SWAP_DUE           RO      0            bit c: a swap of channel c is due
+0x040   WGT_ADDR           RW      0            1:0 station pair, 6:2 channel, 8: SET_SEL
+0x044   WGT_DATA           RW      none         the weight word at WGT_ADDR (section 6.3)
+0x048   WGT_COMMIT         WO      none         bit c (23:0): commit the shadow set of channel c
+0x04C   RESTART            WO      none         any write restarts the integrations (section 6.4)
+======  =================  ======  ===========  ===================================================
+
+STATUS.CORE_RESET is high while the core reset is active, as seen two
+``axi_clk`` cycles late through a synchronizer. CLEAR_BUSY is high while the
+weight store is cleared after a core reset. RESTART_BUSY is high from a
+RESTART write until all four partitions have applied it. The registers read
+from the core (INT_LENGTH_ACTIVE, ERR_*, ACTIVE_SET, SWAP_DUE and STATUS bits
+1 and 2) read their reset values while the core reset is active.
+
+CTRL, INT_LENGTH, BEAM_SHIFT, UPDATE_SHIFT and REF_STATION are used by the
+core as they are, so a write takes effect within two cycles. BEAM_SHIFT should
+only change while no vector is in the beam path (between beats, the sample
+may be computed with either value). REF_STATION and UPDATE_SHIFT should not
+change while a channel is closed and not yet dumped.
+
+6.3 Weight window
+-----------------
+
+WGT_DATA reaches the weight store. WGT_ADDR is read when the access is taken
+(the address handshake for a read, both handshakes for a write).
+
+- A write of WGT_DATA writes the shadow word of (channel, pair), with
+  ``wstrb`` as a byte mask. It never writes the active set.
+- A read of WGT_DATA returns the word of (channel, pair) in the active set
+  (SET_SEL 0) or in the shadow set (SET_SEL 1).
+- A channel of 24 or higher in WGT_ADDR gives SLVERR and no access.
+
+The updater has priority on the weight store, and a window write waits while
+a cache load reads the same word, so a window access may take several cycles.
+A window write to the shadow set of a channel between its close and its swap,
+with the update enabled, races the updater; the word then holds either value.
+
+6.4 Restart
+-----------
+
+A write of RESTART loads INT_LENGTH into the core's working copy
+(INT_LENGTH_ACTIVE) and clears the burst counters of all 24 channels. Each
+partition applies it at the first cycle in which it has no open burst, so the
+next burst of every channel has index 0 and every channel starts its new
+integration together. A channel already closed is still dumped.
+
+6.5 Accesses that reach the core
+--------------------------------
+
+WGT_DATA, WGT_COMMIT and RESTART need the core. Such an access is handed to
+the core domain and answered when the core has finished it. When both a write
+and a read that need the core are ready in the same ``axi_clk`` cycle, the
+write goes first.
+
+- While STATUS.CORE_RESET is high, the access ends at once with SLVERR and
+  does nothing.
+- If the core reset asserts while the access is in flight, the access ends
+  with SLVERR. It is never carried out later. A write that the core had
+  already started may have taken effect.
+- If ``axi_rst_n`` asserts while the access is in flight, the core drops it
+  if it has not started it, and the response is lost with the rest of the AXI
+  state.
+
+7. Clocks and resets
+====================
+
+7.1 Ports
+---------
+
+================  ====  =====  ===============================================
+Port              Dir   Width  Function
+================  ====  =====  ===============================================
+clk               in    1      core clock, 80 MHz
+axi_clk           in    1      register clock, 40 MHz, divided from clk
+rst_n             in    1      core reset
+axi_rst_n         in    1      register block reset
+test_mode         in    1      bypasses the reset synchronizers for scan
+scan_en           in    1      scan shift enable
+scan_in           in    20     scan chain inputs
+scan_out          out   20     scan chain outputs
+================  ====  =====  ===============================================
+
+``axi_clk`` is divided from ``clk`` by the chip's clock controller. Every
+rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. The skew
+between the two ports at the block's boundary must stay within 0.10 ns.
+
+7.2 Resets
+----------
+
+Both resets are asynchronous at the ports and are taken through two-stage
+synchronizers, so each internal reset asserts and releases on a clock edge of
+its own domain. Both clocks must run while a reset is low.
+
+=========  =========  ================================================
+Reset      Minimum    Effect of this reset alone
+=========  =========  ================================================
+rst_n      16 ``clk`` the core: streams, partitions, banks, dump, weight
+           cycles     store control and updater. Open bursts, sums,
+                      pending dumps and due swaps are lost. The beam and
+                      dump ports and ``vec*_ready`` go low two cycles
+                      after the port falls. Register values are kept.
+                      After release, the weight store clears both sets
+                      (192 cycles) and the caches start at zero; the
+                      working copy of INT_LENGTH returns to 16.
+axi_rst_n  8 ``axi_clk``  the register block: all registers return to
+           cycles     their reset values, which the core uses from then
+                      on (the update stops, BEAM_SHIFT returns to 0).
+                      The core keeps its state and its working copy of
+                      INT_LENGTH. An access in flight is handled as in
+                      section 6.5.
+=========  =========  ================================================
+
+The minimum lengths cover the synchronizers, the registered reset into the
+partitions and the core reset's two-cycle passage into the register block,
+which must see it before the core leaves reset.
+
+7.3 Test
+--------
+
+With ``test_mode`` high the reset synchronizers are bypassed. With
+``scan_en`` high every flip-flop shifts along its chain. Chains 0 to 3 lie in
+the top, and chains 4p to 4p+3 in partition p. In the RTL ``scan_out`` is
+driven low; the chains are stitched during layout.
+
+8. Partition ports
+==================
+
+The partition ``xbf_part`` is placed four times. Its ports are listed below;
+all are timed against ``clk``. ``MAC_UNITS`` is 18 (two baselines a unit) or
+12 (three baselines a unit).
+
+================  ====  =====  ===============================================
+Port              Dir   Width  Function
+================  ====  =====  ===============================================
+clk               in    1      core clock
+rst_n             in    1      registered core reset from the top
+test_mode         in    1      test mode
+scan_en           in    1      scan shift enable
+scan_in           in    4      scan chain inputs
+scan_out          out   4      scan chain outputs
+vec_valid         in    1      a vector is offered
+vec_ready         out   1      registered; the vector is taken if valid
+vec_data          in    64     station vector
+vec_channel       in    3      local channel, 0 to 5
+vec_first         in    1      first vector of a burst
+vec_tag           in    2      burst tag, taken with the first vector
+wgt_valid         in    1      a weight word is loaded
+wgt_data          in    32     weight word
+wgt_channel       in    3      local channel
+wgt_index         in    2      station pair
+sum_valid         out   1      a burst-sum word is offered
+sum_ready         in    1      registered in the top; the word is taken
+sum_data          out   15     signed burst-sum word
+sum_channel       out   3      local channel of the burst
+sum_word          out   7      word index, 0 to 71: real (2b) and imaginary
+                               (2b+1) of baseline b
+sum_tag           out   2      the burst's tag
+beam_valid        out   1      a beam sample
+beam_data         out   16     real part in 7:0, imaginary part in 15:8
+beam_channel      out   3      local channel
+beam_first        out   1      the vector was a burst start
+cfg_beam_shift    in    4      BEAM_SHIFT
+================  ====  =====  ===============================================
+
+``vec_ready`` is low in the cycle after each transfer (two cycles with 12
+units), while ``rst_n`` is low, and while a burst is one vector from its end
+and the previous burst's sums have not all been taken. A ``vec_first`` vector
+restarts the accumulators, so an open burst is abandoned. At the 64th vector
+of a burst the 36 sums are copied to a dump buffer, which sends 72 words in
+order. The tag is returned unchanged with the burst's sums. The top uses bit 0
+for burst index 0 (write, not add) and bit 1 for the last burst of an
+integration (close).
+
+A ``wgt_valid`` word is written into the weight cache of its channel. The top
+loads a channel only while no vector of that channel is in the partition.
+``beam_valid`` rises exactly four cycles after the vector's transfer, with
+``beam_shift`` applied as in section 3.2.
