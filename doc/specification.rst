@@ -1,0 +1,1381 @@
+===========================
+cowbridge-xbf specification
+===========================
+
+1. Design overview
+==================
+
+cowbridge-xbf is the tied-array beamformer and cross-correlator of the
+8-station correlator chip, built in sky130hd for an 80 MHz core clock. The top
+level ``xbf_top`` takes two streams of station vectors from the corner-turn
+block on its west edge. Each burst of 64 vectors of one frequency channel is
+correlated in one of four copies of the hardened partition ``xbf_part``, and
+the burst sums are integrated in four visibility banks. Every accepted vector
+also gives one weighted beam sample. At the close of an integration the
+visibilities leave on the dump port at the east edge, and the beam weights are
+adapted from them.
+
+The ports, the register map and the behaviour seen at them are given in the
+interface specification and are not repeated here.
+
+The data flow through the units is shown in figure 1.
+
+::
+
+    vec0 -> west skid 0 -+-> slice 0 -> u_part0 -- sums --> u_bank0 -+
+                         +-> slice 1 -> u_part1 -- sums --> u_bank1 -+
+    vec1 -> west skid 1 -+-> slice 2 -> u_part2 -- sums --> u_bank2 -+-> dump unit -> dump
+                         +-> slice 3 -> u_part3 -- sums --> u_bank3 -+       |
+                                         |                                snoop
+                            beam samples +--> merger -> beam                 v
+                                                                          updater
+                                              u_weights <--------------------+
+                                                  |
+                                                  +-- weight loads --> u_part0 to u_part3
+
+    Figure 1. Data flow of xbf_top
+
+The main figures of the design are listed below.
+
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+process and cells              sky130A, sky130_fd_sc_hd
+core clock                     80 MHz (12.5 ns)
+register clock                 40 MHz, divided from the core clock
+sustained throughput           2 vectors a cycle, 160 M vectors/s
+beam latency                   6 cycles, port to port
+partitions                     4 x ``xbf_part``, 6 channels and 18 MAC units each
+memories                       4 banks of 512 x 32, one weight store of 256 x 32
+estimated size                 18,000 cells a partition, 11,000 in the top
+first-cut outline              about 2,814 x 1,876 um (3:2)
+=============================  ==================================================
+
+2. Levels, clocks and modes
+===========================
+
+2.1 Levels
+----------
+
+The design is built in two levels. Their names are fixed, because the limits of
+sign-off use them.
+
+==========  ============  ==========================================  =========  =========
+Level       Module        Contents                                    Estimate   Ceiling
+==========  ============  ==========================================  =========  =========
+top         ``xbf_top``   west stage, slices, merger, banks, dump     11,000     22,000
+                          unit, weight store, updater, registers,
+                          resets, four partition instances
+partition   ``xbf_part``  6 channels, ``MAC_UNITS`` = 18, dump        18,000     36,000
+                          buffer, weight cache, beam sum
+==========  ============  ==========================================  =========  =========
+
+The instances of the top that the flow and the sign-off configuration find by
+name are listed below.
+
+==========================  ====================================================
+Instance                    Contents
+==========================  ====================================================
+``u_part0`` to ``u_part3``  ``xbf_part``, no parameter override
+``u_bank0`` to ``u_bank3``  bank controller, holding ``u_ram`` (512 x 32)
+``u_weights``               weight store control, holding ``u_ram`` (256 x 32)
+``u_regs``                  AXI4-Lite register block on ``axi_clk``
+``u_reset``                 reset synchronizers and partition reset registers
+==========================  ====================================================
+
+2.2 Clocks
+----------
+
+The two clocks are listed below for each mode. ``axi_clk`` is divided from
+``clk`` by the chip's clock controller, so its rising edges coincide with every
+second rising edge of ``clk``. The constraints declare it at its own port as a
+clock generated from ``clk`` (divided by 2 in ``func`` and by 1 in ``shift``),
+and the two form one timing domain without synchronizers between them.
+
+=============  ============  =============  ======================================
+Clock          ``func``      ``shift``      Loads
+=============  ============  =============  ======================================
+``clk``        12.5 ns       50.0 ns        top registers, partitions, SRAMs
+``axi_clk``    25.0 ns       50.0 ns        register block only
+=============  ============  =============  ======================================
+
+Both clocks have a setup uncertainty of 0.35 ns and a hold uncertainty of 0.05
+ns. Paths between ``clk`` and ``axi_clk`` carry 0.10 ns more in both checks
+(0.45 ns and 0.15 ns), which stands for the skew allowed between the two clock
+ports (section 10.1). Cells and nets are derated by 5% early and late. The
+SRAMs have only a typical view, so their cells are derated by 10%.
+
+``clk`` enters on the north edge and drives one tree. It serves the top's own
+registers, the clock pins of the four partitions and the two clock pins of each
+SRAM. Each partition has its own tree behind its root clock gate, and the top's
+tree delivers ``clk`` to the partition pins early by the latency that the
+partition's timing view gives, so that the registers of both levels see the
+same mean arrival. ``axi_clk`` has a tree of its own for the register block,
+balanced to the same mean arrival as ``clk``. Clock routing uses met3 to met5
+in the top and met3 to met4 in the partition.
+
+2.3 Modes and corners
+---------------------
+
+The two modes are held by case analysis on the test inputs, as listed below.
+
+==========  =============  ===========  ==============================================
+Mode        ``test_mode``  ``scan_en``  Use
+==========  =============  ===========  ==============================================
+``func``    0              0            operation at 80 MHz and 40 MHz
+``shift``   1              1            scan shift at 20 MHz on both clocks, in phase
+==========  =============  ===========  ==============================================
+
+Setup is checked at ss_100C_1v60 and hold at ff_n40C_1v95 and ss_100C_1v60.
+Power and static IR drop are taken at tt_025C_1v80.
+
+3. Data flow and pipeline
+=========================
+
+3.1 West skid buffers
+---------------------
+
+Each stream enters a skid buffer of two entries at the west edge. Its head is a
+register and its ready is a register, which drives ``vec0_ready`` or
+``vec1_ready`` directly. The buffer is the first of the six beam stages.
+
+The west stage of stream s looks at the head vector and its channel c. A
+channel of 24 or more, or a channel of the other stream (c/12 not equal to s),
+is dropped. The head is popped in that cycle and ERR_DROP[s] counts it. Any
+other vector goes to the slice of partition p = c/6 with the local channel k =
+c mod 6. The stream's head is popped when that slice takes the vector, either
+by a transfer into the partition or by a drop. The stream waits while the slice
+cannot send the vector, because the partition is not ready, the lane has no
+credit or the burst start is held.
+
+The counters ERR_DROP and ERR_ABANDON of each stream are 16 bits wide and stop
+at 65,535. They sit in the core and are read by the register block directly.
+
+3.2 Slices
+----------
+
+There is one slice for each partition, placed in the band above it. Slices 0
+and 1 serve stream 0 and slices 2 and 3 serve stream 1, so no slice ever waits
+on the other stream. A slice is combinational between the west skid head and
+the partition's ``vec_`` pins, and the wire from the west edge to partition 3
+(about 2.5 mm) has the whole cycle.
+
+A slice keeps the open burst of its partition (valid, local channel, count 1 to
+64, and the tags taken at its start) and a 16-bit burst index for each of its
+six channels. It applies the rules of the interface specification, section 4.3,
+to each vector in this order:
+
+1. A vector with ``first`` high is sent to the partition. If a burst was open,
+   it is abandoned and ERR_ABANDON counts it. The new burst opens with its
+   tags.
+2. A vector with ``first`` low that continues the open burst (same channel,
+   fewer than 64 taken) is sent to the partition. The 64th completes it.
+3. Any other vector is dropped and counted in ERR_DROP.
+
+A vector is sent only when its lane has a beam credit (section 3.7). The slice
+raises ``vec_valid`` and the transfer takes place when the partition's
+registered ``vec_ready`` is high. A burst start of channel c is held while
+``hold(c)`` is set (section 3.11). A dropped vector needs neither a credit nor
+the partition.
+
+The tags of a burst are taken at its start. ``tag[0]`` is set for burst index 0
+and ``tag[1]`` for the last burst of the integration, that is an index of
+``INT_LENGTH_ACTIVE`` - 1 or more. At the 64th vector the channel's index
+returns to 0 if ``tag[1]`` was set, and otherwise counts up by one. In the
+cycle after the 64th vector's transfer the slice gives a registered one-cycle
+event to the weight store with the global channel and both tags
+(``burst_done``, ``burst_channel``, ``burst_index0``, ``burst_close``).
+Integration framing and restarts are described in section 5.
+
+3.3 Partition pipeline
+----------------------
+
+The partition takes at most one vector every two cycles, because each MAC unit
+serves two baselines, one in each cycle. Its register stages are listed below,
+counted from the transfer at its pins in cycle t.
+
+=========  ======================  =========================================================
+Cycle      Stage                   Contents
+=========  ======================  =========================================================
+t          pins                    ``vec_*`` from the slice, ``vec_ready`` is a register
+t+1        boundary register       vector, local channel, ``first``, tags
+t+2        broadcast register      one copy for each group of six units, with a phase bit
+t+2, t+3   MAC phases              operand selection, complex product and accumulation
+t+2        beam products           8 complex products with the cached weights
+t+3        beam adder tree         16-bit complex sum
+t+4        beam output stage       registered ``beam_*`` outputs
+=========  ======================  =========================================================
+
+``vec_ready`` is low in the cycle after each transfer, while the partition is
+in reset, and while the open burst holds 63 vectors and the dump buffer still
+holds words of the previous burst. With ``MAC_UNITS`` = 12 it is low for two
+cycles after each transfer.
+
+A weight word from ``wgt_*`` passes one boundary register and is then written
+into the cache entry of its channel and station pair. The cache holds 6
+channels x 8 stations x 16 bits in flip-flops, which reset to zero.
+
+3.4 MAC unit baseline assignment
+--------------------------------
+
+Each unit holds one 4-bit complex multiplier and the 15-bit real and imaginary
+accumulators of its baselines. Unit u serves baseline 2u in the first cycle of
+a vector and 2u + 1 in the second. The operand selection is fixed wiring for
+each unit and phase. The assignment of the 18 units is listed below, as
+baseline index and station pair (i, j). The index follows the interface
+specification, section 2.
+
+======  ==================  ==================  ======  ==================  ==================
+Unit    First cycle         Second cycle        Unit    First cycle         Second cycle
+======  ==================  ==================  ======  ==================  ==================
+0       0 (0, 0)            1 (0, 1)            9       18 (2, 5)           19 (2, 6)
+1       2 (0, 2)            3 (0, 3)            10      20 (2, 7)           21 (3, 3)
+2       4 (0, 4)            5 (0, 5)            11      22 (3, 4)           23 (3, 5)
+3       6 (0, 6)            7 (0, 7)            12      24 (3, 6)           25 (3, 7)
+4       8 (1, 1)            9 (1, 2)            13      26 (4, 4)           27 (4, 5)
+5       10 (1, 3)           11 (1, 4)           14      28 (4, 6)           29 (4, 7)
+6       12 (1, 5)           13 (1, 6)           15      30 (5, 5)           31 (5, 6)
+7       14 (1, 7)           15 (2, 2)           16      32 (5, 7)           33 (6, 6)
+8       16 (2, 3)           17 (2, 4)           17      34 (6, 7)           35 (7, 7)
+======  ==================  ==================  ======  ==================  ==================
+
+With ``MAC_UNITS`` = 12 unit u serves baselines 3u, 3u + 1 and 3u + 2 in three
+cycles. A vector with ``first`` high loads the accumulators with its products
+instead of adding them, so an open burst is abandoned without any other action.
+
+3.5 Dump buffer and sum port
+----------------------------
+
+After the last phase of the 64th vector the 36 sums (36 x 30 bits) are copied
+into the dump buffer, so the next burst can start without a gap. The buffer
+sends 72 words in order on the ``sum_`` port, one a cycle while ``sum_ready``
+is high. Word w = 2b carries the real part and w = 2b + 1 the imaginary part of
+baseline b, with the burst's local channel and the tags that came with its
+first vector. The buffer must be empty before the next burst reaches its 64th
+vector, 128 cycles after the previous one at full rate, and the 72 words take
+72 of these cycles.
+
+3.6 Beam path
+-------------
+
+The beam sum takes the vector from the boundary register, not from the
+broadcast copies. Its products stage reads the cache entry of the vector's
+channel and forms, for each station, the complex product of the 8-bit weight
+and the 4-bit sample (13 bits for each part). The adder tree adds the eight
+products into 16-bit real and imaginary sums and registers them. The output
+stage keeps bits ``cfg_beam_shift`` + 7 to ``cfg_beam_shift`` of each part,
+which truncates the low bits and wraps on overflow, as the interface
+specification, section 3.2, requires.
+
+The output stage is a register stage of its own, after the registered full sum,
+and most of its cycle is free. The ECO of section 11 replaces the truncation
+with rounding and saturation in this stage and may add no stage.
+
+3.7 Merger and credits
+----------------------
+
+The merger turns the partitions' samples into the two lanes of the beam port.
+Lane 0 takes the samples of partitions 0 and 1 and lane 1 those of partitions 2
+and 3. At most one sample a lane arrives in a cycle, because a stream transfers
+at most one vector a cycle and all partitions have the same depth. The global
+channel of a sample is 6p + k.
+
+Each lane has a FIFO of 16 samples with a bypass. While ``beam_ready`` is high
+and the FIFO is empty, a sample goes straight into the output register, which
+drives ``beam_*``. Samples of the two streams taken in the same input cycle
+therefore share a beat, 6 cycles after their transfer at the input. While
+``beam_ready`` is low the samples wait, and a beat carries the oldest waiting
+sample of each lane.
+
+Each lane has 16 credits. The west stage sends a vector to a partition only if
+the vector's lane has a credit, and takes the credit with the transfer. A
+credit returns when the lane's sample leaves the output register. Samples in
+flight and waiting therefore stay at 16 a lane or fewer, and the FIFO cannot
+overflow. At full rate with ``beam_ready`` high a credit returns 5 cycles after
+it was taken, so at most 5 or 6 credits a lane are in use and the credits do
+not slow ordered traffic.
+
+3.8 Visibility banks
+--------------------
+
+Bank p holds the 216 visibilities of partition p in a 512 x 32 SRAM, the real
+and imaginary parts in separate 32-bit words. The sum words enter through a
+two-entry input buffer whose ready is the registered ``sum_ready``.
+
+For a word of a burst with ``tag[0]`` low the controller reads the stored word
+on port 1, registers the read data next to the macro at the next edge, adds the
+sign-extended 15-bit word in 32 bits and writes the result on port 0 two cycles
+after the read. A word of a burst with ``tag[0]`` high (burst index 0) is
+written without a read, so it restarts the visibility. Such a word waits while
+the channel's earlier dump has not yet read all of the channel's words.
+
+When word 71 of a burst with ``tag[1]`` high has been written, the channel is
+closed and queued for its dump in a FIFO of channels, in close order. The dump
+reads the closed channel's words 2b and 2b + 1 on port 1 in the cycles that
+read-modify-write leaves free, and read-modify-write always has priority. Each
+completed visibility goes into an output FIFO of two visibilities, with its
+local channel and baseline. Room in the FIFO is reserved when the real word is
+read, so no read is lost.
+
+No word is read on one port in the cycle in which the other port writes it.
+Read-modify-write reads word w while it writes word w - 2 of the same burst,
+and the dump reads only closed channels, which take no sums until their dump
+has ended.
+
+The bank has a root clock gate, which also gates the SRAM's two clock pins. Its
+enable is ``sum_valid`` or the controller's registered busy state (input
+buffer, pipeline, queued channels or output FIFO not empty).
+
+3.9 Dump unit
+-------------
+
+The dump unit takes visibilities from the four banks' output FIFOs in round
+robin, starting after the bank served last. It takes one only in a cycle in
+which the updater's registered ``snoop_ready`` is high and its own output
+register has room, and it shows that visibility to the updater in the same
+cycle (``snoop_valid`` high for one cycle, with the global channel, baseline
+and both parts). The output register drives ``dump_*``, and ``dump_last`` is
+set for baseline 35.
+
+3.10 Weight store
+-----------------
+
+The weight store holds two physical sets of 24 x 8 weights in a 256 x 32 SRAM.
+A 24-bit register ``active_set`` selects which physical set is active for each
+channel. The address map is given in section 4.3.
+
+Port 0 serves, in this order of priority, the clear after a core reset, the
+updater, and the register window. Port 1 serves only the cache loads. A window
+write waits while port 1 reads the same word. After a core reset the 192 used
+words are written with zero, one a cycle, while ``clear_busy`` is high, and the
+updater, the cache loads and the window wait for the clear to end.
+
+A cache load reads the four words of a channel's new active set on port 1, one
+a cycle. Each word is registered next to the macro and sent to partition c/6 on
+the common ``wgt_data``, ``wgt_channel`` and ``wgt_index`` lines with that
+partition's own ``wgt_valid``.
+
+3.11 Swap rule and hold
+-----------------------
+
+A swap makes the shadow set of a channel active. The rule of the interface
+specification, section 3.5, is carried out by the per-channel state below.
+
+====================  ===================================================================
+State of c            Meaning
+====================  ===================================================================
+``swap_due``          a swap is due, set by a close with the update enabled or by a commit
+``shadow_ready``      the shadow set is complete (updater done, or set by the commit)
+``update_pending``    the updater is to compute the shadow set from the next dump of c
+``base_is_shadow``    the update adds to the shadow set, because a commit was pending
+``armed``             a burst of c with index 0 has completed since the swap became due
+====================  ===================================================================
+
+A close of c with ``CTRL.UPDATE_EN`` set makes the swap due, clears
+``shadow_ready`` and sets ``update_pending``. It sets ``base_is_shadow`` when
+the swap was already due, which can only come from a commit, so committed
+weights are the base of the update and are not lost. A commit of c when no swap
+is due makes it due with ``shadow_ready`` set. A commit while a swap is already
+due changes nothing.
+
+The swap is armed by a ``burst_done`` event of c with ``burst_index0`` set, if
+the swap was due in the cycle of that burst's last transfer. The load starts
+when the swap is due, armed and the shadow set is ready, and no clear is
+running. The first ``wgt_valid`` of the load comes at least two cycles after
+the arming event, so the burst's last vector has read the cache before it
+changes. When the four words have been sent, ``active_set[c]`` flips and
+``swap_due[c]`` and ``armed[c]`` clear.
+
+The slice holds the next burst start of c while ``hold(c)`` is set. It sets its
+own copy of the arming when it transfers the 64th vector of an index-0 burst of
+c while ``swap_due[c]`` is high, and clears it when ``swap_due[c]`` is low, so
+``hold(c)`` is set while both that copy and ``swap_due[c]`` are set.
+``swap_due[c]`` falls in the cycle after the last word's ``wgt_valid`` at the
+earliest. A burst start released by it reaches the boundary register one cycle
+later and reads the cache in the cycle after the last word was written.
+
+The weights derived from integration k are therefore in use from the second
+burst of integration k + 1, in every input order, and a swap does not fall
+within a burst.
+
+3.12 Updater
+------------
+
+The updater takes the snoops of a channel whose update is pending, from
+baseline 0 of the dump that follows the close. For each of the 8 baselines that
+involve the reference station r it forms the correction D of station s
+(interface specification, section 3.4), shifts it right arithmetically by
+``UPDATE_SHIFT`` and limits it to the range that gives the same saturated
+result. The entry waits in a queue of four. For each entry the updater reads
+the base word (the shadow set if ``base_is_shadow``, the active set otherwise)
+on port 0, adds the term with saturation to 8 bits and writes station s's half
+of the shadow word with a byte mask three cycles later. A read is issued only
+in a cycle without such a write, so each update takes two port cycles. After
+the eighth station it sets ``shadow_ready`` and clears ``update_pending``.
+
+``snoop_ready`` is a register that means one more visibility may come. The
+updater takes visibilities that give no entry at one a cycle, and holds the
+dump only while its queue is full.
+
+3.13 Register hand-over
+-----------------------
+
+The register block runs on ``axi_clk`` and the weight store on ``clk``.
+WGT_DATA, WGT_COMMIT and RESTART accesses cross with a four-phase level
+handshake. Because the two clocks form one timing domain, the handshake signals
+need no synchronizer, and each phase is seen once.
+
+1. The register block raises ``hand_req`` with the kind, direction, address,
+   data and strobes held stable, only while ``hand_ack`` is low. The kinds are
+   0 for WGT_DATA, 1 for WGT_COMMIT (channel mask in bits 23:0) and 2 for
+   RESTART. The address is WGT_ADDR[8:0] as taken.
+2. The core end takes the request when ``hand_req`` is high, ``hand_ack`` is
+   low and it is idle. It carries the access out and raises ``hand_ack``, with
+   ``hand_rdata`` for a read.
+3. The register block answers the AXI access and lowers ``hand_req``.
+4. The core end lowers ``hand_ack``.
+
+The core end is cleared by the core reset and, synchronously, in each cycle in
+which the register block's reset is active, so an access not yet started is
+dropped. The register block sees the core reset through a two-stage
+synchronizer on ``axi_clk``. When that shows the core in reset it ends a
+waiting access with SLVERR, lowers ``hand_req`` and answers new core accesses
+with SLVERR at once.
+
+4. Memories and their address maps
+===================================
+
+4.1 Macros
+----------
+
+The five SRAMs are listed below. Each sits behind a wrapper with one read-write
+port (port 0) and one read port (port 1).
+
+==============  =======================================  ================  ======  =============
+Instance        Macro                                    Size (um)         Words   Orientation
+==============  =======================================  ================  ======  =============
+``u_bank0-3``   ``sky130_sram_2kbyte_1rw1r_32x512_8``    683.10 x 416.54   432     turned, R270
+``u_weights``   ``sky130_sram_1kbyte_1rw1r_32x256_8``    479.78 x 397.50   192     R0
+==============  =======================================  ================  ======  =============
+
+The macros give read data after the falling edge of the read cycle, and only
+until the next rising edge. Read data is therefore registered at the next
+rising edge, beside the macro, before any logic. In the typical view the data
+is valid 0.38 to 0.53 ns after the falling edge. With the 10% derate this
+leaves the capture register about 5 ns of slack at 80 MHz. This figure rests on
+the typical-only view and is an estimate, and the measured slack is in the run
+table.
+
+The views set a 0.04 ns transition limit on the address and mask pins, which no
+cell meets. The flow reads a copy of the views without that limit, and the
+constraints hold these pins, like the rest of the top, to 0.5 ns, the views'
+own default limit. The sign-off configuration lists the pins as macro pins
+whose limit no cell meets.
+
+4.2 Bank address map
+--------------------
+
+A bank word is addressed by its local channel k (0 to 5) and word w (0 to 71),
+as listed below.
+
+=================  ===================================  ==============================
+Address            Contents                             Use
+=================  ===================================  ==============================
+72k + 2b           real part of baseline b, channel k   read-modify-write, dump reads
+72k + 2b + 1       imaginary part                       read-modify-write, dump reads
+432 to 511         not used
+=================  ===================================  ==============================
+
+4.3 Weight store address map
+----------------------------
+
+A weight word holds the weights of stations 2i (bits 15:0) and 2i + 1 (bits
+31:16), each with the real part in its low byte. Its address is built from the
+physical set, the channel and the station pair as listed below.
+
+=========  ==================  ===============================================
+Bits       Field               Values
+=========  ==================  ===============================================
+7          physical set        0 or 1
+6:2        channel             0 to 23 (24 to 31 not used)
+1:0        station pair i      0 to 3
+=========  ==================  ===============================================
+
+The 192 used words are addresses 0 to 95 and 128 to 223. The active set of
+channel c is physical set ``active_set[c]`` and the shadow set is the other
+one. A window read with SET_SEL 0 reads the active set and one with SET_SEL 1
+the shadow set. A window write always writes the shadow set.
+
+5. Integration framing
+======================
+
+The slices count the complete bursts of each channel in a 16-bit burst index,
+as described in section 3.2. The length used is the core's working copy
+``INT_LENGTH_ACTIVE``, not the INT_LENGTH register. The working copy changes
+only on a RESTART write, which loads it from INT_LENGTH. It returns to 16 on a
+core reset and keeps its value through a reset of the register block alone. A
+write of INT_LENGTH during traffic therefore changes nothing until RESTART.
+
+A RESTART write reaches the core through the hand-over. The core loads the
+working copy and sets ``restart_req`` for all four slices. Each slice applies
+the restart in the first cycle in which it has no open burst. It then clears
+its six burst indices and answers with ``restart_ack``. A burst start in that
+same cycle is already tagged as index 0. RESTART_BUSY is high while any slice
+has not yet answered. A channel already closed is still dumped.
+
+Burst tags and index updates happen only at a burst's start and its 64th
+vector. An abandoned burst reaches neither the bank nor the counters, so it
+leaves no trace in either.
+
+INT_LENGTH values of 0 and 1 are stored as 2, because of the dump port. A close
+round gives 864 visibilities (24 channels x 36), and an integration of one
+burst would close each channel once in 768 cycles, which needs 864 / 768 =
+1.125 visibilities a cycle against the port's one. With a length of two or more
+the port needs at most 864 / 1,536 = 0.56 a cycle on average.
+
+6. Resets
+=========
+
+6.1 Structure
+-------------
+
+``rst_n`` is the core reset and ``axi_rst_n`` the register block's reset. Each
+is taken through a two-stage synchronizer in its own clock domain, which times
+both assertion and release, so every internal reset changes on a clock edge of
+its domain. Signals between the domains are timed as one clock domain, and they
+would not be if a reset changed them between edges. ``test_mode`` passes both
+ports straight through for scan.
+
+The top registers the synchronized core reset once more for each partition, in
+a register without reset placed near the partition's ``rst_n`` pin. The
+partition registers it again behind its clock gate and uses that register, or
+the pin itself in test mode, as the asynchronous reset of its flip-flops. The
+partition's reset recovery and removal paths then start at one local register,
+and the path into the partition is an ordinary register-to-register path. The
+partitions enter and leave reset two cycles after the top.
+
+6.2 Effect of each reset alone
+------------------------------
+
+The outcome at the ports is given in the interface specification, section 7.2.
+Inside the design each reset acts as follows.
+
+- ``rst_n`` resets the west stage, the slices and their counters, the
+  partitions (through their registered reset), the merger and its credits, the
+  banks' controllers, the dump unit, the weight store control with
+  ``active_set`` and the swap state, the updater and the core end of the
+  hand-over. The SRAM contents are kept but no longer used. After release the
+  weight store clears both weight sets in 192 cycles, and each bank channel
+  starts again with a burst of index 0. ``INT_LENGTH_ACTIVE`` returns to 16.
+  The register block keeps its registers and sees the reset through its
+  synchronizer.
+- ``axi_rst_n`` resets the register block, its AXI state and its copy of the
+  core reset state, and clears the core end of the hand-over. The core reads
+  the configuration registers as they are, so it runs from their reset values
+  at once. The core keeps all other state, including ``INT_LENGTH_ACTIVE``.
+
+6.3 Minimum lengths
+-------------------
+
+The minimum lengths of the interface specification, section 7.2, are 16 ``clk``
+cycles for ``rst_n`` and 8 ``axi_clk`` cycles for ``axi_rst_n``. The needs they
+cover are derived below for ``rst_n``, in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Step
+     - Cycles
+   * - Port sampled by the synchronizer. Assertion and release each take two
+       or three edges, so the internal reset can be one cycle shorter than the
+       port.
+     - 1
+   * - Core reset seen by the register block. The next ``axi_clk`` edge comes
+       within 2 cycles, and the second synchronizer stage 2 cycles later.
+     - 4
+   * - The register block ends the waiting access and lowers ``hand_req`` at
+       its next edge.
+     - 2
+   * - The core end is still in reset at the edge after ``hand_req`` fell.
+     - 1
+   * - The registered reset into the partitions delays their reset by two
+       cycles at both ends, without shortening it.
+     - 0
+   * - Total
+     - 8
+
+The stated 16 cycles are twice this. The needs for ``axi_rst_n`` are derived
+below, in ``axi_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Step
+     - Cycles
+   * - Port sampled by the synchronizer.
+     - 1
+   * - Both synchronizer stages flushed, since they have no reset and start in
+       any state at power-up.
+     - 2
+   * - Core end of the hand-over cleared, seen at two ``clk`` edges.
+     - 1
+   * - Total
+     - 4
+
+The stated 8 cycles are twice this. Both clocks must run while either reset is
+low, because the stages above are clocked.
+
+7. Scan and clock gating
+========================
+
+7.1 Scan
+--------
+
+Scan is full, with muxed scan flip-flops (the kit's ``sdf`` twins of the plain
+flip-flops), and has 20 chains. The chains are listed below.
+
+==========  ===========  =========================  ===================
+Chains      Level        Ports                      Flip-flops a chain
+==========  ===========  =========================  ===================
+0 to 3      top          ``scan_in[3:0]``,          about 1,030
+                         ``scan_out[3:0]``
+4p to 4p+3  partition p  ``scan_in[4p+3:4p]``,      about 950
+                         ``scan_out[4p+3:4p]``
+==========  ===========  =========================  ===================
+
+The RTL declares the scan ports and drives ``scan_out`` low. The flow swaps the
+flip-flops after the floorplan and stitches the chains by location after a
+first global placement, balancing the chains of each level. No chain ends on a
+synchronizer's first stage. A top chain that passes from ``clk`` to ``axi_clk``
+flip-flops does so once, through a lockup latch. The measured chain lengths are
+in the run table.
+
+In ``shift`` both clocks run at 20 MHz in phase, ``test_mode`` bypasses the
+reset synchronizers and the partitions' reset registers, and each clock gate is
+opened by its test enable on ``scan_en``. The constraints give the scan ports
+20.0 ns of input and output delay at the top and 25.0 ns at the partition
+ports, of the 50 ns shift cycle.
+
+7.2 Clock gating
+----------------
+
+All clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells, instantiated through
+the ``xbf_clock_gate`` wrapper or inferred by synthesis, with the test enable
+on ``scan_en``. The root gates are listed below.
+
+================  ==========================  ===============================================
+Gate              Gated clock                 Enable
+================  ==========================  ===============================================
+partition root    all partition registers     ``vec_valid``, ``wgt_valid``, ``rst_n`` low,
+                                              or busy (``vec_ready`` low, boundary or
+                                              broadcast stage, dump buffer, cache write,
+                                              beam stages)
+bank root         bank controller and both    ``sum_valid`` or busy (input buffer,
+                  SRAM clock pins             pipeline, queued channels, output FIFO)
+================  ==========================  ===============================================
+
+Each term that can start work enters the enable combinationally, and the busy
+term is registered, so no needed edge is dropped. ``vec_valid`` reaches the
+partition's gate through the slice and up to 2.5 mm of wire, and the gate sits
+at the partition's clock root, so this path has less time than a path to a
+register by the partition's clock insertion delay. The partition's timing runs
+check it as a clock-gating path.
+
+Synthesis infers further gates for registers that load under an enable, such as
+the weight cache, the dump buffer and the merger FIFOs.
+
+7.3 Idle power plan
+-------------------
+
+With both input streams idle, the partitions' and banks' root gates close as
+soon as their pipelines and buffers are empty, and the inferred gates stop
+every register with an enable. The clocks that still switch are the ``clk``
+trunk up to the eight root gates and the top's inferred gates, the few top
+registers without an enable, the ``axi_clk`` tree with the register block, and
+the SRAM clock pins of the weight store, whose power is macro power and not
+counted.
+
+The budget is derived from the clocked sinks. The sustained workload clocks
+about 4 x 3,800 + 4,100 = 19,300 flip-flops at 80 MHz and switches their logic.
+Idle, about 300 register-block flip-flops switch at 40 MHz, worth 150 at 80
+MHz, and the top's clock reaches about 500 inferred gates and 200 ungated
+flip-flops. That is about 850 sink equivalents, 4.4% of the workload's, with no
+data switching. Standard-cell power idle is therefore expected well within the
+limit of 15% of the sustained figure. The measured ratio is in the run table.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle whose width is set by the row of four partitions
+along the south edge. The regions, from south to north, are shown in figure 2.
+
+::
+
+             north edge: AXI4-Lite, clocks, resets, test and scan pins
+    +----------------------------------------------------------------------+
+    |  north strip: register block, reset synchronizers, clock entry       |
+    |  +--------+    +--------+    +----------+    +--------+    +--------+ |
+    |  | bank 0 |    | bank 1 |    |  weight  |    | bank 2 |    | bank 3 | |
+    |  |  R270  |gap |  R270  |gap |  store   |gap |  R270  |gap |  R270  | |
+    |  |        |    |        |    |   R0     |    |        |    |        | |
+    |  +--------+    +--------+    +----------+    +--------+    +--------+ |
+  W |  band: west skids, slices, bank controllers, merger and dump unit    | E
+    +-------------+--+-------------+--+-------------+--+--------------------+
+    |   u_part0   |  |   u_part1   |  |   u_part2   |  |   u_part3         |
+    +-------------+--+-------------+--+-------------+--+-------------------+
+
+    Figure 2. Regions of xbf_top (not to scale)
+
+A partition's side follows from its cell area. Its synthesized area with scan
+flip-flops is estimated at 183,000 um2. About 3,800 scan flip-flops at 26.3 um2
+(``sky130_fd_sc_hd__sdfxtp_1``) give 100,000 um2, and about 12,000 other cells
+at about 7 um2 give 83,000 um2. Taps, repair buffers and the clock tree add
+about 15%, to 210,000 um2 as placed. At 50% utilization the core then needs
+420,000 um2, a square of 649 um, rounded up to 239 rows of 2.72 um (650.1 um).
+A margin of 5.44 um on each side gives an outline of about 661 um. The flow
+derives the side from the synthesized netlist by this rule, and the outline is
+fixed at RTL freeze. The figures used are in the run table.
+
+The top's dimensions follow from the partition, as listed below.
+
+=============================  ===============================  ============
+Dimension                      Arithmetic                       Value (um)
+=============================  ===============================  ============
+core width                     4 x 661 + 3 x 30 (channels)      2,734
+die width                      2,734 + 2 x 40 (margin)          2,814
+die height                     2,814 / 1.5                      1,876
+core height                    1,876 - 2 x 40                   1,796
+partition row                  partition side                   661
+band                           section 8.2                      about 300
+macro row                      turned bank height               683.1
+north strip                    1,796 - 661 - 300 - 683.1        about 152
+=============================  ===============================  ============
+
+The 40 um margin between core and die carries the pin connections and the ends
+of the met5 supply straps. The 30 um channels between partitions hold no cells,
+taps or rails. The area figures are listed below.
+
+=========================  ==============  ===========
+Region                     Area (mm2)      Share
+=========================  ==============  ===========
+die                        5.28            100%
+partitions (4 x 661 um)    1.75            33%
+SRAMs                      1.33            25%
+band                       0.82            16%
+=========================  ==============  ===========
+
+8.2 Band
+--------
+
+The band between the partitions and the macro row is about 300 um high. It is
+sized for three reasons.
+
+- The 144 stream input pins sit on the west edge at the band's height, so the
+  streams enter the band directly. At two met3 tracks (1.36 um) they need 144 x
+  1.36 = 196 um. The 126 beam and dump pins on the east edge need 126 x 1.36 =
+  171 um.
+- The band carries the long horizontal nets. Their busiest cut lies between
+  partitions 2 and 3, counted below, with the merger and dump unit at the east
+  end.
+- The rest of the 3:2 height is taken by the partitions, the macro row and the
+  north strip.
+
+==================================================================  ======
+Nets crossing the band between partitions 2 and 3                   Count
+==================================================================  ======
+stream 1 head and outcome, west stage to slice 3                    74
+beam samples of partitions 0 to 2 to the merger                     63
+beam credits back to the west stage                                 2
+visibilities of banks 0 to 2 to the dump unit                       225
+snoop from the dump unit to the updater                             77
+weight loads to partition 3                                         38
+slice 3 events, swap state, restart and length                      32
+beam shift to partition 3                                           4
+total                                                               515
+==================================================================  ======
+
+A 300 um band gives 441 met3 tracks and 882 met1 tracks in the horizontal
+direction. The band's cells fill about a sixth of its area, so most of met1
+stays free, and the 515 nets take about 40% of the horizontal tracks. A band of
+130 um would give 191 met3 tracks and would hold neither the west pins nor
+these nets. The top's global routing must end without overflow, and its figure
+is in the run table.
+
+8.3 Macro row
+-------------
+
+The banks are turned by 90 degrees (R270), which makes them 416.54 um wide and
+683.1 um high. Their port 1 address pins then face the band, their port 1 read
+data lies on their east sides and their port 0 data on their west sides. The
+weight store stays unturned (R0) in the centre of the row. Each bank sits over
+its own partition as far as the weight store allows, with 100 um between
+macros. The row's width is derived below.
+
+===============================  ====================================  ==========
+Part of the row                  Arithmetic                            Width (um)
+===============================  ====================================  ==========
+four banks                       4 x 416.54                            1,666.2
+weight store                     479.78                                479.8
+gaps between macros              4 x 100                               400.0
+total                                                                  2,546.0
+left at the two ends             2,734 - 2,546                         188
+===============================  ====================================  ==========
+
+A 100 um gap between two banks faces 107 macro pins (35 on one bank's east
+side, 72 on the next bank's west side) and holds the bank's read-capture
+registers beside them. It offers 217 met2 and 108 met4 tracks for the nets
+between the band and the north strip. The flow moves the row by whole placement
+rows so that each SRAM's top edge lies 0.8 to 1.5 um above a multiple of 6.9
+um, where the macro pins were seen to route, so the band's height varies by a
+few rows.
+
+8.4 Pins
+--------
+
+The top pins sit at two-track spacing, on met3 on the west and east edges (1.36
+um) and on met2 on the north edge (0.92 um). The pins of each edge are counted
+below.
+
+=======  ======================================================  =====  ======  ============
+Edge     Ports                                                   Pins   Pitch   Length (um)
+=======  ======================================================  =====  ======  ============
+west     ``vec0_*``, ``vec1_*`` (2 x 72)                          144    1.36    196
+east     ``beam_*`` (48), ``dump_*`` (78)                        126    1.36    171
+north    ``s_axi_*`` (112), clocks, resets and test (6), scan    158    0.92    145
+         (40)
+south    none                                                    0
+=======  ======================================================  =====  ======  ============
+
+A partition has its 176 pins on its north edge only, on met2 at four tracks
+(1.84 um), in six groups 20 um apart. From west to east the groups are the
+vector port, the weight loads, reset, test, scan and clock, the beam shift, the
+sum port and the beam samples, which follows the data flow at all four
+placements. The row takes 175 x 1.84 + 5 x 20 = 422 um of the 661 um edge.
+
+8.5 Layers and power grid
+-------------------------
+
+The partition routes on met1 to met4. Its grid is met1 rails and met4 straps
+(1.6 um wide, in pairs 1.6 um apart, every 50 um), which are its supply pins.
+The top routes on met1 to met5. Its grid is met1 rails and met4 straps over its
+own rows (1.6 um every 27.14 um), and met5 straps over everything, partitions
+and SRAMs included. A turned bank's four met4 ring bars run parallel to met5,
+so the met5 straps are laid in pairs on the bars, which joins each bank to the
+grid. The weight store's bars cross met5 and are joined by vias. The top is fed
+at the ends of its met5 straps on the west and east die edges.
+
+9. Budgets
+==========
+
+9.1 Throughput
+--------------
+
+A partition takes one vector every two cycles, because its 18 units serve 36
+baselines at two a unit. Four partitions take 4 x 0.5 = 2 vectors a cycle,
+which at 80 MHz is 160 M vectors/s, one 64-bit vector a cycle on each stream
+(5.12 Gbit/s). This needs each stream to interleave one burst of its even
+partition with one of its odd partition, beat by beat (interface specification,
+section 4.2). With ``MAC_UNITS`` = 12 a partition takes one vector every three
+cycles, and the design takes 4/3 vectors a cycle, or 107 M vectors/s.
+
+In ordered traffic no other limit acts. The sum port needs 72 of 128 cycles
+(section 9.3), the beam credits stay below 6 of 16 (section 3.7), the swap hold
+does not act (section 9.5) and a close round causes no input stall (section
+9.4). The workload measures the rate over a window that includes close rounds,
+and a goal of the sign-off limits requires at least 160 M vectors/s. The
+measured rate is in the run table.
+
+9.2 Beam latency
+----------------
+
+The beam path has six register stages from input port to output port, listed
+below for a vector transferred at the port in cycle t with ``beam_ready`` high.
+
+=====  =========================================  ======================
+Stage  Register                                   Sample or vector in
+=====  =========================================  ======================
+1      west skid buffer head                      cycle t+1
+2      partition boundary register                t+2
+3      beam products                              t+3
+4      beam adder tree (full sum)                 t+4
+5      beam output stage (partition ``beam_*``)   t+5
+6      merger output register (top ``beam_*``)    t+6
+=====  =========================================  ======================
+
+The latency is 6 cycles against a limit of 8. The two spare cycles cover a
+vector that waits in the skid buffer when a stream does not interleave. The
+workload reports the latency as a figure, and a goal of the sign-off limits
+holds it to 8.
+
+9.3 Bank port bandwidth
+-----------------------
+
+In ordered traffic a partition ends a burst every 128 cycles, and each burst
+brings 72 sum words to its bank. The use of the bank's ports in each period of
+128 cycles is listed below.
+
+==============================  =========================  =========================
+Burst                           Port 1 (read)              Port 0 (write)
+==============================  =========================  =========================
+index 1 or higher (add)         72 reads, 56 free (44%)    72 writes, 56 free
+index 0 (restart)               0 reads, 128 free          72 writes, 56 free
+==============================  =========================  =========================
+
+The dump of one channel needs 72 reads on port 1. It uses the free cycles,
+after read-modify-write, so it does not delay the sums.
+
+9.4 Dump port bandwidth and deadlines
+-------------------------------------
+
+A close round dumps 864 visibilities (24 channels x 36). The dump port takes at
+most one a cycle. The worst case is ordered traffic in which the four
+partitions end their bursts in the same cycles, so the four banks' free port
+cycles coincide. Let E be the end of the first close burst. The six channels of
+each partition close at E, E + 128, ... E + 640, and each channel's next burst,
+of index 0, ends 768 cycles after its close burst. Its words may be written
+only after its dump, so the deadline of the last channel is E + 640 + 768 = E +
+1,408.
+
+With the update disabled the round proceeds as follows.
+
+- From E + 72 to E + 768 the close bursts use port 1 for 72 of each 128 cycles.
+  In each period the dump port takes up to 56 visibilities in the 56 free
+  cycles, and 8 more from the banks' output FIFOs (4 x 2) during the busy
+  cycles, so 6 x 64 = 384 visibilities leave by E + 768.
+- From E + 768 the restart bursts write without reading, port 1 is free, and
+  the dump port limits. The other 480 visibilities leave by E + 768 + 480 = E +
+  1,248.
+- The last channel's dump ends about 160 cycles before its deadline.
+
+With the update enabled the updater takes a visibility that involves the
+reference station at most every second cycle, with a queue of four. A channel
+has 8 such visibilities in 36, and all four banks reach them at about the same
+time, so runs of up to 32 come in a row. The dump then slows to about one
+visibility in two cycles for those runs, which adds about 28 cycles to each of
+the six rounds of channels, about 170 cycles in all. The last dump can then end
+up to about 10 cycles after its deadline, at the worst reference station.
+
+A restart write that waits keeps its sums in the partition's dump buffer. The
+partition stops taking vectors only when its next burst holds 63 vectors and
+the buffer is still not empty. The buffer then needs 72 cycles to drain, so the
+bank must start on it within 126 - 72 = 54 cycles of the restart burst's end. A
+wait of about 10 cycles is within this, so a close round does not stop ordered
+traffic. The dump port carries 864 visibilities in about 1,340 cycles of each
+integration, and at ``INT_LENGTH`` = 2 (1,536 cycles) that is 56% of its
+cycles.
+
+9.5 Weight feedback timing
+--------------------------
+
+The last channel of a close round finishes its dump at about E + 1,420 with the
+update enabled, and the updater's last write follows within a few cycles. That
+channel's index-0 burst ends at E + 1,408 and arms the swap. The four words are
+loaded in about 8 cycles once the shadow set is ready, and the channel's second
+burst starts at E + 1,408 + 640 = E + 2,048. The hold therefore has about 600
+cycles of margin and does not act in ordered traffic. It acts only when the
+dump is held back by ``dump_ready``, and then delays that channel's second
+burst until the load ends. If up to four partitions arm loads in the same
+cycle, port 1 serves them one after the other, 16 cycles in all.
+
+9.6 Cells and area
+------------------
+
+The cell estimates rest on the register counts below, which follow from the
+micro-architecture.
+
+==========================================================  ============
+Partition register group                                    Flip-flops
+==========================================================  ============
+boundary register and weight load register                  109
+broadcast registers (3 groups)                              200
+accumulators (36 x 30)                                      1,080
+dump buffer (36 x 30 and control)                           1,093
+weight cache (6 x 8 x 16)                                   768
+beam products, adder tree and output stage                  271
+burst control, ``vec_ready``, reset and gate                about 30
+total                                                       about 3,600
+==========================================================  ============
+
+==========================================================  ============
+Top register group                                          Flip-flops
+==========================================================  ============
+west skid buffers (2 x 2 x 71) and error counters           350
+slices (open burst, 6 x 16-bit indices, arming)             450
+merger (2 x 16 x 22, output register, credits)              800
+bank controllers (input buffer, pipeline, output FIFO)      4 x 400
+dump unit, weight store control and updater                 550
+register block, hand-over and resets                        350
+total                                                       about 4,100
+==========================================================  ============
+
+With a margin for growth, the estimates use 3,800 flip-flops for a partition
+and 4,100 for the top. A partition of about 18,000 cells then has about 14,000
+logic cells (MAC units, beam products and tree, dump buffer multiplexer, cache
+read multiplexer, buffers). The top's 11,000 cells hold about 7,000 logic
+cells. The subsystem holds 4 x 18,000 + 11,000 = 83,000 cells. The ceilings of
+sign-off, 36,000 and 22,000 cells, are twice the estimates. The top's own
+cells, about 160,000 um2, fill about a tenth of the core area outside the
+partitions and SRAMs. The synthesized and placed counts are in the run table.
+
+9.7 IR drop
+-----------
+
+The static drop on each supply may reach 3% of the supply, 54 mV of 1.80 V at
+the typical corner. A partition's drop and the top's drop add, so the limit is
+split between the levels as listed below.
+
+=============  =======  =======  ====================================================
+Level          Share    Drop     Measured from
+=============  =======  =======  ====================================================
+partition      1.0%     18 mV    its met4 supply pins to its cells
+top            2.0%     36 mV    the met5 strap ends at the die edge to the top's
+                                 cells and the partition and SRAM pins
+=============  =======  =======  ====================================================
+
+Each SRAM is taken to dissipate 5 mW at 80 MHz for this analysis, 2.8 mA from
+1.80 V, and 13.9 mA for all five. This figure is an assumption for analysis,
+and the SRAM currents are estimates. A partition's current is that of its own
+workload run. The measured drops are in the run table.
+
+9.8 Idle power
+--------------
+
+With both streams idle, standard-cell power must not exceed 15% of its value in
+the sustained workload. The plan of section 7.3 expects about 4% of the
+workload's clock sink load to switch, with no data activity. The workload run
+ends with an idle window, and the power analysis on the final netlist is run
+over the sustained window and over the idle window. The ratio is in the run
+table.
+
+9.9 Top port budgets
+--------------------
+
+The port budgets of the top are listed below. Each delay counts from the mean
+clock arrival at the registers of the port's clock, and the minimum delays are
+0.0 ns. The values are those of the sign-off limits and of the constraints.
+
+============================  ===========  ============  ============  =======================================
+Ports                         Clock        Input (ns)    Output (ns)   Inside
+============================  ===========  ============  ============  =======================================
+``vec0_*``, ``vec1_*``        ``clk``      5.0           5.0 (ready)   skid buffer registers both ways
+``beam_*``                    ``clk``      5.6 (ready)   5.6           merger output register
+``dump_*``                    ``clk``      5.6 (ready)   5.6           dump output register
+``s_axi_*``                   ``axi_clk``  12.5          12.5          register block
+``scan_in``, ``scan_out``     ``clk``      20.0          20.0          ``shift``, 50 ns cycle (3.0 in ``func``)
+``test_mode``, ``scan_en``    ``clk``      3.0                         held by case analysis
+``rst_n``, ``axi_rst_n``      none         10.0 max                    synchronizer first stage
+============================  ===========  ============  ============  =======================================
+
+The inputs are driven by a ``sky130_fd_sc_hd__buf_4``, which stands for the
+output buffer of the neighbouring block. The outputs drive 10 fF, the input of
+a ``sky130_fd_sc_hd__buf_4`` (2.4 fF) and a short wire beyond the boundary. The
+reset ports are asynchronous. Their paths to the first synchronizer stage are
+bounded at 10.0 ns without a hold check, so a change reaches the synchronizer
+within the cycle in which section 6.3 counts it. In ``shift`` the reset ports
+reach the reset pins through the bypass and are held still while the chains
+shift. The whole top is held to a transition of 0.5 ns.
+
+9.10 Partition port budgets
+---------------------------
+
+The partition's port budgets must hold at all four placements. The rule is that
+an input from the top arrives late, after a top register or the slice logic and
+up to about 2.5 mm of wire, and that an output leaves a partition register and
+then crosses up to 2.5 mm of wire and the top's logic. The partition keeps the
+rest of the cycle. Its budgets in ``func`` are listed below. They are the
+values of the constraints, and a change to either is made in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 12 42
+
+   * - Ports
+     - Dir
+     - Delay (ns)
+     - Reason
+   * - ``vec_valid``, ``vec_data``, ``vec_channel``, ``vec_first``,
+       ``vec_tag``
+     - in
+     - 6.0
+     - skid register, slice logic and up to 2.5 mm from the west edge
+   * - ``vec_ready``
+     - out
+     - 8.0
+     - back through the slice to the west stage's pop and credit logic, up to
+       2.5 mm
+   * - ``wgt_*``
+     - in
+     - 6.0
+     - weight store register, up to 2.5 mm
+   * - ``cfg_beam_shift``
+     - in
+     - 6.0
+     - register block on ``axi_clk``
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 6.0
+     - reset register and north pins
+   * - ``sum_ready``
+     - in
+     - 4.0
+     - bank controller register just above
+   * - ``sum_valid``, ``sum_data``, ``sum_channel``, ``sum_word``,
+       ``sum_tag``
+     - out
+     - 7.0
+     - into the bank controller's input buffer
+   * - ``beam_*``
+     - out
+     - 7.0
+     - up to 2.5 mm to the merger at the east end
+   * - ``scan_out``
+     - out
+     - 6.0
+     - to the north pins
+
+With 0.35 ns of uncertainty this leaves the partition 6.15 ns for its input
+paths at 6.0 ns, 8.15 ns behind ``sum_ready``, 5.15 ns for the registered
+outputs at 7.0 ns and 4.15 ns for ``vec_ready``. A registered output needs
+about 1.5 ns at the slow corner. The inputs are driven by a
+``sky130_fd_sc_hd__buf_4`` and the outputs drive 10 fF. This assumes that the
+top's repair places a buffer near each partition pin, and the flat timing
+checks the real loads. In ``shift`` the scan ports have 25.0 ns each way of the
+50 ns cycle, and the other budgets are as in ``func``. The minimum delays are
+0.0 ns.
+
+The budgets of the two levels meet only in the flat timing across the
+hierarchy, which times all four placements with the real wires (section 12.2).
+
+10. Integration requirements
+============================
+
+10.1 Skew between clk and axi_clk
+---------------------------------
+
+The skew between the ``clk`` and ``axi_clk`` ports at the block's boundary must
+stay within 0.10 ns. The constraints derive ``axi_clk`` from ``clk`` at its own
+port, so the timer sees no skew between the ports, and hold between the
+register block and the core would rest on a skew that no check covers. The
+constraints therefore add 0.10 ns of uncertainty to all paths between the two
+clocks in both modes (hold 0.15 ns, setup 0.45 ns), and the chip must keep its
+clock controller's outputs within that skew.
+
+10.2 Other requirements
+-----------------------
+
+The further requirements on the chip are listed below.
+
+- Both clocks run while either reset is low, and each reset is at least as long
+  as section 6.3 states.
+- ``test_mode`` and ``scan_en`` are static in operation and held high in scan
+  shift, with both clocks at 20 MHz in phase.
+- The corner-turn block sends each stream in the interleaved order of the
+  interface specification, section 4.2, to reach the full rate.
+- The packetizer holds ``dump_ready`` high in normal operation. The budget of
+  section 9.4 assumes it.
+
+11. ECO
+=======
+
+11.1 Change
+-----------
+
+The ECO makes the beam output stage round to nearest with ties to even and
+saturate, in place of truncation and wrapping. For a 16-bit sum s and shift n
+the sample is s / 2^n rounded to the nearest integer, a tie going to the even
+one, and then limited to -128 to 127. With n = 0 the sum is only limited.
+
+11.2 Method
+-----------
+
+The frozen design's RTL and scripts stay as they are, so that make rebuilds the
+frozen database. The ECO is an RTL patch applied to a copy and a script on the
+routed partition database. It keeps the partition's outline, the pin shapes and
+the pin order, so the four placements in the top do not move. The new logic
+goes into the output stage only.
+
+The truncating stage alone, synthesized before placement at the slow corner,
+has a path of about 3.5 ns and 36 cells for each part. A plain form of rounding
+and saturation has about 8.5 ns and 167 cells for each part. The stage has
+about 11.5 ns after the uncertainty, the setup time and the clock-to-output of
+the adder-tree register, so it holds the ECO without a new stage. These are
+estimates. The shift select reaches the output stage from the
+``cfg_beam_shift`` pins, which leave only 6.15 ns inside the partition (section
+9.10). The ECO therefore registers ``cfg_beam_shift`` at the pins, so that the
+rounding starts from local registers. A BEAM_SHIFT write then takes effect one
+cycle later, still within the two cycles of the interface specification,
+section 6.2.
+
+The frozen partition carries 300 spare cells beside the output stage's
+registers, with their inputs tied: full adders, two-input gates, and-or-invert
+gates, multiplexers, inverters, buffers and eight flip-flops. That is about the
+number of cells the ECO adds (2 x (167 - 36) plus the four shift registers).
+The ECO connects spare cells where their types fit and places any other new
+cells in the free sites of the same region, which the 50% utilization leaves
+open. Global and detailed routing then run incrementally on the touched nets.
+The spare cells are listed as allowed in the sign-off configuration, with this
+reason.
+
+11.3 Closure
+------------
+
+The ECO database is signed off at the same limits as the frozen one, with its
+own sign-off configuration and a frozen table that holds it to the frozen
+database's outline, pins and pin order. The top is rebuilt with the ECO
+partition in all four placements, and the flat timing across the hierarchy is
+closed again at the same limits. The interface specification's description of
+the beam sample changes with the ECO.
+
+12. Verification plan
+=====================
+
+12.1 Bench runs
+---------------
+
+The top-level testbench is self-checking against the reference model and is
+written from the specifications, independently of the RTL. It has twelve runs,
+each selected by name. Each run ends with BENCH PASS or BENCH FAIL and has a
+watchdog, and all runs together take less than 40 seconds. The runs are listed
+below with the items of the design review record that each covers.
+
+===============  ===================================================================  ============
+Run              Drives and checks                                                    Items
+===============  ===================================================================  ============
+``workload``     ordered traffic on both streams, update enabled, short               7, 8, 9, 13
+                 integrations (close rounds included), then an idle window.
+                 Checks every beam sample and visibility, reports the rate
+                 and the beam latency as figures, checks no input stall at
+                 a close, gives the activity for power
+``dump_stall``   ``dump_ready`` low for long stretches across close rounds,           1
+                 update enabled. Checks that the second burst of k + 1 uses the
+                 weights derived from k, and that inputs stop only as allowed
+``update_off``   update disabled and no commits, then commits alone during            1
+                 traffic. Checks that the active set never changes without a
+                 commit and that a commit swaps at a burst boundary
+``beam_stall``   ``beam_ready`` low in patterns up to and past the 16 samples of      none
+                 a lane. Checks order, pairing of lanes and the input stop
+``malformed``    channels of 24 or more and of the other stream, vectors without      3, 15
+                 a burst start, a burst start before the 64th vector, a short
+                 burst followed by vectors of a later burst. Checks no hang,
+                 the sums of the well-formed bursts and both error counters up
+                 to their stop at 65,535
+``random``       random channel order, gaps and ready patterns on every port.         3, 13
+                 Checks every output against the model
+``core_reset``   ``rst_n`` alone at its minimum length in mid-traffic and in          2, 11, 18
+                 every cycle of a weight-store access, an access in the first
+                 cycle after release. Checks SLVERR, dropped accesses, the
+                 clear, zero caches and ``INT_LENGTH_ACTIVE`` of 16
+``axi_reset``    ``axi_rst_n`` alone at its minimum length in mid-traffic and in      2, 18, 19
+                 every cycle of a hand-over, an access in the first cycle after
+                 release. Checks that the core keeps its state and its working
+                 copy of the length, and that the registers return to reset
+``both_resets``  both resets at their minimum lengths, together and overlapping       2, 18
+                 at several offsets, in mid-traffic. Checks that the design
+                 comes up as after power-up. The gate-level runs of sign-off
+                 repeat it from random start states
+``registers``    every register, unaligned and unmapped addresses, strobes,           10, 16
+                 clamps, window reads and writes, commits and window writes
+                 during traffic, a commit pending at a close with the update
+                 enabled
+``saturation``   many integrations driving the weights into saturation,               12
+                 the beam sample wrapping at each ``BEAM_SHIFT``
+``restart``      RESTART during traffic, INT_LENGTH written during traffic            19
+                 without a restart, a closed channel dumped across a restart
+===============  ===================================================================  ============
+
+12.2 Own checks
+---------------
+
+The project's own scripts cover what the sign-off command does not measure.
+They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 66 12
+
+   * - Check
+     - What it does
+     - Items
+   * - ``MAC_UNITS`` = 12 run
+     - A short simulation of the partition alone with 12 units. It checks the
+       burst sums, the beam samples and the two-cycle gap of ``vec_ready``
+       against the reference model.
+     -
+   * - scan shift simulation
+     - Shifts a pattern through each of the 20 chains of the routed netlists
+       in ``shift`` and checks it at the chain's output after the chain's
+       length.
+     -
+   * - four-state reset run
+     - The simulator in four states from an unknown start. After both resets
+       at their minimum lengths, no output port may be unknown.
+     - 11
+   * - flat timing
+     - Reads the final netlists of both levels with the top's parasitics and
+       each partition's (``u_part0`` to ``u_part3``), and times both modes at
+       the slow and fast corners with the top's constraints and the limits of
+       sign-off.
+     - 6, 17
+   * - idle power
+     - Power of the final netlist over the workload's sustained and idle
+       windows. It fails above 15%.
+     -
+   * - floorplan check
+     - Holds the placed design and the flow's settings to the floorplan and
+       scan targets (partition utilization, empty channels, pin sides and
+       spacing, macro orientation, chain count, routing layers).
+     - 4
+
+A check that cannot run, or that meets a line it cannot read, fails.
+
+13. Sign-off plan
+=================
+
+Sign-off is the installed sign-off command, configured for each level. Each
+configuration includes the specification's limits for its level: the cell
+ceiling, the share of the IR drop, the routing layers and the clocks, and at
+the top the port budgets and the goals for throughput and latency. The
+partition's port budgets of section 9.10 stand in its own configuration. The
+levels are listed below.
+
+=============  ===================================================================================
+Level          Configuration
+=============  ===================================================================================
+partition      RTL and constraints of ``xbf_part``, modes ``func`` and ``shift``, the three
+               corners. Tested where it stands by the top's testbench, with the power of
+               ``u_part0``. IR drop 1.0% from its met4 pins
+top            all RTL, with the partition as a hardened block (LEF, GDS and one timing view
+               for each corner, each written in a session of its own) and the five SRAMs as
+               kit macros. ``clk`` and ``axi_clk`` declared related, the two reset ports
+               listed as asynchronous inputs into synchronizers, scan ports listed as
+               inserted with ``scan_en`` held at 0, the SRAM pins listed as macro pins,
+               5 mW for each SRAM, feed points at the met5 strap ends. IR drop 2.0%
+ECO            one configuration for the ECO partition and one for the top built with it,
+               with the same limits and a frozen table each
+=============  ===================================================================================
+
+The partition runs whole first, then the top, which needs the partition's pass
+on the same GDS and RTL. ``make signoff`` rebuilds every level from a clean
+checkout to GDS, the ECO included, runs the sign-off command on each and runs
+the project's own checks. The design is signed off when one such run gives
+SIGNOFF PASS at every level and the own checks pass. Until then each miss
+stands on the pending list with its figure. The timing checks in both modes at
+the slow and fast corners cover items 6, 14 and 17 of the design review record,
+and the macro, grid and IR checks of the top cover item 5.
+
+On every landing CI runs the sign-off command on the lock, the design and the
+bench, with mutants from the first landing whose bench passes and coverage from
+RTL freeze on. It runs the flow through global placement of the partition,
+which fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply, and the equivalence checker then proves
+that netlist equal to the RTL. CI also runs the early sign-off on each level
+and the floorplan check.
+
+Figures that rest on the typical-only SRAM views are marked as estimates
+wherever they are reported: the SRAM read paths, the top's timing through the
+SRAMs and the SRAM share of power and IR drop.
