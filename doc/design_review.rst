@@ -1,0 +1,195 @@
+==================================
+cowbridge-xbf design review record
+==================================
+
+1. Findings
+===========
+
+The plan was given to reviewers who had no part in it, with only the
+requirements and the plan, and each finding was fixed in the plan or is
+unavoidable under the requirements. The findings are listed below with the
+test or run that covers each one, items 15 to 19 coming from a second review of
+the same kind of the interface specification and the internal interfaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - With ``dump_ready`` low across a close round, a channel's active set
+       flips when its first burst of the next integration passes the beam
+       products stage, before the updater has written the shadow set.
+       Integration k + 1 then runs on the weights of k - 1 and the update is
+       lost. With the update disabled the active set alternates every
+       integration.
+     - serious
+     - A swap needs a complete shadow set (from the updater, or written by
+       software and committed) and a completed burst of index 0. The slice
+       holds the channel's next burst start until the load ends. Without a new
+       shadow set nothing swaps (Specification 3.11).
+     - ``dump_stall``, ``update_off``
+   * - 2
+     - In the weight-store hand-over, a reset of the register block alone
+       after an odd number of accesses makes the core repeat an access at
+       address 0. A core reset alone leaves the request pending, so a write
+       answered with SLVERR is carried out after the reset.
+     - serious
+     - Either reset clears the hand-over, the core reset reaches the register
+       block through its own synchronizer, and an access in flight at a core
+       reset ends with SLVERR and is never carried out later (Specification
+       3.13, 6).
+     - ``core_reset``, ``axi_reset``, ``both_resets``
+   * - 3
+     - A burst lock for each stream deadlocks when stream 0 holds partition 0
+       and stream 1 holds partition 1 while each head waits for the other's
+       partition. Two channels of one partition interleaved on one stream mix
+       their sums.
+     - serious
+     - Each stream feeds two partitions of its own (channels 0 to 11 and 12 to
+       23), so no slice waits for the other stream. A vector that does not
+       continue its partition's open burst is taken, dropped and counted
+       (Specification 3.1, 3.2).
+     - ``malformed``, ``random``
+   * - 4
+     - A band of 130 um above the partitions holds neither the 144 west pins
+       (about 200 um at two-track spacing) nor the long nets of its busiest
+       cut on its 191 met3 tracks.
+     - serious
+     - A band of about 300 um, with the stream pins at its height
+       (Specification 8.2).
+     - floorplan check, global-route overflow of the top
+   * - 5
+     - Banks turned by 90 degrees have their met4 ring bars parallel to the
+       top's met5 straps, so the grid meets them only by chance. Gaps of 60 um
+       between macros cannot hold the 107 macro pins and the read-capture
+       registers.
+     - serious
+     - Met5 straps laid in pairs on each bank's bars, 100 um between macros,
+       port 1 address pins facing the band (Specification 8.3, 8.5).
+     - macro and grid checks of sign-off, IR drop of the top
+   * - 6
+     - Truncation in the adder-tree stage leaves about 1 to 4 ns of slack at
+       the slow corner, and the ECO's rounding and saturation add about 3 ns
+       with no stage allowed.
+     - serious, estimated
+     - A separate output stage after the registered full sum, the beam sum fed
+       from the boundary register, six stages in all (Specification 3.6, 9.2,
+       11.2).
+     - slow-corner timing of the partition, flat timing of the ECO database
+   * - 7
+     - When the four partitions end their bursts together, the banks'
+       read-modify-write cycles coincide and the dump reads only in 56 of each
+       128 cycles, so the close round comes close to the deadline of the last
+       channel's restart.
+     - minor
+     - Dump reads use the free cycles of port 1, restart bursts write without
+       reading so port 1 is free for the second half of the round, and a late
+       restart waits in the partition's dump buffer, which covers 54 cycles
+       before the inputs would stop (Specification 9.4).
+     - ``workload`` with short integrations, no input stall at any close
+   * - 8
+     - The plan counted five beam stages and left one out.
+     - minor
+     - Counted again with the output stage, 6 of the 8 cycles allowed
+       (Specification 9.2).
+     - latency figure of ``workload``, held to 8 by a goal of sign-off
+   * - 9
+     - The sum port was planned at one sum a cycle, but a sum is two bank
+       words.
+     - minor
+     - One 15-bit word a cycle, 72 cycles a burst within the 128 available
+       (Specification 3.5, Interface specification 8).
+     - ``workload``
+   * - 10
+     - A software commit in mid-burst reloads the cache while the products
+       stage reads it, and a window write in the cycle in which a load reads
+       the same word leaves that word undefined.
+     - minor
+     - Commits swap like updates, at burst boundaries only. A window write
+       waits while port 1 reads the same word, and no word is accessed on
+       both ports in one cycle (Specification 3.10, 3.11).
+     - ``registers``
+   * - 11
+     - After reset the updater reads weight words that were never written, and
+       the caches hold nothing defined.
+     - minor
+     - Both weight sets are cleared after a core reset, the caches reset to
+       zero, and the update stays off until software enables it
+       (Specification 3.10, 6.2).
+     - four-state reset run, ``core_reset``
+   * - 12
+     - The update rule has no decay, and the arithmetic shift rounds negative
+       terms down, so the weights drift towards saturation over many
+       integrations.
+     - unavoidable
+     - The rule is required as it stands. The interface specification states
+       it (section 3.4), and software rescales the weights.
+     - ``saturation``
+   * - 13
+     - Full rate needs the corner-turn block to interleave the bursts of two
+       partitions beat by beat. A stream of 64 beats of one channel runs at
+       half rate, and buffering a whole burst would cost about 8,500
+       flip-flops.
+     - unavoidable
+     - The order is a requirement on the corner-turn block (Interface
+       specification 4.2), and any other order is served correctly at a lower
+       rate.
+     - ``workload`` for the rate, ``random`` for other orders
+   * - 14
+     - The SRAMs have only a typical view, so the half-cycle read path (about
+       5 ns of slack) and every figure that rests on the SRAMs are estimates.
+     - unavoidable
+     - No other view exists. The SRAMs are derated by 10%, and their figures
+       are marked as estimates (Specification 4.1, 13).
+     - timing runs of sign-off, figures marked as estimates
+   * - 15
+     - A short burst is completed with the vectors of a later burst of the same
+       channel, once the later burst start has been dropped, so the sums mix
+       two bursts.
+     - serious
+     - A burst start always opens a new burst. The open one is abandoned and
+       counted in ERR_ABANDON (Interface specification 4.3, Specification
+       3.2).
+     - ``malformed``
+   * - 16
+     - Software writes and commits a shadow set, and before the swap a close
+       with the update enabled computes the update from the active set into
+       the shadow set, which overwrites the committed weights.
+     - serious
+     - The base of the update is the shadow set when a commit is pending at
+       the close (Interface specification 3.4, Specification 3.11).
+     - ``registers``
+   * - 17
+     - The constraints derive ``axi_clk`` from ``clk`` at its own port, so the
+       timer sees no skew between the two clock ports, and a skew at the
+       boundary can break hold between the register block and the core.
+     - serious
+     - The skew at the ports is limited to 0.10 ns as an integration
+       requirement and added as uncertainty between the two clocks in both
+       modes in the constraints (Specification 10.1).
+     - timing runs of sign-off in both modes at the fast corner, flat timing
+   * - 18
+     - A reset asserted asynchronously in one domain changes signals that the
+       other domain samples as synchronous, such as the hand-over and the
+       status, between its clock edges.
+     - serious
+     - Both resets are synchronized on assertion as well as release, and the
+       minimum lengths include that delay (Interface specification 7.2,
+       Specification 6).
+     - ``core_reset``, ``axi_reset``, ``both_resets``, crossing check of
+       sign-off
+   * - 19
+     - A write of INT_LENGTH during traffic changes the length within running
+       integrations, so channels close at different counts. A reset of the
+       register block alone returns the length to 16 in the same way.
+     - serious
+     - The core uses a working copy of the length, loaded only by RESTART,
+       which clears all burst counters at burst boundaries. A reset of the
+       register block alone leaves the copy unchanged (Interface specification
+       6.4, 7.2, Specification 5).
+     - ``restart``, ``axi_reset``
