@@ -1,29 +1,29 @@
 # ============================================================================
-# floorplan.tcl : outline, partition and SRAM placement, rows and taps
+# floorplan.tcl : outline, partition and SRAM placement, scan cells, taps
 # ============================================================================
+source flow/common/open.tcl
+source flow/common/scan.tcl
 
-source [file dirname [file normalize [info script]]]/load.tcl
-
-set site        [[[ord::get_db] findMaster $tap_master] getSite]
-set site_width  [um [$site getWidth]]
-set row_height  [um [$site getHeight]]
+set block       [ord::get_db_block]
+set site_master [[[ord::get_db] findMaster $tap_cell] getSite]
+set site_width  [um [$site_master getWidth]]
+set row_height  [um [$site_master getHeight]]
 
 proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
+  expr {round($value / $step) * $step}
 }
 
 proc snap_down {value step} {
-  return [expr {floor($value / $step + 1e-6) * $step}]
+  expr {floor($value / $step + 1e-6) * $step}
 }
 
 proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-6) * $step}]
+  expr {ceil($value / $step - 1e-6) * $step}
 }
 
 # ----------------------------------------------------------------------------
 # outline
 # ----------------------------------------------------------------------------
-
 set partitions [instances_of $part_master]
 set banks      [instances_of $bank_master]
 set weights    [instances_of $weight_master]
@@ -47,7 +47,7 @@ set core_ly     $margin_y
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]] \
-  -site      $site_name
+  -site      $site
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 proc place_fixed {inst x y orient} {
@@ -59,7 +59,6 @@ proc place_fixed {inst x y orient} {
 # ----------------------------------------------------------------------------
 # partitions
 # ----------------------------------------------------------------------------
-
 set part_pitch [expr {$part_width + $partition_channel}]
 set part_x {}
 for {set p 0} {$p < 4} {incr p} {
@@ -71,14 +70,13 @@ for {set p 0} {$p < 4} {incr p} {
 # ----------------------------------------------------------------------------
 # macro row
 # ----------------------------------------------------------------------------
-
 set bank_width  [um [[[lindex $banks 0] getMaster] getHeight]]
 set bank_height [um [[[lindex $banks 0] getMaster] getWidth]]
 set wgt_width   [um [[[lindex $weights 0] getMaster] getWidth]]
 set wgt_height  [um [[[lindex $weights 0] getMaster] getHeight]]
 
 # Each SRAM's top edge is kept 0.8 to 1.5 um above a multiple of 6.9 um,
-# the offsets at which the macro pins routed; the row is moved by whole rows.
+# where the routes into SRAM pins closed. The row moves by whole rows.
 proc edge_clear {bottom height} {
   set offset [expr {fmod($bottom + $height, $::sram_edge_step)}]
   return [expr {$offset >= $::sram_edge_low && $offset <= $::sram_edge_high}]
@@ -98,12 +96,11 @@ proc row_bottom {target height} {
 }
 
 set macro_y  [row_bottom [expr {$core_ly + $part_height + $band_height}] $bank_height]
-set weight_y [row_bottom $macro_y $wgt_height]
-if {$weight_y < $macro_y} {
-  set weight_y [expr {$weight_y + [snap_up [expr {$macro_y - $weight_y}] $row_height]}]
-  while {![edge_clear $weight_y $wgt_height]} {
-    set weight_y [expr {$weight_y + $row_height}]
-  }
+# The weight store sits flush with the row's north edge, so that the room
+# below it widens the band where the slices and the dump unit meet.
+set weight_y [expr {$macro_y + [snap_down [expr {$bank_height - $wgt_height}] $row_height]}]
+while {![edge_clear $weight_y $wgt_height]} {
+  set weight_y [expr {$weight_y - $row_height}]
 }
 
 # weight store centred, banks over their partitions as far as it allows
@@ -131,7 +128,8 @@ if {[lindex $bank_x 0] < $core_lx || [lindex $bank_x 3] + $bank_width > $core_lx
   error "the macro row does not fit the core"
 }
 
-# A turned bank's origin lies at its lower left corner once placed.
+# A turned bank's origin is no longer its lower left corner, so the corner is
+# placed from the turned outline.
 for {set p 0} {$p < 4} {incr p} {
   set bank [lindex $banks $p]
   $bank setOrient $bank_orient
@@ -143,11 +141,16 @@ for {set p 0} {$p < 4} {incr p} {
 place_fixed [lindex $weights 0] $weight_x $weight_y $weight_orient
 
 # ----------------------------------------------------------------------------
+# scan cells
+# ----------------------------------------------------------------------------
+puts "scan: [replace_scan_flops $scan_enable] flip-flops replaced"
+puts "scan: [open_clock_gates_in_shift $scan_enable $tie_cells] clock gates opened in shift"
+
+# ----------------------------------------------------------------------------
 # rows and taps
 # ----------------------------------------------------------------------------
-
-# The partition row holds no top cells, so its rows go: no cells, taps or
-# rails in the 30 um channels between partitions.
+# The partition row holds no top cells. Its rows are removed, so that the
+# channels between partitions get no cells, taps or rails.
 set strip_top [dbu [expr {$core_ly + $part_height + $row_halo_y}]]
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] < $strip_top} {
@@ -157,7 +160,7 @@ foreach row [$block getRows] {
 
 tapcell \
   -distance        $tap_distance \
-  -tapcell_master  $tap_master \
+  -tapcell_master  $tap_cell \
   -halo_width_x    $row_halo_x \
   -halo_width_y    $row_halo_y \
   -row_min_width   $tap_distance
@@ -165,7 +168,6 @@ tapcell \
 # ----------------------------------------------------------------------------
 # report
 # ----------------------------------------------------------------------------
-
 puts [format "die          %.2f x %.2f um" $die_width $die_height]
 puts [format "core         %.2f %.2f %.2f %.2f um" $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]]
 puts [format "partition    %.2f x %.2f um" $part_width $part_height]
@@ -177,4 +179,4 @@ foreach inst [concat $partitions $banks $weights] {
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-write_stage 1_floorplan
+source flow/common/close.tcl

@@ -1,26 +1,24 @@
 # ============================================================================
 # grid.tcl : supply grid with met5 pairs on the turned banks' bars
 # ============================================================================
+source flow/common/open.tcl
 
-set stage_input $::env(RESULTS_DIR)/1_floorplan.odb
-source [file dirname [file normalize [info script]]]/load.tcl
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # supply nets
 # ----------------------------------------------------------------------------
-
-add_global_connection -net $supply_power  -inst_pattern .* -pin_pattern {^(VPWR|VPB|VDD|vccd1)$} -power
-add_global_connection -net $supply_ground -inst_pattern .* -pin_pattern {^(VGND|VNB|VSS|vssd1)$} -ground
+add_global_connection -net $power_net  -inst_pattern .* -pin_pattern {^(VPWR|VPB|VDD|vccd1)$} -power
+add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^(VGND|VNB|VSS|vssd1)$} -ground
 global_connect
-set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # ----------------------------------------------------------------------------
 # bank ring bars
 # ----------------------------------------------------------------------------
-
-# After the turn a bank's four met4 bars run parallel to met5: from south to
-# north ground, power, power, ground. All banks share one row, so two met5
-# strap pairs per period, one starting at each bar pair, lie on the bars.
+# After the turn a bank's four met4 bars run parallel to met5, ground, power,
+# power and ground from south to north. All banks share one row, so two met5
+# strap pairs a period, one starting at each pair of bars, lie on the bars.
 set bank [lindex [instances_of $bank_master] 0]
 set transform [$bank getTransform]
 set bars {}
@@ -62,9 +60,8 @@ set north_offset [expr {fmod($north_bar - $core_bottom, $pair_pitch) + $bar_widt
 # ----------------------------------------------------------------------------
 # core grid
 # ----------------------------------------------------------------------------
-
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -offset $met4_offset
 add_pdn_stripe -grid core -layer met5 -width $bar_width -spacing $bar_gap -pitch $pair_pitch \
   -offset $south_offset -starts_with GROUND -extend_to_boundary
@@ -82,12 +79,11 @@ pdngen -dont_add_pins
 # ----------------------------------------------------------------------------
 # feed points
 # ----------------------------------------------------------------------------
-
 # The block is fed at the ends of its met5 straps on the west and east edges.
 set die_right [[$block getDieArea] xMax]
 set feed      [dbu $feed_length]
 set met5      [[ord::get_db_tech] findLayer met5]
-foreach net_name [list $supply_power $supply_ground] {
+foreach net_name [list $power_net $ground_net] {
   set net   [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType [$net getSigType]
@@ -113,4 +109,4 @@ foreach net_name [list $supply_power $supply_ground] {
 puts [format "met5 pairs   width %.2f gap %.2f pitch %.2f, south offset %.2f, north offset %.2f" \
   $bar_width $bar_gap $pair_pitch $south_offset $north_offset]
 
-write_stage 2_grid
+source flow/common/close.tcl

@@ -1,0 +1,100 @@
+# ============================================================================
+# setup.tcl : top layout settings
+# ============================================================================
+set sdc_file            constraints/xbf_top.func.sdc
+set test_inputs         {scan_en test_mode}
+set macro_lefs          $::env(TOP_MACRO_LEFS)
+set macro_libs          $::env(TOP_MACRO_LIBS)
+set tie_cells           {sky130_fd_sc_hd__conb_1}
+
+# ----------------------------------------------------------------------------
+# masters
+# ----------------------------------------------------------------------------
+set part_master         xbf_part
+set bank_master         sky130_sram_2kbyte_1rw1r_32x512_8
+set weight_master       sky130_sram_1kbyte_1rw1r_32x256_8
+set site                unithd
+
+# Instances come in the order of the first number in their names, so that
+# u_part2 and u_bank2.u_ram.u_macro both come third.
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      regexp {(\d+)} [$inst getName] -> index
+      lappend found [list [expr {[info exists index] ? $index : 0}] $inst]
+      unset -nocomplain index
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ----------------------------------------------------------------------------
+# floorplan
+# ----------------------------------------------------------------------------
+set aspect_ratio        1.5
+set core_margin         40.0
+set partition_channel   30.0
+set band_height         300.0
+set macro_gap           100.0
+set row_halo_x          4.0
+set row_halo_y          2.72
+
+# SRAM top edges sit 0.8 to 1.5 um above a multiple of 6.9 um
+set sram_edge_step      6.9
+set sram_edge_low       0.8
+set sram_edge_high      1.5
+
+set bank_orient         R270
+set weight_orient       MX
+
+set tap_cell            sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance        14
+
+# ----------------------------------------------------------------------------
+# pins
+# ----------------------------------------------------------------------------
+set pin_layer_hor       met3
+set pin_layer_ver       met2
+set pin_spacing_tracks  2
+set pins_west           {vec0_* vec1_*}
+set pins_east           {beam_* dump_*}
+
+# ----------------------------------------------------------------------------
+# power grid
+# ----------------------------------------------------------------------------
+set power_net           VPWR
+set ground_net          VGND
+set rail_width          0.48
+set met4_width          1.60
+set met4_pitch          27.14
+set met4_offset         13.57
+set met5_pitch          54.40
+set feed_length         2.0
+
+# ----------------------------------------------------------------------------
+# scan and placement
+# ----------------------------------------------------------------------------
+set scan_chains         4
+set scan_enable         scan_en
+set scan_input          scan_in
+set scan_output         scan_out
+set scan_columns        2
+set scan_tail_exclude   {*stages\[0\]*}
+
+set place_density       0.60
+set mouth_depth         20.0
+set routing_layers      met1-met5
+set clock_layers        met3-met5
+
+# Long nets of the top run mostly on met3 and above.
+set signal_wire_layer   met3
+set clock_wire_layer    met4
