@@ -1,0 +1,43 @@
+# ============================================================================
+# place.tcl : global placement of the top logic and scan stitching
+# ============================================================================
+source flow/common/open.tcl
+source flow/common/scan.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# channel mouths
+# ----------------------------------------------------------------------------
+# The placer fills the mouths of the channels between SRAMs, and the routes
+# into the channels then overflow there. Soft blockages keep global placement
+# out of each mouth, while repair and legalization may still use it.
+set core  [$block getCoreArea]
+set walls [list [list [$core xMin] [$core xMin] [$core yMin] [$core yMax]]]
+foreach inst [concat [instances_of $bank_master] [instances_of $weight_master]] {
+  set box [$inst getBBox]
+  lappend walls [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+lappend walls [list [$core xMax] [$core xMax] [$core yMin] [$core yMax]]
+set walls [lsort -integer -index 0 $walls]
+
+set depth [dbu $mouth_depth]
+for {set i 1} {$i < [llength $walls]} {incr i} {
+  lassign [lindex $walls $i-1] - left_x left_bottom left_top
+  lassign [lindex $walls $i] right_x - right_bottom right_top
+  set bottom [expr {max($left_bottom, $right_bottom)}]
+  set top    [expr {min($left_top, $right_top)}]
+  foreach mouth [list $bottom $top] {
+    if {$mouth > [$core yMin] && $mouth < [$core yMax]} {
+      set blockage [odb::dbBlockage_create $block $left_x [expr {$mouth - $depth}] $right_x [expr {$mouth + $depth}]]
+      $blockage setSoft
+    }
+  }
+}
+
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+puts "scan: chains of [stitch_scan_chains $scan_chains $scan_input $scan_output $scan_tail_exclude $scan_columns] flip-flops"
+
+source flow/common/close.tcl
