@@ -409,9 +409,9 @@ involve the reference station r it forms the correction D of station s
 result. The entry waits in a queue of four. For each entry the updater reads
 the base word (the shadow set if ``base_is_shadow``, the active set otherwise)
 on port 0, adds the term with saturation to 8 bits and writes station s's half
-of the shadow word with a byte mask three cycles later. A read is issued only
-in a cycle without such a write, so each update takes two port cycles. After
-the eighth station it sets ``shadow_ready`` and clears ``update_pending``.
+of the shadow word with a byte mask three cycles later. A read starts only in a
+cycle without such a write, so each update takes two port cycles. After the
+eighth station it sets ``shadow_ready`` and clears ``update_pending``.
 
 ``snoop_ready`` is a register that means one more visibility may come. The
 updater takes visibilities that give no entry at one a cycle, and holds the
