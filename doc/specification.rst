@@ -313,9 +313,9 @@ When word 71 of a burst with ``tag[1]`` high has been written, the channel is
 closed and queued for its dump in a FIFO of channels, in close order. The dump
 reads the closed channel's words 2b and 2b + 1 on port 1 in the cycles that
 read-modify-write leaves free, and read-modify-write always has priority. Each
-completed visibility goes into an output FIFO of two visibilities, with its
-local channel and baseline. Room in the FIFO is reserved when the real word is
-read, so no read is lost.
+completed visibility is loaded into the bank's output register, with its local
+channel and baseline. The imaginary word is read only when that register will
+be free for it two cycles later, so no read is lost.
 
 No word is read on one port in the cycle in which the other port writes it.
 Read-modify-write reads word w while it writes word w - 2 of the same burst,
@@ -324,12 +324,12 @@ has ended.
 
 The bank has a root clock gate, which also gates the SRAM's two clock pins. Its
 enable is ``sum_valid`` or the controller's registered busy state (input
-buffer, pipeline, queued channels or output FIFO not empty).
+buffer, pipeline, queued channels or output register not empty).
 
 3.9 Dump unit
 -------------
 
-The dump unit takes visibilities from the four banks' output FIFOs in round
+The dump unit takes visibilities from the four banks' output registers in round
 robin, starting after the bank served last. It takes one only in a cycle in
 which the updater's registered ``snoop_ready`` is high and its own output
 register has room, and it shows that visibility to the updater in the same
@@ -673,7 +673,7 @@ partition root    all partition registers     ``vec_valid``, ``wgt_valid``, ``rs
                                               broadcast stage, dump buffer, cache write,
                                               beam stages)
 bank root         bank controller and both    ``sum_valid`` or busy (input buffer,
-                  SRAM clock pins             pipeline, queued channels, output FIFO)
+                  SRAM clock pins             pipeline, queued channels, output register)
 ================  ==========================  ===============================================
 
 Each term that can start work enters the enable combinationally, and the busy
@@ -945,12 +945,12 @@ With the update disabled the round proceeds as follows.
 
 - From E + 72 to E + 768 the close bursts use port 1 for 72 of each 128 cycles.
   In each period the dump port takes up to 56 visibilities in the 56 free
-  cycles, and 8 more from the banks' output FIFOs (4 x 2) during the busy
-  cycles, so 6 x 64 = 384 visibilities leave by E + 768.
+  cycles, and 4 more from the banks' output registers during the busy cycles,
+  so 6 x 60 = 360 visibilities leave by E + 768.
 - From E + 768 the restart bursts write without reading, port 1 is free, and
-  the dump port limits. The other 480 visibilities leave by E + 768 + 480 = E +
-  1,248.
-- The last channel's dump ends about 160 cycles before its deadline.
+  the dump port limits. The other 504 visibilities leave by E + 768 + 504 = E +
+  1,272.
+- The last channel's dump ends about 130 cycles before its deadline.
 
 With the update enabled the updater takes a visibility that involves the
 reference station at most every second cycle, with a queue of four. A channel
@@ -958,21 +958,21 @@ has 8 such visibilities in 36, and all four banks reach them at about the same
 time, so runs of up to 32 come in a row. The dump then slows to about one
 visibility in two cycles for those runs, which adds about 28 cycles to each of
 the six rounds of channels, about 170 cycles in all. The last dump can then end
-up to about 10 cycles after its deadline, at the worst reference station.
+up to about 40 cycles after its deadline, at the worst reference station.
 
 A restart write that waits keeps its sums in the partition's dump buffer. The
 partition stops taking vectors only when its next burst holds 63 vectors and
 the buffer is still not empty. The buffer then needs 72 cycles to drain, so the
 bank must start on it within 126 - 72 = 54 cycles of the restart burst's end. A
-wait of about 10 cycles is within this, so a close round does not stop ordered
-traffic. The dump port carries 864 visibilities in about 1,340 cycles of each
-integration, and at ``INT_LENGTH`` = 2 (1,536 cycles) that is 56% of its
-cycles.
+wait of up to about 40 cycles is within this, so a close round does not stop
+ordered traffic, with about 15 cycles to spare in the worst case. The dump port
+carries 864 visibilities in about 1,370 cycles of each integration, and at
+``INT_LENGTH`` = 2 (1,536 cycles) that is 56% of its cycles.
 
 9.5 Weight feedback timing
 --------------------------
 
-The last channel of a close round finishes its dump at about E + 1,420 with the
+The last channel of a close round finishes its dump at about E + 1,450 with the
 update enabled, and the updater's last write follows within a few cycles. That
 channel's index-0 burst ends at E + 1,408 and arms the swap. The four words are
 loaded in about 8 cycles once the shadow set is ready, and the channel's second
@@ -1007,10 +1007,10 @@ Top register group                                          Flip-flops
 west skid buffers (2 x 2 x 71) and error counters           350
 slices (open burst, 6 x 16-bit indices, arming)             450
 merger (2 x 16 x 22, output register, credits)              800
-bank controllers (input buffer, pipeline, output FIFO)      4 x 400
+bank controllers (input buffer, pipeline, output register)  4 x 320
 dump unit, weight store control and updater                 550
 register block, hand-over and resets                        350
-total                                                       about 4,100
+total                                                       about 3,800
 ==========================================================  ============
 
 With a margin for growth, the estimates use 3,800 flip-flops for a partition
