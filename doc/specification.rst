@@ -289,11 +289,11 @@ sample of each lane.
 
 Each lane has 16 credits. The west stage sends a vector to a partition only if
 the vector's lane has a credit, and takes the credit with the transfer. A
-credit returns when the lane's sample leaves the output register. Samples in
-flight and waiting therefore stay at 16 a lane or fewer, and the FIFO cannot
-overflow. At full rate with ``beam_ready`` high a credit returns 5 cycles after
-it was taken, so at most 5 or 6 credits a lane are in use and the credits do
-not slow ordered traffic.
+credit returns, through a register, when the lane's sample leaves the output
+register. Samples in flight and waiting therefore stay at 16 a lane or fewer,
+and the FIFO cannot overflow. At full rate with ``beam_ready`` high a credit is
+back 6 cycles after it was taken, so at most 7 credits a lane are in use and
+the credits do not slow ordered traffic.
 
 3.8 Visibility banks
 --------------------
@@ -884,11 +884,11 @@ section 4.2). With ``MAC_UNITS`` = 12 a partition takes one vector every three
 cycles, and the design takes 4/3 vectors a cycle, or 107 M vectors/s.
 
 In ordered traffic no other limit acts. The sum port needs 72 of 128 cycles
-(section 9.3), the beam credits stay below 6 of 16 (section 3.7), the swap hold
-does not act (section 9.5) and a close round causes no input stall (section
-9.4). The workload measures the rate over a window that includes close rounds,
-and a goal of the sign-off limits requires at least 160 M vectors/s. The
-measured rate is in the run table.
+(section 9.3), the beam credits in use stay at 7 of 16 or fewer (section 3.7),
+the swap hold does not act (section 9.5) and a close round causes no input
+stall (section 9.4). The workload measures the rate over a window that includes
+close rounds, and a goal of the sign-off limits requires at least 160 M
+vectors/s. The measured rate is in the run table.
 
 9.2 Beam latency
 ----------------
