@@ -50,25 +50,29 @@ module xbf_slice #(
 
   // burst index of each channel
   logic [15:0] burst_index [6];
-  logic [5:0]  index_zero;
-  logic [5:0]  index_last;
   logic [5:0]  armed;
 
+  // state of the head's channel
+  logic [15:0] head_index;
+  logic        hold;
+
   always_comb begin
+    head_index = 16'd0;
+    hold       = 1'b0;
     for (int k = 0; k < 6; k++) begin
-      index_zero[k] = (burst_index[k] == 16'd0);
-      index_last[k] = (burst_index[k] >= int_length_last);
+      if (head_local == 3'(k)) begin
+        head_index = burst_index[k];
+        hold       = armed[k] & swap_due[k];
+      end
     end
   end
 
   // drop and hold rules
   logic continues;
-  logic hold;
   logic restart_now;
   logic burst_end;
 
   assign continues   = open_valid & (head_local == open_channel);
-  assign hold        = armed[head_local] & swap_due[head_local];
   assign restart_now = restart_req & ~open_valid;
 
   assign vec_valid   = head_valid & credit_ok & (head_first ? ~hold : continues);
@@ -86,8 +90,8 @@ module xbf_slice #(
 
   // A restart taken in this cycle clears the counters first, so a burst
   // starting in the same cycle is already index 0.
-  assign vec_tag[0]  = restart_now | index_zero[head_local];
-  assign vec_tag[1]  = ~restart_now & index_last[head_local];
+  assign vec_tag[0]  = restart_now | (head_index == 16'd0);
+  assign vec_tag[1]  = ~restart_now & (head_index >= int_length_last);
 
   // burst tracking
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,7 +111,12 @@ module xbf_slice #(
     end
   end
 
-  // burst counters and hold arming
+  // burst counters and hold arming, the head's channel being the open one
+  // at a burst end
+  logic [15:0] next_index;
+
+  assign next_index = open_tag[1] ? 16'd0 : head_index + 16'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 6; k++) begin
@@ -119,7 +128,7 @@ module xbf_slice #(
         if (restart_now) begin
           burst_index[k] <= 16'd0;
         end else if (burst_end && (open_channel == 3'(k))) begin
-          burst_index[k] <= open_tag[1] ? 16'd0 : burst_index[k] + 16'd1;
+          burst_index[k] <= next_index;
         end
         if (!swap_due[k]) begin
           armed[k] <= 1'b0;
