@@ -24,10 +24,8 @@ module xbf_bank (
   output logic [31:0] out_im
 );
 
-  localparam int         SKID_WIDTH   = 30;
-  localparam int         VIS_WIDTH    = 73;
-  localparam logic [6:0] LAST_WORD    = 7'd71;
-  localparam logic [1:0] OUT_ENTRIES  = 2'd2;
+  localparam int         SKID_WIDTH = 30;
+  localparam logic [6:0] LAST_WORD  = 7'd71;
 
   function automatic logic [8:0] word_address(input logic [2:0] channel, input logic [6:0] word);
     word_address = {channel, 6'd0} + {3'd0, channel, 3'd0} + {2'd0, word};
@@ -86,20 +84,32 @@ module xbf_bank (
   // A closed channel takes no sums until its dump has read every word, so
   // the dump never reads a word that port 0 writes in the same cycle.
   logic [5:0] pending;
+  logic       head_pending;
   logic       rmw_read;
 
-  assign head_pop = head_valid & ~pending[head_channel];
+  always_comb begin
+    head_pending = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      if (head_channel == 3'(k)) begin
+        head_pending = pending[k];
+      end
+    end
+  end
+
+  assign head_pop = head_valid & ~head_pending;
   assign rmw_read = head_pop & ~head_tag[0];
 
   // dump reads in the cycles left free
   logic       close_valid;
   logic [2:0] close_channel;
   logic [6:0] dump_word;
-  logic [1:0] reserved;
+  logic       imag_ahead;
   logic       dump_read;
   logic       dump_done;
 
-  assign dump_read = close_valid & ~rmw_read & (dump_word[0] | (reserved != OUT_ENTRIES));
+  // The imaginary word is read only when the output register will be free
+  // for it two cycles later: empty now, with no other imaginary word ahead.
+  assign dump_read = close_valid & ~rmw_read & (~dump_word[0] | (~out_valid & ~imag_ahead));
   assign dump_done = dump_read & (dump_word == LAST_WORD);
 
   // ==========================================================================
@@ -168,9 +178,31 @@ module xbf_bank (
   end
 
   // burst index 0 writes the sum, every other burst adds it
-  assign p0_enable  = rmw_valid[1];
-  assign p0_address = rmw_address[1];
-  assign p0_wdata   = (rmw_restart[1] ? 32'd0 : read_data) + {{17{rmw_data[1][14]}}, rmw_data[1]};
+  logic        write_valid;
+  logic [8:0]  write_address;
+  logic [31:0] write_data;
+  logic        write_close;
+  logic [2:0]  write_channel;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= rmw_valid[1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    write_address <= rmw_address[1];
+    write_data    <= (rmw_restart[1] ? 32'd0 : read_data) + {{17{rmw_data[1][14]}}, rmw_data[1]};
+    write_close   <= rmw_close[1];
+    write_channel <= rmw_channel[1];
+  end
+
+  // port 0 driven from registers
+  assign p0_enable  = write_valid;
+  assign p0_address = write_address;
+  assign p0_wdata   = write_data;
 
   // ==========================================================================
   // Closed channels
@@ -198,8 +230,8 @@ module xbf_bank (
   ) u_close_fifo (
     .clk        (gated_clk),
     .rst_n      (rst_n),
-    .push       (rmw_valid[1] & rmw_close[1]),
-    .push_data  (rmw_channel[1]),
+    .push       (write_valid & write_close),
+    .push_data  (write_channel),
     .head_valid (close_valid),
     .pop        (dump_done),
     .head_data  (close_channel)
@@ -228,6 +260,8 @@ module xbf_bank (
     end
   end
 
+  assign imag_ahead = (dump_valid[0] & dump_imag[0]) | (dump_valid[1] & dump_imag[1]);
+
   always_ff @(posedge gated_clk) begin
     dump_imag[0]     <= dump_word[0];
     dump_baseline[0] <= dump_word[6:1];
@@ -246,44 +280,38 @@ module xbf_bank (
     end
   end
 
-  // Room for a visibility is reserved when its real word is read, so the
-  // output buffer never overflows.
+  // output register
+  logic out_load;
+
+  assign out_load = dump_valid[1] & dump_imag[1];
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved <= 2'd0;
-    end else if (dump_read && !dump_word[0] && !out_take) begin
-      reserved <= reserved + 2'd1;
-    end else if (out_take && !(dump_read && !dump_word[0])) begin
-      reserved <= reserved - 2'd1;
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= 1'b1;
+    end else if (out_take) begin
+      out_valid <= 1'b0;
     end
   end
 
-  logic [VIS_WIDTH-1:0] out_head;
-
-  xbf_fifo #(
-    .WIDTH      (VIS_WIDTH),
-    .ADDR_WIDTH (1)
-  ) u_out_fifo (
-    .clk        (gated_clk),
-    .rst_n      (rst_n),
-    .push       (dump_valid[1] & dump_imag[1]),
-    .push_data  ({dump_channel[1], dump_baseline[1], real_part, read_data}),
-    .head_valid (out_valid),
-    .pop        (out_take),
-    .head_data  (out_head)
-  );
-
-  assign out_channel  = out_head[72:70];
-  assign out_baseline = out_head[69:64];
-  assign out_re       = out_head[63:32];
-  assign out_im       = out_head[31:0];
+  always_ff @(posedge gated_clk) begin
+    if (out_load) begin
+      out_channel  <= dump_channel[1];
+      out_baseline <= dump_baseline[1];
+      out_re       <= real_part;
+      out_im       <= read_data;
+    end
+  end
 
   // ==========================================================================
   // Clock enable
   // ==========================================================================
 
-  assign busy = ~sum_ready | head_valid | (|rmw_valid) | close_valid | (|dump_valid) | out_valid;
+  assign busy = ~sum_ready | head_valid | (|rmw_valid) | write_valid | close_valid | (|dump_valid) | out_valid;
 
+  a_out_free : assert property (@(posedge gated_clk) disable iff (!rst_n)
+    out_load |-> !out_valid);
   a_port_conflict : assert property (@(posedge gated_clk) disable iff (!rst_n)
     !(p0_enable && (rmw_read || dump_read) && (p0_address == p1_address)));
 
