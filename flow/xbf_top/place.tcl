@@ -40,4 +40,7 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 
 puts "scan: chains of [stitch_scan_chains $scan_chains $scan_input $scan_output $scan_tail_exclude $scan_columns] flip-flops"
 
+# the scan output buffers join the supply nets
+global_connect
+
 source flow/common/close.tcl

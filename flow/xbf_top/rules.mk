@@ -26,14 +26,22 @@ export TOP_MACRO_LEFS TOP_MACRO_LIBS
 # ----------------------------------------------------------------------------
 # Synthesis leaves the partitions as black boxes.
 $(TOP_DIR)/synth.v: export SYNTH_BLACKBOXES = xbf_part
-$(eval $(call synthesis_stage,xbf_top,$(RTL),$(TOP_SDC),,$(SRAM_LIBS)))
+$(eval $(call synthesis_stage,xbf_top,$(TOP_SDC),,$(SRAM_LIBS)))
 
-$(eval $(call layout_stage,xbf_top,1_floorplan,$(TOP_DIR)/synth.v,flow/xbf_top/floorplan.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,xbf_top,1_floorplan,$(TOP_DIR)/synth.v,flow/xbf_top/floorplan.tcl,flow/common/scan.tcl $(TOP_VIEWS)))
 $(eval $(call layout_stage,xbf_top,2_grid,$(TOP_DIR)/1_floorplan.odb,flow/xbf_top/grid.tcl,$(TOP_VIEWS)))
 $(eval $(call layout_stage,xbf_top,3_pins,$(TOP_DIR)/2_grid.odb,flow/xbf_top/pins.tcl,$(TOP_VIEWS)))
-$(eval $(call layout_stage,xbf_top,4_place,$(TOP_DIR)/3_pins.odb,flow/xbf_top/place.tcl,$(TOP_VIEWS)))
-$(eval $(call layout_stage,xbf_top,5_resize,$(TOP_DIR)/4_place.odb,flow/xbf_top/resize.tcl,$(TOP_VIEWS)))
-$(eval $(call layout_stage,xbf_top,6_detail,$(TOP_DIR)/5_resize.odb,flow/xbf_top/detail.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,xbf_top,4_place,$(TOP_DIR)/3_pins.odb,flow/xbf_top/place.tcl,flow/common/scan.tcl $(TOP_VIEWS)))
+$(eval $(call layout_stage,xbf_top,5_resize,$(TOP_DIR)/4_place.odb,flow/common/resize.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,xbf_top,6_detail,$(TOP_DIR)/5_resize.odb,flow/common/detail.tcl,$(TOP_VIEWS)))
+$(eval $(call stage_checks,xbf_top,6_detail,))
+
+# utilization and a trial route of the placed top
+$(TOP_DIR)/6_detail.report: $(TOP_DIR)/6_detail.odb flow/xbf_top/report.tcl
+	DESIGN=xbf_top STAGE=6_detail STAGE_INPUT=$< RESULTS=$(TOP_DIR) \
+	  $(PNR) flow/xbf_top/report.tcl > $@.log 2>&1 || (tail -30 $@.log; false)
+	@grep -E '^placement:|GRT-0096|GRT-9011' $@.log
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # pictures
@@ -48,7 +56,7 @@ TOP_PICTURES = $(foreach stage,1_floorplan 2_grid 6_detail,$(TOP_DIR)/$(stage).p
 
 $(TOP_DIR)/6_detail.png: export PICTURE_CONGESTION = 1
 
-.PHONY: top-synth top-floorplan top-grid top-pins top-place top-resize top-detail top-pictures clean-top
+.PHONY: top-synth top-floorplan top-grid top-pins top-place top-resize top-detail top-checks top-report top-pictures clean-top
 top-synth:     $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-grid:      $(TOP_DIR)/2_grid.odb
@@ -56,6 +64,8 @@ top-pins:      $(TOP_DIR)/3_pins.odb
 top-place:     $(TOP_DIR)/4_place.odb
 top-resize:    $(TOP_DIR)/5_resize.odb
 top-detail:    $(TOP_DIR)/6_detail.odb
+top-checks:    $(TOP_DIR)/6_detail.checked
+top-report:    $(TOP_DIR)/6_detail.report
 top-pictures:  $(TOP_PICTURES)
 
 clean-top:

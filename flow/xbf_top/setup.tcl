@@ -91,6 +91,7 @@ set scan_columns        2
 set scan_tail_exclude   {*stages\[0\]*}
 
 set place_density       0.60
+set setup_margin        0.05
 set mouth_depth         20.0
 set routing_layers      met1-met5
 set clock_layers        met3-met5

@@ -1,30 +1,16 @@
 # ============================================================================
-# detail.tcl : legal placement, timing, utilization and trial routing
+# report.tcl : placement utilization and a trial route of the placed top
 # ============================================================================
 source flow/common/open.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-# Beside some cells a tie cell breaks a poly rule, so it keeps a site free.
-set_placement_padding -masters $tie_cells -left 1 -right 1
-detailed_placement
-optimize_mirroring
-check_placement
-
-source flow/common/close.tcl
-
 # ----------------------------------------------------------------------------
-# reports
+# utilization
 # ----------------------------------------------------------------------------
-set report $results/$stage.timing.rpt
-estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-
-# Cells other than taps over the sites of the rows
-set cell_area 0.0
+# cells other than taps, over the sites of the rows
+set cell_area  0.0
 set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -41,5 +27,7 @@ foreach row [$block getRows] {
 puts [format "placement: %d cells, %.0f um2 in %.0f um2 of rows, %.1f%%" \
   $cell_count $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
 
-# congestion of a trial global route
+# ----------------------------------------------------------------------------
+# trial route
+# ----------------------------------------------------------------------------
 global_route -allow_congestion -verbose -congestion_report_file $results/$stage.congestion.rpt
