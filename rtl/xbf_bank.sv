@@ -310,9 +310,9 @@ module xbf_bank (
 
   assign busy = ~sum_ready | head_valid | (|rmw_valid) | write_valid | close_valid | (|dump_valid) | out_valid;
 
-  a_out_free : assert property (@(posedge gated_clk) disable iff (!rst_n)
+  a_out_free : assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1)
     out_load |-> !out_valid);
-  a_port_conflict : assert property (@(posedge gated_clk) disable iff (!rst_n)
+  a_port_conflict : assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1)
     !(p0_enable && (rmw_read || dump_read) && (p0_address == p1_address)));
 
 endmodule

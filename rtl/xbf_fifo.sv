@@ -49,9 +49,9 @@ module xbf_fifo #(
   end
 
   // usage checks
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> (write_pointer - read_pointer) != DEPTH[ADDR_WIDTH:0] || pop);
-  a_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

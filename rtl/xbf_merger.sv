@@ -73,7 +73,7 @@ module xbf_merger (
     assign lane_valid_next[l] = waiting | arrive_valid;
     assign channel[l]         = 5'(12 * l) + (sample[l][19] ? 5'd6 : 5'd0) + 5'(sample[l][18:16]);
 
-    a_one_arrival : assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_arrival : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(part_valid[2*l] && part_valid[2*l+1]));
 
   end

@@ -129,7 +129,7 @@ module xbf_west #(
     end
   end
 
-  a_credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= CREDITS);
 
 endmodule
