@@ -411,7 +411,7 @@ which must see it before the core leaves reset.
 
 With ``test_mode`` high the reset synchronizers are bypassed. With
 ``scan_en`` high every flip-flop shifts along its chain. Chains 0 to 3 lie in
-the top, and chains 4p to 4p+3 in partition p. In the RTL ``scan_out`` is
+the top, and chains 4p+4 to 4p+7 in partition p (0 to 3). In the RTL ``scan_out`` is
 driven low; the chains are stitched during layout.
 
 8. Partition ports

@@ -641,8 +641,8 @@ Chains      Level        Ports                      Flip-flops a chain
 ==========  ===========  =========================  ===================
 0 to 3      top          ``scan_in[3:0]``,          about 1,030
                          ``scan_out[3:0]``
-4p to 4p+3  partition p  ``scan_in[4p+3:4p]``,      about 950
-                         ``scan_out[4p+3:4p]``
+4p+4 to     partition p  ``scan_in[4p+7:4p+4]``,    about 950
+4p+7                     ``scan_out[4p+7:4p+4]``
 ==========  ===========  =========================  ===================
 
 The RTL declares the scan ports and drives ``scan_out`` low. The flow swaps the
