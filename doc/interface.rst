@@ -219,12 +219,22 @@ beam_first        out   2      bit l: the sample's vector was a burst start
 ================  ====  =====  ===============================================
 
 The fields of a lane without a sample are zero. The samples of one lane leave
-in the order of their vectors. With ``beam_ready`` high, a sample leaves
-exactly 6 cycles after its vector's transfer at the input, so samples of the
-two streams taken in the same cycle share a beat. When ``beam_ready`` is
-low, samples wait in a buffer of 16 per lane, and the inputs stop taking
-vectors once the samples in flight would fill it. A beat then carries the
-oldest waiting sample of each lane.
+in the order of their vectors. Each stream has a two-entry skid buffer at its
+input. With ``beam_ready`` high, a vector that leaves the skid buffer in the
+cycle after its transfer gives its sample exactly 6 cycles after that
+transfer, so in the order of section 4.2 samples of the two streams taken in
+the same cycle share a beat. A vector that waits in the skid buffer (its
+partition took a vector in the previous cycle, its burst start is held for a
+swap, or its lane has no credit) leaves later by the cycles it waited.
+
+Each lane has 16 credits. A vector takes one when it leaves the skid buffer
+for a partition, and the credit returns when its sample leaves the beam port.
+At most 16 samples of a lane are therefore between the skid buffer and the
+beam port, and at most 18 between the input port and the beam port. While
+``beam_ready`` is low the beat on the port stays unchanged, samples wait in a
+buffer of 16 per lane behind it, and a vector without a credit waits in the
+skid buffer. A sample that arrives while the port holds a beat goes into the
+next beat, which carries the oldest waiting sample of each lane.
 
 5.2 Visibility dump
 -------------------
