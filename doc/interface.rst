@@ -399,8 +399,8 @@ Reset      Minimum    Effect of this reset alone
 rst_n      16 ``clk`` the core: streams, partitions, banks, dump, weight
            cycles     store control and updater. Open bursts, sums,
                       pending dumps and due swaps are lost. The beam and
-                      dump ports and ``vec*_ready`` go low two cycles
-                      after the port falls. Register values are kept.
+                      dump ports and ``vec*_ready`` go low two to three
+                      cycles after the port falls. Register values are kept.
                       After release, the weight store clears both sets
                       (192 cycles) and the caches start at zero; the
                       working copy of INT_LENGTH returns to 16.
