@@ -1,0 +1,167 @@
+# ============================================================================
+# Makefile : synthesis, layout and checks of cowbridge-xbf
+# ============================================================================
+BUILD_DIR ?= build
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# kit
+# ----------------------------------------------------------------------------
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+LIB_DIR       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LIB_SLOW      = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST      = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL   = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS         = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_DIR       = $(BUILD_DIR)/kit
+
+export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST
+
+RTL           = $(sort $(wildcard rtl/*.sv))
+FLOW_BASE     = flow/common/open.tcl flow/common/close.tcl
+
+STAMP         = scripts/stamp.sh
+OPENROAD     ?= openroad
+SIGNOFF      ?= signoff
+
+.PHONY: all ci ci-flow clean-part sram-views FORCE
+.DELETE_ON_ERROR:
+
+all: part-detail
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# run-time SRAM views
+# ----------------------------------------------------------------------------
+# The views' 0.04 ns limit on address and mask pins stops slew repair, so the
+# flow reads copies without it and the SDC bounds those pins instead.
+SRAM_LIBS = $(SRAMS:%=$(KIT_DIR)/%.lib)
+
+$(KIT_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+sram-views: $(SRAM_LIBS)
+
+# ----------------------------------------------------------------------------
+# stages
+# ----------------------------------------------------------------------------
+# Each stage has a stamp of the contents of its inputs, which changes only
+# when they do, so that a stage reruns only on a real change.
+
+# synthesis: design, constraints, kept modules, macro views
+define synthesis_stage
+$(BUILD_DIR)/$(1)/synth.sum: $(RTL) $(2) tools/synth.tcl tools/tools.mk FORCE
+	@STAMP_TEXT="$(3) $(4)" $(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.sum
+	@mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_RTL=rtl/$(1).sv SYNTH_LIBRARY=rtl SYNTH_SDC=$(2) SYNTH_KEEP="$(3)" \
+	  SYNTH_LIBS="$(LIB_SLOW) $(4)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  SYNTH_NETLIST=$$@ SYNTH_HINTS=$(BUILD_DIR)/$(1)/hints \
+	  $(SYNTH) > $(BUILD_DIR)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/synth.log; false)
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD_DIR)/$(1)/synth.log
+endef
+
+# layout: design, stage, input, script, further inputs
+define layout_stage
+$(BUILD_DIR)/$(1)/$(2).sum: $(3) $(4) $(5) $(FLOW_BASE) flow/$(1)/setup.tcl FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).sum
+	DESIGN=$(1) STAGE=$(2) STAGE_INPUT=$(3) RESULTS=$(BUILD_DIR)/$(1) \
+	  $(PNR) $(4) > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || (tail -30 $(BUILD_DIR)/$(1)/$(2).log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(BUILD_DIR)/$(1)/$(2).log
+
+$(BUILD_DIR)/$(1)/$(2).def $(BUILD_DIR)/$(1)/$(2).v: $(BUILD_DIR)/$(1)/$(2).odb
+endef
+
+# checks of a placed stage: design, stage, options of the grid check
+define stage_checks
+$(BUILD_DIR)/$(1)/$(2).checked: $(BUILD_DIR)/$(1)/$(2).odb flow/common/checks.tcl $(FLOW_BASE)
+	DESIGN=$(1) STAGE=$(2) STAGE_INPUT=$(BUILD_DIR)/$(1)/$(2).odb RESULTS=$(BUILD_DIR)/$(1) GRID_CHECK_OPTIONS="$(3)" \
+	  $(PNR) flow/common/checks.tcl > $(BUILD_DIR)/$(1)/$(2).checks.log 2>&1 || (grep -A12 FAIL $(BUILD_DIR)/$(1)/$(2).checks.log; tail -5 $(BUILD_DIR)/$(1)/$(2).checks.log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(BUILD_DIR)/$(1)/$(2).checks.log
+	@grep '^checks:' $(BUILD_DIR)/$(1)/$(2).checks.log
+	@touch $$@
+endef
+
+# ----------------------------------------------------------------------------
+# partition
+# ----------------------------------------------------------------------------
+PART_DIR = $(BUILD_DIR)/xbf_part
+PART_SDC = constraints/xbf_part.func.sdc
+
+$(eval $(call synthesis_stage,xbf_part,$(PART_SDC),,))
+$(eval $(call layout_stage,xbf_part,1_floorplan,$(PART_DIR)/synth.v,flow/xbf_part/floorplan.tcl,flow/xbf_part/pdn.tcl flow/common/scan.tcl $(PART_SDC)))
+$(eval $(call layout_stage,xbf_part,2_place,$(PART_DIR)/1_floorplan.odb,flow/xbf_part/place.tcl,flow/common/scan.tcl $(PART_SDC)))
+$(eval $(call layout_stage,xbf_part,3_resize,$(PART_DIR)/2_place.odb,flow/common/resize.tcl,$(PART_SDC)))
+$(eval $(call layout_stage,xbf_part,4_detail,$(PART_DIR)/3_resize.odb,flow/common/detail.tcl,$(PART_SDC)))
+$(eval $(call stage_checks,xbf_part,2_place,-floorplanning -fed_at_ports))
+
+.PHONY: part-synth part-floorplan part-place part-resize part-detail
+part-synth:     $(PART_DIR)/synth.v
+part-floorplan: $(PART_DIR)/1_floorplan.odb
+part-place:     $(PART_DIR)/2_place.odb
+part-resize:    $(PART_DIR)/3_resize.odb
+part-detail:    $(PART_DIR)/4_detail.odb
+
+# ----------------------------------------------------------------------------
+# partition checks
+# ----------------------------------------------------------------------------
+# equivalence of the stitched netlist with the RTL
+$(PART_DIR)/%.equiv: $(PART_DIR)/%.v $(PART_DIR)/synth.v tools/equiv.sh
+	$(EQUIV_RUN) $(PART_DIR)/equiv.$* xbf_part $< $(PART_DIR)/hints $(LIB_SLOW) rtl
+	@touch $@
+
+# floorplan, pins, layers, scan chains and spares of the placed partition
+LAYOUT_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_part_layout.tcl
+
+$(PART_DIR)/%.layout_checked: $(PART_DIR)/%.def flow/xbf_part/setup.tcl scripts/check_part_layout.tcl
+	CHECK_SETUP=flow/xbf_part/setup.tcl CHECK_DEF=$< $(LAYOUT_CHECK) > $(PART_DIR)/$*.layout_check.log 2>&1 \
+	  || (grep -E 'FAIL|Error' $(PART_DIR)/$*.layout_check.log; false)
+	@grep '^check_part_layout' $(PART_DIR)/$*.layout_check.log
+	@touch $@
+
+# The layout check must fail on a layout that misses its targets.
+test-checks:
+	@mkdir -p $(BUILD_DIR)/tests
+	! CHECK_SETUP=tests/cases/part_layout_bad/setup.tcl CHECK_DEF=tests/cases/part_layout_bad/layout.def \
+	  $(LAYOUT_CHECK) > $(BUILD_DIR)/tests/part_layout_bad.log 2>&1
+	@grep -c '^FAIL' $(BUILD_DIR)/tests/part_layout_bad.log
+
+# constraints and taps of the placed partition, before routing
+part-early: $(PART_DIR)/2_place.def
+	$(SIGNOFF) run signoff/xbf_part.toml --early $<
+
+.PHONY: part-checks part-equiv part-layout-check test-checks part-early
+part-checks:       $(PART_DIR)/2_place.checked
+part-equiv:        $(PART_DIR)/2_place.equiv
+part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layout_checked
+
+# ----------------------------------------------------------------------------
+# top
+# ----------------------------------------------------------------------------
+-include flow/xbf_top/rules.mk
+
+# ----------------------------------------------------------------------------
+# continuous integration
+# ----------------------------------------------------------------------------
+# The flow's part: the partition through global placement with its
+# constraint, supply and macro checks, the equivalence of that netlist with
+# the RTL, its layout targets, and the early sign-off on its DEF.
+CI_TARGETS += ci-flow
+
+ci: $(CI_TARGETS)
+
+ci-flow: part-checks part-equiv test-checks $(PART_DIR)/2_place.layout_checked part-early
+
+clean-part:
+	rm -rf $(PART_DIR)

@@ -1,0 +1,51 @@
+# ============================================================================
+# open.tcl : views, design and constraints at the start of a stage
+# ============================================================================
+set design  $::env(DESIGN)
+set stage   $::env(STAGE)
+set results $::env(RESULTS)
+set_thread_count 8
+
+source flow/$design/setup.tcl
+
+# ----------------------------------------------------------------------------
+# views
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $::env(LIB_SLOW)
+read_liberty -corner fast $::env(LIB_FAST)
+foreach lib $macro_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+
+# ----------------------------------------------------------------------------
+# design
+# ----------------------------------------------------------------------------
+if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
+  read_verilog $::env(STAGE_INPUT)
+  link_design $design
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+
+# ----------------------------------------------------------------------------
+# constraints
+# ----------------------------------------------------------------------------
+read_sdc $sdc_file
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock  -layer $clock_wire_layer
+
+# The flow leaves the test inputs free, so that shift paths get hold repair
+# beside the functional ones. Each sign-off mode holds them by case analysis,
+# as do reports of a mode.
+if {![info exists mode_as_written]} {
+  unset_case_analysis [get_ports $test_inputs]
+}
