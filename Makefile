@@ -21,7 +21,7 @@ SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS         = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_DIR       = $(BUILD_DIR)/kit
 
-export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST
+export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYPICAL
 
 RTL           = $(sort $(wildcard rtl/*.sv))
 FLOW_BASE     = flow/common/open.tcl flow/common/close.tcl
@@ -141,7 +141,18 @@ test-checks:
 part-early: $(PART_DIR)/2_place.def
 	$(SIGNOFF) run signoff/xbf_part.toml --early $<
 
-.PHONY: part-checks part-equiv part-layout-check test-checks part-early
+# abstract and timing views for the top, each corner in a session of its own
+PART_VIEW_STAGE ?= 4_detail
+
+$(PART_DIR)/xbf_part.%.lib: $(PART_DIR)/$(PART_VIEW_STAGE).odb flow/common/views.tcl $(FLOW_BASE) flow/xbf_part/setup.tcl
+	DESIGN=xbf_part STAGE=views STAGE_INPUT=$< RESULTS=$(PART_DIR) CORNERS=$* \
+	  $(PNR) flow/common/views.tcl > $(PART_DIR)/views.$*.log 2>&1 || (tail -30 $(PART_DIR)/views.$*.log; false)
+
+$(PART_DIR)/xbf_part.lef: $(PART_DIR)/xbf_part.slow.lib
+
+part-views: $(PART_DIR)/xbf_part.lef $(PART_DIR)/xbf_part.slow.lib $(PART_DIR)/xbf_part.fast.lib
+
+.PHONY: part-checks part-equiv part-layout-check test-checks part-early part-views
 part-checks:       $(PART_DIR)/2_place.checked
 part-equiv:        $(PART_DIR)/2_place.equiv
 part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layout_checked

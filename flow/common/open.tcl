@@ -17,12 +17,18 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-define_corners slow fast
-read_liberty -corner slow $::env(LIB_SLOW)
-read_liberty -corner fast $::env(LIB_FAST)
-foreach lib $macro_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
+# Timing views of a block are written with one corner loaded, so that no
+# corner's delays leak into another's view.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $::env(LIB_[string toupper $corner])
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
