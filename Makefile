@@ -104,14 +104,16 @@ $(eval $(call layout_stage,xbf_part,1_floorplan,$(PART_DIR)/synth.v,flow/xbf_par
 $(eval $(call layout_stage,xbf_part,2_place,$(PART_DIR)/1_floorplan.odb,flow/xbf_part/place.tcl,flow/common/scan.tcl $(PART_SDC)))
 $(eval $(call layout_stage,xbf_part,3_resize,$(PART_DIR)/2_place.odb,flow/common/resize.tcl,$(PART_SDC)))
 $(eval $(call layout_stage,xbf_part,4_detail,$(PART_DIR)/3_resize.odb,flow/common/detail.tcl,$(PART_SDC)))
+$(eval $(call layout_stage,xbf_part,5_clock,$(PART_DIR)/4_detail.odb,flow/common/clock.tcl,$(PART_SDC)))
 $(eval $(call stage_checks,xbf_part,2_place,-floorplanning -fed_at_ports))
 
-.PHONY: part-synth part-floorplan part-place part-resize part-detail
+.PHONY: part-synth part-floorplan part-place part-resize part-detail part-clock
 part-synth:     $(PART_DIR)/synth.v
 part-floorplan: $(PART_DIR)/1_floorplan.odb
 part-place:     $(PART_DIR)/2_place.odb
 part-resize:    $(PART_DIR)/3_resize.odb
 part-detail:    $(PART_DIR)/4_detail.odb
+part-clock:     $(PART_DIR)/5_clock.odb
 
 # ----------------------------------------------------------------------------
 # partition checks
@@ -142,10 +144,10 @@ part-early: $(PART_DIR)/2_place.def
 	$(SIGNOFF) run signoff/xbf_part.toml --early $<
 
 # abstract and timing views for the top, each corner in a session of its own
-PART_VIEW_STAGE ?= 4_detail
+PART_VIEW_STAGE ?= 5_clock
 
 $(PART_DIR)/xbf_part.%.lib: $(PART_DIR)/$(PART_VIEW_STAGE).odb flow/common/views.tcl $(FLOW_BASE) flow/xbf_part/setup.tcl
-	DESIGN=xbf_part STAGE=views STAGE_INPUT=$< RESULTS=$(PART_DIR) CORNERS=$* \
+	DESIGN=xbf_part STAGE=views STAGE_INPUT=$< RESULTS=$(PART_DIR) CORNERS=$* CLOCK_TREE_BUILT=$(if $(filter 5_clock,$(PART_VIEW_STAGE)),1,0) \
 	  $(PNR) flow/common/views.tcl > $(PART_DIR)/views.$*.log 2>&1 || (tail -30 $(PART_DIR)/views.$*.log; false)
 
 $(PART_DIR)/xbf_part.lef: $(PART_DIR)/xbf_part.slow.lib

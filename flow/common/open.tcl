@@ -44,6 +44,11 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
 # ----------------------------------------------------------------------------
 # constraints
 # ----------------------------------------------------------------------------
+# Stages after the clock tree read the constraints with the tree built, so
+# that port budgets count from the mean arrival at the registers.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -signal -layer $signal_wire_layer

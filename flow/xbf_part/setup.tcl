@@ -67,6 +67,8 @@ set scan_tail_exclude {*stages[0]* *sync*}
 # ----------------------------------------------------------------------------
 set place_density    0.60
 set setup_margin     0.05
+set hold_margin      0.05
+set clock_max_skew   0.25
 
 # spare cells for the beam output stage, beside its registers
 set spare_anchor     {beam_valid beam_first beam_channel[*] beam_data[*]}
