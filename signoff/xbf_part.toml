@@ -30,3 +30,62 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ----------------------------------------------------------------------------
+# port budgets, the same at all four placements
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "vec_*"
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name     = "wgt_*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "sum_*"
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name      = "beam_*"
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name     = "cfg_*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "test_mode"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "scan_*"
+modes    = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 25.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 6.0]
