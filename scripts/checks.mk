@@ -11,19 +11,31 @@ CHECK_TOP_NETLIST  ?= $(BUILD_DIR)/xbf_top/final.v
 CHECK_PART_SYNTH   ?= $(BUILD_DIR)/xbf_part/synth.v
 CHECK_TOP_SYNTH    ?= $(BUILD_DIR)/xbf_top/synth.v
 CHECK_RTL          ?= $(sort $(wildcard rtl/*.sv))
+CHECK_TIMEOUT      ?= 3600
+
+# final netlists and parasitics as the sign-off run leaves them
+SIGNOFF_DIR        ?= $(BUILD_DIR)/signoff
+FINAL_PART_NETLIST ?= $(SIGNOFF_DIR)/xbf_part/layout/final.v
+FINAL_TOP_NETLIST  ?= $(SIGNOFF_DIR)/xbf_top/layout/final.v
+PART_SPEF_DIR      ?= $(SIGNOFF_DIR)/xbf_part/parasitics
+TOP_SPEF_DIR       ?= $(SIGNOFF_DIR)/xbf_top/parasitics
 
 CELL_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS   = $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES  = -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS   = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 RTL_MODELS    = $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+CHECK_SRAM_LIBS ?= $(SRAM_LIBS)
+CHECK_SRAM_LEFS ?= $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+PART_INSTANCES  = u_part0 u_part1 u_part2 u_part3
+TOP_MODES       = func constraints/xbf_top.func.sdc shift constraints/xbf_top.shift.sdc
 
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_NETLIST="$(CHECK_SIM_NETLIST)" \
   CHECK_STA="$(CHECK_STA)" CELL_MODELS="$(CELL_MODELS)" CELL_DEFINES="$(CELL_DEFINES)"
 
-.PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-gates
+.PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat
 
-checks: check-scan-part check-scan-top check-reset-rtl check-reset-gates
+checks: check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat
 
 # ----------------------------------------------------------------------------
 # scan shift
@@ -50,6 +62,43 @@ check-reset-gates:
 	  $(CHECK_TOP_SYNTH) $(CHECK_PART_SYNTH) $(SRAM_MODELS)
 
 # ----------------------------------------------------------------------------
+# flat timing
+# ----------------------------------------------------------------------------
+# One session for each corner, with its libraries. The parasitics' names hold
+# CORNER in place of the corner's name.
+define flat_session
+	@mkdir -p $(SESSION_RESULTS)
+	@rm -f $(SESSION_RESULTS)/$(1).failed
+	@FLAT_CORNER=$(1) FLAT_LIBS="$(2)" FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(CHECK_SRAM_LEFS)" \
+	  FLAT_NETLISTS="$(SESSION_NETLISTS)" FLAT_TOP=$(SESSION_TOP) FLAT_INSTANCES="$(SESSION_INSTANCES)" \
+	  FLAT_TOP_SPEF=$(subst CORNER,$(1),$(SESSION_TOP_SPEF)) FLAT_PART_SPEF=$(subst CORNER,$(1),$(SESSION_PART_SPEF)) \
+	  FLAT_MODES="$(SESSION_MODES)" FLAT_RESULTS=$(SESSION_RESULTS) \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl > $(SESSION_RESULTS)/flat.$(1).log 2>&1; status=$$?; \
+	  grep -E '^(flat:|mode |func |shift |Error)' $(SESSION_RESULTS)/flat.$(1).log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^flat: PASS' $(SESSION_RESULTS)/flat.$(1).log; then \
+	    echo "flat: FAIL: the session at $(1) ended with code $$status, see $(SESSION_RESULTS)/flat.$(1).log"; \
+	    touch $(SESSION_RESULTS)/$(1).failed; fi
+endef
+
+define flat_verdict
+	@if ls $(SESSION_RESULTS)/*.failed > /dev/null 2>&1; then \
+	  echo "flat: FAIL: $$(cd $(SESSION_RESULTS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
+	@echo "flat: PASS: every corner"
+endef
+
+check-timing-flat: SESSION_NETLISTS  = $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)
+check-timing-flat: SESSION_TOP       = xbf_top
+check-timing-flat: SESSION_INSTANCES = $(PART_INSTANCES)
+check-timing-flat: SESSION_TOP_SPEF  = $(TOP_SPEF_DIR)/CORNER.spef
+check-timing-flat: SESSION_PART_SPEF = $(PART_SPEF_DIR)/CORNER.spef
+check-timing-flat: SESSION_MODES     = $(TOP_MODES)
+check-timing-flat: SESSION_RESULTS   = $(CHECK_DIR)/flat
+check-timing-flat: $(CHECK_SRAM_LIBS)
+	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS))
+	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS))
+	$(call flat_verdict)
+
+# ----------------------------------------------------------------------------
 # failing cases
 # ----------------------------------------------------------------------------
 # Each check runs on its bad input and must fail with the line given.
@@ -68,3 +117,21 @@ check-cases:
 	$(call expect_failure,reset_lost,$(CHECK_ENV) python3 scripts/reset_check.py --top xbf_top \
 	  --work $(CHECK_DIR)/cases/reset_lost $(filter-out rtl/xbf_skid.sv,$(CHECK_RTL)) tests/cases/reset_lost/xbf_skid.sv \
 	  $(RTL_MODELS),FAIL: [1-9][0-9]* of [0-9]+ control outputs)
+	$(call expect_failure,flat_slow,$(MAKE) --no-print-directory -f scripts/checks.mk flat-case CHECK_DIR=$(CHECK_DIR)/cases/flat_slow \
+	  CASE_PART_SPEF=tests/cases/flat_slow/part.spef,flat: FAIL: [0-9]+ faults at)
+	$(call expect_failure,flat_missing,$(MAKE) --no-print-directory -f scripts/checks.mk flat-case CHECK_DIR=$(CHECK_DIR)/cases/flat_missing \
+	  CASE_PART_SPEF=tests/cases/flat_slow/missing.spef,flat: FAIL: missing input)
+
+CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
+
+.PHONY: flat-case
+flat-case: SESSION_NETLISTS  = tests/cases/flat_slow/netlist.v
+flat-case: SESSION_TOP       = xbf_case
+flat-case: SESSION_INSTANCES = u_part0
+flat-case: SESSION_TOP_SPEF  = tests/cases/flat_slow/top.spef
+flat-case: SESSION_PART_SPEF = $(CASE_PART_SPEF)
+flat-case: SESSION_MODES     = func tests/cases/flat_slow/case.sdc
+flat-case: SESSION_RESULTS   = $(CHECK_DIR)
+flat-case:
+	$(call flat_session,ss_100C_1v60,$(LIB_SLOW))
+	$(call flat_verdict)
