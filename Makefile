@@ -58,7 +58,7 @@ sram-views: $(SRAM_LIBS)
 
 # synthesis: design, constraints, kept modules, macro views
 define synthesis_stage
-$(BUILD_DIR)/$(1)/synth.sum: $(RTL) $(2) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD_DIR)/$(1)/synth.sum: $(RTL) $(2) $(4) tools/synth.tcl tools/tools.mk FORCE
 	@STAMP_TEXT="$(3) $(4)" $(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.sum
@@ -141,7 +141,7 @@ test-checks:
 
 # constraints and taps of the placed partition, before routing
 part-early: $(PART_DIR)/2_place.def
-	$(SIGNOFF) run signoff/xbf_part.toml --early $<
+	$(SIGNOFF) run signoff/xbf_part.toml --early $< --out $(SIGNOFF_OUT)/xbf_part.early
 
 # abstract and timing views for the top, each corner in a session of its own
 PART_VIEW_STAGE ?= 5_clock
@@ -152,7 +152,7 @@ $(PART_DIR)/xbf_part.%.lib: $(PART_DIR)/$(PART_VIEW_STAGE).odb flow/common/views
 
 $(PART_DIR)/xbf_part.lef: $(PART_DIR)/xbf_part.slow.lib
 
-part-views: $(PART_DIR)/xbf_part.lef $(PART_DIR)/xbf_part.slow.lib $(PART_DIR)/xbf_part.fast.lib
+part-views: $(PART_DIR)/xbf_part.lef $(PART_DIR)/xbf_part.slow.lib $(PART_DIR)/xbf_part.fast.lib $(PART_DIR)/xbf_part.typical.lib
 
 .PHONY: part-checks part-equiv part-layout-check test-checks part-early part-views
 part-checks:       $(PART_DIR)/2_place.checked
@@ -170,11 +170,30 @@ part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layou
 # The flow's part: the partition through global placement with its
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
-CI_TARGETS += ci-flow
+CI_TARGETS += ci-flow top-early ci-source-part ci-source-top
 
-ci: $(CI_TARGETS)
+ci:
+	scripts/run_steps.sh $(CI_TARGETS)
 
 ci-flow: part-checks part-equiv test-checks $(PART_DIR)/2_place.layout_checked part-early
+
+# Sign-off groups that need only the sources, each level in a folder of its
+# own because a run empties its folder.
+SIGNOFF_OUT    = $(BUILD_DIR)/signoff-ci
+SOURCE_GROUPS ?= lock,design,bench,mutants
+
+ci-source-part:
+	$(SIGNOFF) run signoff/xbf_part.toml --only $(SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part
+
+ci-source-top:
+	$(SIGNOFF) run signoff/xbf_top.toml --only $(SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top
+
+# The top's constraints on its synthesized netlist, with the partition's
+# views taken from its clock stage.
+top-early: $(TOP_DIR)/synth.v part-views
+	$(SIGNOFF) run signoff/xbf_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top.early
+
+.PHONY: ci-source-part ci-source-top top-early
 
 clean-part:
 	rm -rf $(PART_DIR)

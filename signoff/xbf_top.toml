@@ -41,3 +41,58 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name   = ["u_bank*.u_ram.u_macro/addr0*", "u_bank*.u_ram.u_macro/addr1*", "u_bank*.u_ram.u_macro/wmask0*",
           "u_weights.u_ram.u_macro/addr0*", "u_weights.u_ram.u_macro/addr1*", "u_weights.u_ram.u_macro/wmask0*"]
 reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the constraints bound these pins"
+
+# ----------------------------------------------------------------------------
+# hardened partition, placed four times
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "xbf_part"
+lef  = "build/xbf_part/xbf_part.lef"
+gds  = "build/xbf_part/final.gds"
+lib  = { slow = "build/xbf_part/xbf_part.slow.lib", fast = "build/xbf_part/xbf_part.fast.lib", typical = "build/xbf_part/xbf_part.typical.lib" }
+
+# ----------------------------------------------------------------------------
+# port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+# scan, test and the rest of the north edge; drivers and loads everywhere
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# shift mode keeps the functional budgets of the data ports
+[[timing.port]]
+name      = "vec*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "beam_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name      = "dump_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 20.0]
