@@ -10,8 +10,9 @@ module xbf_mac #(
 
   // broadcast vector
   input  logic [63:0]            data,
-  input  logic                   first,
   input  logic [PHASES-1:0]      phase,
+  input  logic                   accumulate,
+  input  logic                   restart,
 
   // burst sums, {imaginary, real} for each phase
   output logic [30*PHASES-1:0]   sums
@@ -77,6 +78,8 @@ module xbf_mac #(
   logic signed [3:0] a_im;
   logic signed [3:0] b_re;
   logic signed [3:0] b_im;
+  logic signed [8:0] next_re;
+  logic signed [8:0] next_im;
   logic signed [8:0] product_re;
   logic signed [8:0] product_im;
 
@@ -85,8 +88,14 @@ module xbf_mac #(
   assign b_re = station_b[3:0];
   assign b_im = station_b[7:4];
 
-  assign product_re = a_re * b_re + a_im * b_im;
-  assign product_im = a_im * b_re - a_re * b_im;
+  assign next_re = a_re * b_re + a_im * b_im;
+  assign next_im = a_im * b_re - a_re * b_im;
+
+  // The product register splits the multiplier from the accumulator adder.
+  always_ff @(posedge clk) begin
+    product_re <= next_re;
+    product_im <= next_im;
+  end
 
   // --------------------------------------------------------------------------
   // accumulators
@@ -99,14 +108,12 @@ module xbf_mac #(
   logic signed [14:0] acc_im [PHASES];
   logic signed [14:0] head_re;
   logic signed [14:0] head_im;
-  logic               active;
 
-  assign head_re = first ? 15'sd0 : acc_re[0];
-  assign head_im = first ? 15'sd0 : acc_im[0];
-  assign active  = |phase;
+  assign head_re = restart ? 15'sd0 : acc_re[0];
+  assign head_im = restart ? 15'sd0 : acc_im[0];
 
   always_ff @(posedge clk) begin
-    if (active) begin
+    if (accumulate) begin
       for (int k = 0; k < PHASES - 1; k++) begin
         acc_re[k] <= acc_re[k+1];
         acc_im[k] <= acc_im[k+1];

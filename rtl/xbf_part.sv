@@ -87,6 +87,7 @@ module xbf_part #(
   logic        bnd_valid;
   logic [63:0] bnd_data;
   logic [2:0]  bnd_channel;
+  logic [5:0]  bnd_select;
   logic        bnd_first;
   logic        bnd_last;
   logic        spacing;
@@ -106,6 +107,7 @@ module xbf_part #(
     .bnd_valid    (bnd_valid),
     .bnd_data     (bnd_data),
     .bnd_channel  (bnd_channel),
+    .bnd_select   (bnd_select),
     .bnd_first    (bnd_first),
     .bnd_last     (bnd_last),
     .sums_channel (sum_channel),
@@ -116,23 +118,25 @@ module xbf_part #(
   // broadcast and multiply-accumulate units
   // ==========================================================================
 
-  logic [63:0]       group_data  [GROUPS];
-  logic              group_first [GROUPS];
-  logic [PHASES-1:0] group_phase [GROUPS];
+  logic [63:0]       group_data       [GROUPS];
+  logic [PHASES-1:0] group_phase      [GROUPS];
+  logic              group_accumulate [GROUPS];
+  logic              group_restart    [GROUPS];
   logic [1079:0]     sums;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     xbf_part_broadcast #(
       .PHASES (PHASES)
     ) u_broadcast (
-      .clk        (gated_clk),
-      .rst_n      (rst_local),
-      .load       (bnd_valid),
-      .load_data  (bnd_data),
-      .load_first (bnd_first),
-      .data       (group_data[g]),
-      .first      (group_first[g]),
-      .phase      (group_phase[g])
+      .clk          (gated_clk),
+      .rst_n        (rst_local),
+      .vector_valid (bnd_valid),
+      .vector_data  (bnd_data),
+      .vector_first (bnd_first),
+      .data         (group_data[g]),
+      .phase        (group_phase[g]),
+      .accumulate   (group_accumulate[g]),
+      .restart      (group_restart[g])
     );
   end
 
@@ -141,11 +145,12 @@ module xbf_part #(
       .PHASES (PHASES),
       .UNIT   (u)
     ) u_mac (
-      .clk   (gated_clk),
-      .data  (group_data[u / GROUP_UNITS]),
-      .first (group_first[u / GROUP_UNITS]),
-      .phase (group_phase[u / GROUP_UNITS]),
-      .sums  (sums[30*PHASES*u +: 30*PHASES])
+      .clk        (gated_clk),
+      .data       (group_data[u / GROUP_UNITS]),
+      .phase      (group_phase[u / GROUP_UNITS]),
+      .accumulate (group_accumulate[u / GROUP_UNITS]),
+      .restart    (group_restart[u / GROUP_UNITS]),
+      .sums       (sums[30*PHASES*u +: 30*PHASES])
     );
   end
 
@@ -193,7 +198,7 @@ module xbf_part #(
     .wgt_data     (wgt_data),
     .wgt_channel  (wgt_channel),
     .wgt_index    (wgt_index),
-    .read_channel (bnd_channel),
+    .read_select  (bnd_select),
     .read_entry   (weights),
     .busy         (weights_busy)
   );
@@ -267,6 +272,7 @@ module xbf_part #(
   assign busy = ~vec_ready
               | bnd_valid
               | (|group_phase[0])
+              | group_accumulate[0]
               | dump_busy
               | weights_busy
               | products_valid

@@ -28,6 +28,7 @@ module xbf_part_dump (
   // --------------------------------------------------------------------------
 
   logic last;
+  logic products_done;
   logic copy;
 
   always_ff @(posedge clk) begin
@@ -36,11 +37,14 @@ module xbf_part_dump (
     end
   end
 
+  // The copy waits one cycle after the last products for the accumulators.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy <= 1'b0;
+      products_done <= 1'b0;
+      copy          <= 1'b0;
     end else begin
-      copy <= phase_end & last;
+      products_done <= phase_end & last;
+      copy          <= products_done;
     end
   end
 
@@ -94,6 +98,6 @@ module xbf_part_dump (
   end
 
   assign sums_done = sum_valid & sum_ready & (sum_word == 7'd71);
-  assign busy      = copy | full | sum_valid;
+  assign busy      = products_done | copy | full | sum_valid;
 
 endmodule

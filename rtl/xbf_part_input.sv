@@ -22,6 +22,7 @@ module xbf_part_input (
   output logic        bnd_valid,
   output logic [63:0] bnd_data,
   output logic [2:0]  bnd_channel,
+  output logic [5:0]  bnd_select,
   output logic        bnd_first,
   output logic        bnd_last,
 
@@ -45,13 +46,17 @@ module xbf_part_input (
   // --------------------------------------------------------------------------
 
   // The data load follows vec_ready, not the transfer, so that the late
-  // vec_valid drives no wide enable. bnd_valid qualifies the contents.
+  // vec_valid drives no wide enable. bnd_valid qualifies the contents. The
+  // channel is also held one-hot to select the weights without a decoder.
   always_ff @(posedge clk) begin
     if (vec_ready) begin
       bnd_data    <= vec_data;
       bnd_channel <= vec_channel;
       bnd_first   <= vec_first;
       bnd_last    <= burst_end;
+      for (int c = 0; c < 6; c++) begin
+        bnd_select[c] <= (vec_channel == 3'(c));
+      end
     end
   end
 

@@ -13,7 +13,7 @@ module xbf_part_weights (
   input  logic [1:0]   wgt_index,
 
   // entry of one channel, station s in bits 16s+15:16s
-  input  logic [2:0]   read_channel,
+  input  logic [5:0]   read_select,
   output logic [127:0] read_entry,
 
   output logic         busy
@@ -64,7 +64,13 @@ module xbf_part_weights (
     end
   end
 
-  assign read_entry = cache[read_channel];
-  assign busy       = load_valid;
+  always_comb begin
+    read_entry = '0;
+    for (int c = 0; c < 6; c++) begin
+      read_entry = read_entry | (cache[c] & {128{read_select[c]}});
+    end
+  end
+
+  assign busy = load_valid;
 
 endmodule
