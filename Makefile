@@ -143,18 +143,88 @@ test-checks:
 part-early: $(PART_DIR)/2_place.def
 	$(SIGNOFF) run signoff/xbf_part.toml --early $< --out $(SIGNOFF_OUT)/xbf_part.early
 
-# abstract and timing views for the top, each corner in a session of its own
-PART_VIEW_STAGE ?= 5_clock
+# ----------------------------------------------------------------------------
+# partition routing, fill and final database
+# ----------------------------------------------------------------------------
+PART_ROUTE   = flow/xbf_part/route.tcl
+PART_CORNERS = slow typical fast
+KLAYOUT     ?= klayout
 
-$(PART_DIR)/xbf_part.%.lib: $(PART_DIR)/$(PART_VIEW_STAGE).odb flow/common/views.tcl $(FLOW_BASE) flow/xbf_part/setup.tcl
-	DESIGN=xbf_part STAGE=views STAGE_INPUT=$< RESULTS=$(PART_DIR) CORNERS=$* CLOCK_TREE_BUILT=$(if $(filter 5_clock,$(PART_VIEW_STAGE)),1,0) \
-	  $(PNR) flow/common/views.tcl > $(PART_DIR)/views.$*.log 2>&1 || (tail -30 $(PART_DIR)/views.$*.log; false)
+$(eval $(call layout_stage,xbf_part,6_groute,$(PART_DIR)/5_clock.odb,flow/common/global_route.tcl,$(PART_ROUTE) $(PART_SDC)))
+$(eval $(call layout_stage,xbf_part,7_route,$(PART_DIR)/6_groute.odb,flow/common/route.tcl,$(PART_ROUTE) $(PART_SDC)))
+$(eval $(call layout_stage,xbf_part,8_fill,$(PART_DIR)/7_route.odb,flow/common/fill.tcl,$(PART_ROUTE) $(PART_SDC)))
+$(eval $(call layout_stage,xbf_part,final,$(PART_DIR)/8_fill.odb,flow/common/finish.tcl,$(PART_ROUTE) $(PART_SDC)))
+
+PART_SPEFS = $(PART_CORNERS:%=$(PART_DIR)/final.%.spef)
+$(PART_SPEFS): $(PART_DIR)/final.odb
+
+# placement, supplies, antennas and routing rules of the final database
+$(PART_DIR)/final.checked: $(PART_DIR)/final.odb
+	@sed 's/^/final: /' $(PART_DIR)/final.checks.rpt
+	@! grep -q '^FAIL' $(PART_DIR)/final.checks.rpt
+	@touch $@
+
+# timing of the functional mode, one corner a session
+$(PART_DIR)/final.timing.%.rpt: $(PART_DIR)/final.odb $(PART_DIR)/final.%.spef flow/common/final_timing.tcl $(FLOW_BASE) flow/xbf_part/setup.tcl $(PART_ROUTE)
+	DESIGN=xbf_part STAGE=final_timing STAGE_INPUT=$< RESULTS=$(PART_DIR) CORNERS=$* \
+	  $(PNR) flow/common/final_timing.tcl > $(PART_DIR)/final.timing.$*.log 2>&1 || (tail -30 $(PART_DIR)/final.timing.$*.log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(PART_DIR)/final.timing.$*.log
+	@grep '^timing:' $(PART_DIR)/final.timing.$*.log
+
+# GDS from the final DEF and the kit's cell layouts, the pin shapes on the
+# drawing datatype too
+PART_GDS_INPUTS = $(PART_DIR)/final.def flow/common/gds.py $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+
+$(PART_DIR)/final.gds.sum: $(PART_GDS_INPUTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PART_DIR)/final.gds: $(PART_DIR)/final.gds.sum
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(PART_DIR)/final.def -rd lef_files="$(TECH_LEF) $(CELL_LEF)" \
+	  -rd cell_gds=$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd top=xbf_part \
+	  -rd out=$@ > $(PART_DIR)/final.gds.log 2>&1 || (tail -20 $(PART_DIR)/final.gds.log; false)
+	@grep '^gds:' $(PART_DIR)/final.gds.log
+
+# committed picture of the routed partition
+doc/pictures/xbf_part.png: $(PART_DIR)/final.gds flow/common/picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sky130hd.lyp \
+	  -rd out=$@ > $(PART_DIR)/picture.log 2>&1 || (tail -20 $(PART_DIR)/picture.log; false)
+
+# abstract and timing views for the top, each corner in a session of its own,
+# from constraints without the driving cells of the slow library
+PART_VIEW_SDC = $(PART_DIR)/views.sdc
+
+$(PART_VIEW_SDC): $(PART_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(PART_DIR)/xbf_part.%.lib: $(PART_DIR)/final.odb $(PART_DIR)/final.%.spef $(PART_VIEW_SDC) flow/common/block_views.tcl flow/xbf_part/setup.tcl
+	DESIGN=xbf_part STAGE_INPUT=$< RESULTS=$(PART_DIR) CORNER=$* VIEW_SDC=$(PART_VIEW_SDC) \
+	  $(PNR) flow/common/block_views.tcl > $(PART_DIR)/views.$*.log 2>&1 || (tail -30 $(PART_DIR)/views.$*.log; false)
 
 $(PART_DIR)/xbf_part.lef: $(PART_DIR)/xbf_part.slow.lib
 
-part-views: $(PART_DIR)/xbf_part.lef $(PART_DIR)/xbf_part.slow.lib $(PART_DIR)/xbf_part.fast.lib $(PART_DIR)/xbf_part.typical.lib
+part-views: $(PART_DIR)/xbf_part.lef $(PART_CORNERS:%=$(PART_DIR)/xbf_part.%.lib)
 
-.PHONY: part-checks part-equiv part-layout-check test-checks part-early part-views
+.PHONY: part-groute part-route part-fill part-final part-final-check part-timing part-gds part-picture part-views
+part-groute:      $(PART_DIR)/6_groute.odb
+part-route:       $(PART_DIR)/7_route.odb
+part-fill:        $(PART_DIR)/8_fill.odb
+part-final:       $(PART_DIR)/final.odb
+part-final-check: $(PART_DIR)/final.checked
+part-timing:      $(PART_CORNERS:%=$(PART_DIR)/final.timing.%.rpt)
+part-gds:         $(PART_DIR)/final.gds
+part-picture:     doc/pictures/xbf_part.png
+
+# sign-off of the partition, whole or in groups (SIGNOFF_ONLY=slack,electrical)
+PART_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_part
+
+part-signoff: $(PART_DIR)/final.checked part-timing part-gds part-views
+	$(SIGNOFF) run signoff/xbf_part.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(PART_SIGNOFF_OUT) -j 8
+
+.PHONY: part-signoff
+
+.PHONY: part-checks part-equiv part-layout-check test-checks part-early
 part-checks:       $(PART_DIR)/2_place.checked
 part-equiv:        $(PART_DIR)/2_place.equiv
 part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layout_checked
