@@ -71,7 +71,7 @@ module xbf_part_dump (
 
   assign move      = full & (~sum_valid | sum_ready);
   assign next_word = sum_valid ? sum_word + 7'd1 : 7'd0;
-  assign entry     = buffer[next_word[6:1]];
+  assign entry     = (next_word[6:1] < 6'd36) ? buffer[next_word[6:1]] : '0;
   assign next_data = next_word[0] ? entry[29:15] : entry[14:0];
 
   always_ff @(posedge clk or negedge rst_n) begin

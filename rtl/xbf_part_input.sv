@@ -31,6 +31,7 @@ module xbf_part_input (
   output logic [1:0]  sums_tag
 );
 
+  logic       accept;
   logic       transfer;
   logic       burst_end;
   logic [5:0] burst_count;
@@ -38,18 +39,19 @@ module xbf_part_input (
   logic       sums_pending;
   logic       dump_full;
 
-  assign transfer  = vec_valid & vec_ready;
+  assign transfer  = vec_valid & accept;
   assign burst_end = ~vec_first & (burst_count == 6'd63);
 
   // --------------------------------------------------------------------------
   // boundary register
   // --------------------------------------------------------------------------
 
-  // The data load follows vec_ready, not the transfer, so that the late
-  // vec_valid drives no wide enable. bnd_valid qualifies the contents. The
-  // channel is also held one-hot to select the weights without a decoder.
+  // The data load follows the ready state, not the transfer, so that the
+  // late vec_valid drives no wide enable, and bnd_valid qualifies the
+  // contents. The channel is also held one-hot, which selects the weights
+  // without a decoder.
   always_ff @(posedge clk) begin
-    if (vec_ready) begin
+    if (accept) begin
       bnd_data    <= vec_data;
       bnd_channel <= vec_channel;
       bnd_first   <= vec_first;
@@ -107,11 +109,20 @@ module xbf_part_input (
 
   assign dump_full = (burst_count == 6'd63) & sums_pending & ~sums_done;
 
+  // Two equal registers hold the ready state: vec_ready drives only the
+  // port, whose budget leaves about 2 ns after the clock, and accept drives
+  // the wide load enable.
+  logic ready_next;
+
+  assign ready_next = ~transfer & ~spacing & ~dump_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_ready <= 1'b0;
+      accept    <= 1'b0;
     end else begin
-      vec_ready <= ~transfer & ~spacing & ~dump_full;
+      vec_ready <= ready_next;
+      accept    <= ready_next;
     end
   end
 
