@@ -25,7 +25,7 @@ module xbf_mac #(
   function automatic int station_i(input int baseline);
     int start;
 
-    station_i = 7;
+    station_i = 0;
     start     = 0;
     for (int i = 0; i < 8; i++) begin
       if (baseline >= start && baseline < start + 8 - i) begin

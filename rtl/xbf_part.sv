@@ -47,7 +47,8 @@ module xbf_part #(
 );
 
   // Each unit serves PHASES baselines, one a cycle, and a group of units
-  // shares one broadcast register.
+  // shares one broadcast register. MAC_UNITS must divide 36 and leave at
+  // least two baselines to a unit.
   localparam int PHASES      = 36 / MAC_UNITS;
   localparam int GROUP_UNITS = 6;
   localparam int GROUPS      = (MAC_UNITS + GROUP_UNITS - 1) / GROUP_UNITS;
@@ -154,8 +155,8 @@ module xbf_part #(
     );
   end
 
-  // A vector may follow only once the broadcast stage reaches the last phase
-  // of the previous one.
+  // The next vector is held off until its boundary cycle falls on the last
+  // phase of the previous one.
   always_comb begin
     spacing = (PHASES > 2) & bnd_valid;
     for (int k = 0; k < PHASES - 3; k++) begin
