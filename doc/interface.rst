@@ -461,11 +461,11 @@ beam_valid        out   1      a beam sample
 beam_data         out   16     real part in 7:0, imaginary part in 15:8
 beam_channel      out   3      local channel
 beam_first        out   1      the vector was a burst start
-cfg_beam_shift    in    4      BEAM_SHIFT
+cfg_beam_shift    in    4      BEAM_SHIFT, registered in the partition
 ================  ====  =====  ===============================================
 
 ``vec_ready`` is low in the cycle after each transfer (two cycles with 12
-units), while ``rst_n`` is low, and while a burst is one vector from its end
+units), from the cycle after ``rst_n`` falls until reset ends, and while a burst is one vector from its end
 and the previous burst's sums have not all been taken. A ``vec_first`` vector
 restarts the accumulators, so an open burst is abandoned. At the 64th vector
 of a burst the 36 sums are copied to a dump buffer, which sends 72 words in

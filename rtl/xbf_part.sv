@@ -248,6 +248,19 @@ module xbf_part #(
     .sum_im     (tree_im)
   );
 
+  // beam shift register
+  // The shift is registered at the boundary so that the output stage starts
+  // from a register and keeps most of its cycle for rounding and saturation.
+  logic [3:0] beam_shift_q;
+
+  always_ff @(posedge gated_clk or negedge rst_local) begin
+    if (!rst_local) begin
+      beam_shift_q <= 4'd0;
+    end else begin
+      beam_shift_q <= cfg_beam_shift;
+    end
+  end
+
   // output stage
   xbf_beam_output u_output (
     .clk          (gated_clk),
@@ -257,7 +270,7 @@ module xbf_part #(
     .in_first     (tree_first),
     .sum_re       (tree_re),
     .sum_im       (tree_im),
-    .shift        (cfg_beam_shift),
+    .shift        (beam_shift_q),
     .beam_valid   (beam_valid),
     .beam_data    (beam_data),
     .beam_channel (beam_channel),
