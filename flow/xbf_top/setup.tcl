@@ -5,6 +5,7 @@ set sdc_file            constraints/xbf_top.func.sdc
 set test_inputs         {scan_en test_mode}
 set macro_lefs          $::env(TOP_MACRO_LEFS)
 set macro_libs          $::env(TOP_MACRO_LIBS)
+set sram_libs           $::env(TOP_SRAM_LIBS)
 set tie_cells           {sky130_fd_sc_hd__conb_1}
 
 # ----------------------------------------------------------------------------
@@ -27,6 +28,10 @@ proc instances_of {master_name} {
     }
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc part_view {corner} {
+  file join $::env(TOP_PART_VIEW_DIR) xbf_part.$corner.lib
 }
 
 proc um {value} {
@@ -90,7 +95,9 @@ set scan_output         scan_out
 set scan_columns        2
 set scan_tail_exclude   {*stages\[0\]*}
 
-set place_density       0.60
+# At 0.60 the cells crowded the gaps beside the weight store, where global
+# routing ran 1,243 tracks over its adjusted capacity; 0.45 spreads them.
+set place_density       0.45
 set setup_margin        0.05
 set mouth_depth         20.0
 set routing_layers      met1-met5
@@ -99,3 +106,13 @@ set clock_layers        met3-met5
 # Long nets of the top run mostly on met3 and above.
 set signal_wire_layer   met3
 set clock_wire_layer    met4
+
+# ----------------------------------------------------------------------------
+# clock trees
+# ----------------------------------------------------------------------------
+set clock_max_skew      0.30
+set clock_max_slew      0.20
+set clock_delay_cell    sky130_fd_sc_hd__clkbuf_2
+set part_clock_pins     {u_part*/clk}
+set part_delay_cell     sky130_fd_sc_hd__clkbuf_8
+set hold_margin         0.10
