@@ -20,6 +20,17 @@ FINAL_TOP_NETLIST  ?= $(SIGNOFF_DIR)/xbf_top/layout/final.v
 PART_SPEF_DIR      ?= $(SIGNOFF_DIR)/xbf_part/parasitics
 TOP_SPEF_DIR       ?= $(SIGNOFF_DIR)/xbf_top/parasitics
 
+# placed layouts
+CHECK_PART_DEF     ?= $(BUILD_DIR)/xbf_part/final.def
+CHECK_TOP_DEF      ?= $(BUILD_DIR)/xbf_top/final.def
+CHECK_PART_LEF     ?= $(BUILD_DIR)/xbf_part/xbf_part.lef
+
+# limits
+UTILIZATION_PCT     = 50
+CHANNEL_UM          = 30
+CLOCK_OFFSET_NS     = 0.25
+IDLE_POWER_PCT      = 15
+
 CELL_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS   = $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES  = -DFUNCTIONAL -DUNIT_DELAY=
@@ -28,14 +39,19 @@ RTL_MODELS    = $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 CHECK_SRAM_LIBS ?= $(SRAM_LIBS)
 CHECK_SRAM_LEFS ?= $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
 PART_INSTANCES  = u_part0 u_part1 u_part2 u_part3
+CLOCK_LEVELS    = top:axi_clk $(PART_INSTANCES:%=%:clk)
+BENCH_SOURCES   = model/xbf_model_pkg.sv tb/xbf_tb.sv
+BENCH_OPTIONS   = -I tb
 TOP_MODES       = func constraints/xbf_top.func.sdc shift constraints/xbf_top.shift.sdc
 
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_NETLIST="$(CHECK_SIM_NETLIST)" \
-  CHECK_STA="$(CHECK_STA)" CELL_MODELS="$(CELL_MODELS)" CELL_DEFINES="$(CELL_DEFINES)"
+  CHECK_STA="$(CHECK_STA)" CELL_MODELS="$(CELL_MODELS)" CELL_DEFINES="$(CELL_DEFINES)" BENCH_OPTIONS="$(BENCH_OPTIONS)"
 
-.PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat
+.PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat \
+  check-clock-levels check-floorplan check-idle-power
 
-checks: check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat
+checks: check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat check-clock-levels \
+  check-floorplan check-idle-power
 
 # ----------------------------------------------------------------------------
 # scan shift
@@ -99,6 +115,46 @@ check-timing-flat: $(CHECK_SRAM_LIBS)
 	$(call flat_verdict)
 
 # ----------------------------------------------------------------------------
+# clock arrival of the levels
+# ----------------------------------------------------------------------------
+# The flat timing sessions leave the arrivals at each level's registers.
+check-clock-levels:
+	@python3 scripts/clock_levels.py --levels "$(CLOCK_LEVELS)" --limit-ns $(CLOCK_OFFSET_NS) \
+	  $(CHECK_DIR)/flat/clocks.ss_100C_1v60.txt $(CHECK_DIR)/flat/clocks.ff_n40C_1v95.txt
+
+# ----------------------------------------------------------------------------
+# floorplan targets
+# ----------------------------------------------------------------------------
+define floorplan_session
+	@FLOORPLAN_TARGET=$(1) FLOORPLAN_DEF=$(2) FLOORPLAN_LEFS="$(TECH_LEF) $(CELL_LEF) $(3)" \
+	  FLOORPLAN_UTILIZATION_PCT=$(UTILIZATION_PCT) FLOORPLAN_CHANNEL_UM=$(CHANNEL_UM) \
+	  FLOORPLAN_PARTITION=xbf_part FLOORPLAN_PARTITIONS=4 \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/floorplan_targets.tcl > $(4) 2>&1; status=$$?; \
+	  grep -E '^(floorplan:|Error)' $(4); \
+	  if [ $$status -ne 0 ] || ! grep -q '^floorplan: PASS' $(4); then \
+	    echo "floorplan: FAIL: the $(1) session ended with code $$status, see $(4)"; exit 1; fi
+endef
+
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)
+	$(call floorplan_session,utilization,$(CHECK_PART_DEF),,$(CHECK_DIR)/floorplan.utilization.log)
+	$(call floorplan_session,channels,$(CHECK_TOP_DEF),$(CHECK_SRAM_LEFS) $(CHECK_PART_LEF),$(CHECK_DIR)/floorplan.channels.log)
+
+# ----------------------------------------------------------------------------
+# idle power
+# ----------------------------------------------------------------------------
+# The workload runs on the final netlists, and its dump times both windows
+# with the typical parasitics of both levels.
+POWER_ENV = POWER_LIBS="$(LIB_TYPICAL) $(CHECK_SRAM_LIBS)" POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(CHECK_SRAM_LEFS)" \
+  POWER_NETLISTS="$(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)" POWER_TOP=xbf_top POWER_SDC=constraints/xbf_top.func.sdc \
+  POWER_TOP_SPEF=$(TOP_SPEF_DIR)/tt_025C_1v80.spef POWER_PART_SPEF=$(PART_SPEF_DIR)/tt_025C_1v80.spef
+
+check-idle-power: $(CHECK_SRAM_LIBS)
+	@$(CHECK_ENV) $(POWER_ENV) python3 scripts/idle_power.py --bench xbf_tb --dut xbf_tb.dut --instances "$(PART_INSTANCES)" \
+	  --limit-pct $(IDLE_POWER_PCT) --timeout $(CHECK_TIMEOUT) --work $(CHECK_DIR)/power \
+	  $(SRAM_MODELS) $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST) $(BENCH_SOURCES)
+
+# ----------------------------------------------------------------------------
 # failing cases
 # ----------------------------------------------------------------------------
 # Each check runs on its bad input and must fail with the line given.
@@ -121,6 +177,21 @@ check-cases:
 	  CASE_PART_SPEF=tests/cases/flat_slow/part.spef,flat: FAIL: [0-9]+ faults at)
 	$(call expect_failure,flat_missing,$(MAKE) --no-print-directory -f scripts/checks.mk flat-case CHECK_DIR=$(CHECK_DIR)/cases/flat_missing \
 	  CASE_PART_SPEF=tests/cases/flat_slow/missing.spef,flat: FAIL: missing input)
+	$(call expect_failure,clock_offset,python3 scripts/clock_levels.py --levels "$(CLOCK_LEVELS)" \
+	  --limit-ns $(CLOCK_OFFSET_NS) tests/cases/clock_offset/clocks.ss_100C_1v60.txt,FAIL: 1 levels off)
+	$(call expect_failure,floorplan_utilization,$(MAKE) --no-print-directory -f scripts/checks.mk check-floorplan \
+	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_PART_DEF=tests/cases/floorplan_bad/part.def,floorplan: FAIL: 1 targets of xbf_part)
+	$(call expect_failure,floorplan_channels,$(MAKE) --no-print-directory -f scripts/checks.mk check-floorplan \
+	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_PART_DEF=tests/cases/floorplan_bad/part.def UTILIZATION_PCT=90 \
+	  CHECK_TOP_DEF=tests/cases/floorplan_bad/top.def CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef \
+	  CHECK_SRAM_LEFS=,floorplan: FAIL: 2 targets of xbf_top)
+	$(call expect_failure,power_idle_busy,$(CHECK_ENV) POWER_LIBS=$(LIB_TYPICAL) POWER_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  POWER_NETLISTS=tests/cases/flat_slow/netlist.v POWER_TOP=xbf_case POWER_SDC= \
+	  POWER_TOP_SPEF=tests/cases/flat_slow/top.spef POWER_PART_SPEF=tests/cases/flat_slow/part.spef \
+	  python3 scripts/idle_power.py --bench power_case_tb --dut power_case_tb.dut --instances u_part0 \
+	  --limit-pct $(IDLE_POWER_PCT) --work $(CHECK_DIR)/cases/power_idle_busy \
+	  tests/cases/flat_slow/netlist.v tests/cases/power_idle_busy/power_case_tb.sv,FAIL: idle cell power is)
+	@echo "cases: 8 passed, 0 failed"
 
 CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
 
