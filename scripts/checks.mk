@@ -5,13 +5,14 @@ ifndef CHECK_SIM
 include tools/checks.mk
 endif
 
+# ----------------------------------------------------------------------------
+# inputs
+# ----------------------------------------------------------------------------
 CHECK_DIR          ?= $(BUILD_DIR)/checks
-CHECK_PART_NETLIST ?= $(BUILD_DIR)/xbf_part/final.v
-CHECK_TOP_NETLIST  ?= $(BUILD_DIR)/xbf_top/final.v
+CHECK_TIMEOUT      ?= 3600
+CHECK_RTL          ?= $(sort $(wildcard rtl/*.sv))
 CHECK_PART_SYNTH   ?= $(BUILD_DIR)/xbf_part/synth.v
 CHECK_TOP_SYNTH    ?= $(BUILD_DIR)/xbf_top/synth.v
-CHECK_RTL          ?= $(sort $(wildcard rtl/*.sv))
-CHECK_TIMEOUT      ?= 3600
 
 # final netlists and parasitics as the sign-off run leaves them
 SIGNOFF_DIR        ?= $(BUILD_DIR)/signoff
@@ -20,10 +21,26 @@ FINAL_TOP_NETLIST  ?= $(SIGNOFF_DIR)/xbf_top/layout/final.v
 PART_SPEF_DIR      ?= $(SIGNOFF_DIR)/xbf_part/parasitics
 TOP_SPEF_DIR       ?= $(SIGNOFF_DIR)/xbf_top/parasitics
 
-# placed layouts
+# final layouts
 CHECK_PART_DEF     ?= $(BUILD_DIR)/xbf_part/final.def
 CHECK_TOP_DEF      ?= $(BUILD_DIR)/xbf_top/final.def
 CHECK_PART_LEF     ?= $(BUILD_DIR)/xbf_part/xbf_part.lef
+
+# models and views
+CELL_VERILOG        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS         = $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
+CELL_DEFINES        = -DFUNCTIONAL -DUNIT_DELAY=
+SRAM_MODELS         = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+RTL_MODELS          = $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+CHECK_SRAM_LIBS    ?= $(SRAM_LIBS)
+CHECK_SRAM_LEFS    ?= $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+BENCH_SOURCES       = model/xbf_model_pkg.sv tb/xbf_tb.sv
+BENCH_OPTIONS       = -I tb
+
+# design
+PART_INSTANCES      = u_part0 u_part1 u_part2 u_part3
+CLOCK_LEVELS        = top:axi_clk $(PART_INSTANCES:%=%:clk)
+TOP_MODES           = func constraints/xbf_top.func.sdc shift constraints/xbf_top.shift.sdc
 
 # limits
 UTILIZATION_PCT     = 50
@@ -31,22 +48,12 @@ CHANNEL_UM          = 30
 CLOCK_OFFSET_NS     = 0.25
 IDLE_POWER_PCT      = 15
 
-CELL_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-CELL_MODELS   = $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
-CELL_DEFINES  = -DFUNCTIONAL -DUNIT_DELAY=
-SRAM_MODELS   = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-RTL_MODELS    = $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
-CHECK_SRAM_LIBS ?= $(SRAM_LIBS)
-CHECK_SRAM_LEFS ?= $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
-PART_INSTANCES  = u_part0 u_part1 u_part2 u_part3
-CLOCK_LEVELS    = top:axi_clk $(PART_INSTANCES:%=%:clk)
-BENCH_SOURCES   = model/xbf_model_pkg.sv tb/xbf_tb.sv
-BENCH_OPTIONS   = -I tb
-TOP_MODES       = func constraints/xbf_top.func.sdc shift constraints/xbf_top.shift.sdc
-
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_NETLIST="$(CHECK_SIM_NETLIST)" \
   CHECK_STA="$(CHECK_STA)" CELL_MODELS="$(CELL_MODELS)" CELL_DEFINES="$(CELL_DEFINES)" BENCH_OPTIONS="$(BENCH_OPTIONS)"
 
+# ----------------------------------------------------------------------------
+# all checks
+# ----------------------------------------------------------------------------
 .PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat \
   check-clock-levels check-floorplan check-idle-power
 
@@ -58,11 +65,11 @@ checks: check-scan-part check-scan-top check-reset-rtl check-reset-gates check-t
 # ----------------------------------------------------------------------------
 check-scan-part:
 	@$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_part --chains 4 --work $(CHECK_DIR)/scan_part \
-	  $(CHECK_PART_NETLIST)
+	  $(FINAL_PART_NETLIST)
 
 check-scan-top:
 	@$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_top --chains 20 --work $(CHECK_DIR)/scan_top \
-	  $(addprefix --model ,$(SRAM_MODELS)) $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	  $(addprefix --model ,$(SRAM_MODELS)) $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)
 
 # ----------------------------------------------------------------------------
 # four-state reset
