@@ -31,6 +31,15 @@ global_route -end_incremental
 # antennas
 # ----------------------------------------------------------------------------
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+
+# The diodes load their nets after the first repair. A scan input read 16
+# ps over its slew limit after extraction, so the nets are repaired again
+# with the diodes in place.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 puts "antennas: [check_antennas] nets left after global routing"
 

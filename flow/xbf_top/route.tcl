@@ -23,8 +23,8 @@ set route_adjustments {
 set route_setup_margin  0.05
 set route_hold_margin   0.10
 
-# Extraction reads a few slews above the routed estimate, as on the SRAM
-# outputs into the banks' read registers, so the repair keeps some in hand.
+# Extraction reads a few slews above the routed estimate, so the repair
+# keeps some of each limit in hand.
 set route_slew_margin   20
 set route_cap_margin    10
 
