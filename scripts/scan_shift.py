@@ -11,7 +11,7 @@ import sys
 
 import netlist
 
-PASS_THROUGH = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+PASS_THROUGH = re.compile(r"__(buf|bufbuf|clkbuf|inv|bufinv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 LATCH        = re.compile(r"__dlx\w+_\d+$")
 DRIVERS      = {}
 
@@ -148,7 +148,8 @@ def main():
         fail(f"{args.top} has no scan_in[{args.chains - 1}:0]")
 
     # structure
-    lengths = {}
+    lengths  = {}
+    polarity = {}
     for chain in range(args.chains):
         try:
             flops, latches, inverted, start = trace(modules, top, f"scan_out[{chain}]", "scan_in")
@@ -160,7 +161,8 @@ def main():
             print(f"chain {chain:2}: starts at {start}")
             lengths[chain] = None
             continue
-        lengths[chain] = flops
+        lengths[chain]  = flops
+        polarity[chain] = inverted
 
     # simulation
     longest = max([length or 0 for length in lengths.values()] + [1])
@@ -192,7 +194,7 @@ def main():
     for chain in range(args.chains):
         delay, inverted = delay_of(applied, seen, chain, args.chains)
         expected = lengths[chain]
-        good     = delay is not None and delay == expected
+        good     = delay is not None and delay == expected and inverted == polarity.get(chain)
         shown    = "no flush" if delay is None else f"flushes after {delay}" + (" inverted" if inverted else "")
         print(f"chain {chain:2}: {expected if expected is not None else '-':>5} flip-flops, {shown:>22}  {'pass' if good else 'FAIL'}")
         failures += not good
