@@ -181,17 +181,17 @@ check-cases:
 	  --work $(CHECK_DIR)/cases/reset_lost $(filter-out rtl/xbf_skid.sv,$(CHECK_RTL)) tests/cases/reset_lost/xbf_skid.sv \
 	  $(RTL_MODELS),FAIL: [1-9][0-9]* of [0-9]+ control outputs)
 	$(call expect_failure,flat_slow,$(MAKE) --no-print-directory -f scripts/checks.mk flat-case CHECK_DIR=$(CHECK_DIR)/cases/flat_slow \
-	  CASE_PART_SPEF=tests/cases/flat_slow/part.spef,flat: FAIL: [0-9]+ faults at)
+	  CASE_PART_SPEF=tests/cases/flat_slow/part.spef,flat: FAIL: [0-9]+ items missed at)
 	$(call expect_failure,flat_missing,$(MAKE) --no-print-directory -f scripts/checks.mk flat-case CHECK_DIR=$(CHECK_DIR)/cases/flat_missing \
 	  CASE_PART_SPEF=tests/cases/flat_slow/missing.spef,flat: FAIL: missing input)
 	$(call expect_failure,clock_offset,python3 scripts/clock_levels.py --levels "$(CLOCK_LEVELS)" \
-	  --limit-ns $(CLOCK_OFFSET_NS) tests/cases/clock_offset/clocks.ss_100C_1v60.txt,FAIL: 1 levels off)
+	  --limit-ns $(CLOCK_OFFSET_NS) tests/cases/clock_offset/clocks.ss_100C_1v60.txt,FAIL: 1 levels absent or off)
 	$(call expect_failure,floorplan_utilization,$(MAKE) --no-print-directory -f scripts/checks.mk check-floorplan \
-	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_PART_DEF=tests/cases/floorplan_bad/part.def,floorplan: FAIL: 1 targets of xbf_part)
+	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_PART_DEF=tests/cases/floorplan_bad/part.def,floorplan: FAIL: xbf_part misses 1 of its utilization)
 	$(call expect_failure,floorplan_channels,$(MAKE) --no-print-directory -f scripts/checks.mk check-floorplan \
 	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_PART_DEF=tests/cases/floorplan_bad/part.def UTILIZATION_PCT=90 \
 	  CHECK_TOP_DEF=tests/cases/floorplan_bad/top.def CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef \
-	  CHECK_SRAM_LEFS=,floorplan: FAIL: 2 targets of xbf_top)
+	  CHECK_SRAM_LEFS=,floorplan: FAIL: xbf_top misses 2 of its channels)
 	$(call expect_failure,power_idle_busy,$(CHECK_ENV) POWER_LIBS=$(LIB_TYPICAL) POWER_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	  POWER_NETLISTS=tests/cases/flat_slow/netlist.v POWER_TOP=xbf_case POWER_SDC= \
 	  POWER_TOP_SPEF=tests/cases/flat_slow/top.spef POWER_PART_SPEF=tests/cases/flat_slow/part.spef \

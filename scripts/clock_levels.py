@@ -60,7 +60,7 @@ def main():
         print(f"{corner:<14} {'all levels':<16} {'':>9} {earliest:>8.3f} {'':>8} {latest:>8.3f} {latest - earliest:>7.3f}")
 
     if failures:
-        fail(f"{failures} levels off the mean arrival of {args.reference} by more than {args.limit_ns:g} ns, or absent")
+        fail(f"{failures} levels absent or off the mean arrival of {args.reference} by more than {args.limit_ns:g} ns")
     print(f"clock_levels: PASS: every level within {args.limit_ns:g} ns of the mean arrival of {args.reference}")
 
 

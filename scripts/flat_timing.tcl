@@ -193,6 +193,6 @@ dict for {key values} $arrivals {
 close $clock_file
 
 if {$failures > 0} {
-  fail "$failures faults at $corner, worst paths in $results"
+  fail "$failures items missed at $corner, worst paths in $results"
 }
 puts "flat: PASS: every mode at $corner meets setup and hold"

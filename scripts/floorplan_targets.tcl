@@ -103,6 +103,6 @@ if {$::env(FLOORPLAN_TARGET) eq "channels"} {
 }
 
 if {$failures > 0} {
-  fail "$failures targets of [$block getName] missed"
+  fail "[$block getName] misses $failures of its $::env(FLOORPLAN_TARGET) targets"
 }
 puts "floorplan: PASS: [$block getName] meets its $::env(FLOORPLAN_TARGET) targets"
