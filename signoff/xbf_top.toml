@@ -5,6 +5,11 @@ include = "signoff/xbf_top.limits.toml"
 design  = "designs/xbf_top.json"
 patience = 3
 
+# The partition's own sign-off run, whose pass on the same GDS and RTL the
+# top's level and deck checks read; another folder is given with -D.
+[vars]
+part_signoff = "build/signoff/xbf_part"
+
 [files]
 synth = "build/xbf_top/synth.v"
 def   = "build/xbf_top/final.def"
@@ -52,10 +57,11 @@ reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the constr
 # The top reads a copy of the partition's abstract with a gate area on each
 # input pin, for the same reason as the SRAMs.
 [[macro]]
-name = "xbf_part"
-lef  = "build/xbf_top/views/xbf_part.lef"
-gds  = "build/xbf_part/final.gds"
-lib  = { slow = "build/xbf_part/xbf_part.slow.lib", fast = "build/xbf_part/xbf_part.fast.lib", typical = "build/xbf_part/xbf_part.typical.lib" }
+name   = "xbf_part"
+lef    = "build/xbf_top/views/xbf_part.lef"
+gds    = "build/xbf_part/final.gds"
+report = "$part_signoff/report.json"
+lib    = { slow = "build/xbf_part/xbf_part.slow.lib", fast = "build/xbf_part/xbf_part.fast.lib", typical = "build/xbf_part/xbf_part.typical.lib" }
 
 # ----------------------------------------------------------------------------
 # port budgets beyond the locked ones
