@@ -1,0 +1,25 @@
+.. ============================================================================
+.. README.rst : layout runs of both levels and their figures
+.. ============================================================================
+
+===========
+Layout runs
+===========
+
+1. Runs
+=======
+
+Each run that decided something has a record in this folder, named by its
+number. The table below gives the stage that each run reached and its
+figures. Slack is the worst of both modes, setup at the slow corner and hold
+at the fast corner. Overflow is that of global routing, and DRC counts the
+router's markers unless the row names the sign-off decks.
+
+=====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
+Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow    DRC      Area
+                                                            (ns)
+=====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
+001    top        global route,         +0.255    0.000     +0.100    0           not      die 5.32 mm2, not routed
+                  density 0.60                                                    routed
+001    top        GDS, density 0.45     +0.416    0.000     +0.029    0           0        die 5.32 mm2, cells 0.281 mm2
+=====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
