@@ -235,12 +235,17 @@ part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layou
 -include flow/xbf_top/rules.mk
 
 # ----------------------------------------------------------------------------
+# own checks
+# ----------------------------------------------------------------------------
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
 # The flow's part: the partition through global placement with its
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
-CI_TARGETS += ci-flow top-early ci-source-part ci-source-top
+CI_TARGETS += ci-flow top-early check-cases ci-source-part ci-source-top
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)
