@@ -43,7 +43,7 @@ the same kind of the interface specification and the internal interfaces.
        block through its own synchronizer, and an access in flight at a core
        reset ends with SLVERR and is never carried out later (Specification
        3.13, 6).
-     - ``core_reset``, ``axi_reset``, ``both_resets``
+     - ``reset_core``, ``reset_axi``, ``reset_sweep``
    * - 3
      - A burst lock for each stream deadlocks when stream 0 holds partition 0
        and stream 1 holds partition 1 while each head waits for the other's
@@ -121,7 +121,7 @@ the same kind of the interface specification and the internal interfaces.
      - Both weight sets are cleared after a core reset, the caches reset to
        zero, and the update stays off until software enables it
        (Specification 3.10, 6.2).
-     - four-state reset run, ``core_reset``
+     - four-state reset check, ``reset_core``
    * - 12
      - The update rule has no decay, and the arithmetic shift rounds negative
        terms down, so the weights drift towards saturation over many
@@ -129,7 +129,7 @@ the same kind of the interface specification and the internal interfaces.
      - unavoidable
      - The rule is required as it stands. The interface specification states
        it (section 3.4), and software rescales the weights.
-     - ``saturation``
+     - ``weights``
    * - 13
      - Full rate needs the corner-turn block to interleave the bursts of two
        partitions beat by beat. A stream of 64 beats of one channel runs at
@@ -181,7 +181,7 @@ the same kind of the interface specification and the internal interfaces.
      - Both resets are synchronized on assertion as well as release, and the
        minimum lengths include that delay (Interface specification 7.2,
        Specification 6).
-     - ``core_reset``, ``axi_reset``, ``both_resets``, crossing check of
+     - ``reset_core``, ``reset_axi``, ``reset_sweep``, crossing check of
        sign-off
    * - 19
      - A write of INT_LENGTH during traffic changes the length within running
@@ -192,4 +192,4 @@ the same kind of the interface specification and the internal interfaces.
        which clears all burst counters at burst boundaries. A reset of the
        register block alone leaves the copy unchanged (Interface specification
        6.4, 7.2, Specification 5).
-     - ``restart``, ``axi_reset``
+     - ``restart``, ``reset_axi``

@@ -393,24 +393,24 @@ Both resets are asynchronous at the ports and are taken through two-stage
 synchronizers, so each internal reset asserts and releases on a clock edge of
 its own domain. Both clocks must run while a reset is low.
 
-=========  =========  ================================================
-Reset      Minimum    Effect of this reset alone
-=========  =========  ================================================
-rst_n      16 ``clk`` the core: streams, partitions, banks, dump, weight
-           cycles     store control and updater. Open bursts, sums,
-                      pending dumps and due swaps are lost. The beam and
-                      dump ports and ``vec*_ready`` go low two to three
-                      cycles after the port falls. Register values are kept.
-                      After release, the weight store clears both sets
-                      (192 cycles) and the caches start at zero; the
-                      working copy of INT_LENGTH returns to 16.
-axi_rst_n  8 ``axi_clk``  the register block: all registers return to
-           cycles     their reset values, which the core uses from then
-                      on (the update stops, BEAM_SHIFT returns to 0).
-                      The core keeps its state and its working copy of
-                      INT_LENGTH. An access in flight is handled as in
-                      section 6.5.
-=========  =========  ================================================
+=========  ============  ================================================
+Reset      Minimum       Effect of this reset alone
+=========  ============  ================================================
+rst_n      16 ``clk``    the core: streams, partitions, banks, dump, weight
+           cycles        store control and updater. Open bursts, sums,
+                         pending dumps and due swaps are lost. The beam and
+                         dump ports and ``vec*_ready`` go low two to three
+                         cycles after the port falls. Register values are kept.
+                         After release, the weight store clears both sets
+                         (192 cycles) and the caches start at zero; the
+                         working copy of INT_LENGTH returns to 16.
+axi_rst_n  8             the register block: all registers return to
+           ``axi_clk``   their reset values, which the core uses from then
+           cycles        on (the update stops, BEAM_SHIFT returns to 0).
+                         The core keeps its state and its working copy of
+                         INT_LENGTH. An access in flight is handled as in
+                         section 6.5.
+=========  ============  ================================================
 
 The minimum lengths cover the synchronizers, the registered reset into the
 partitions and the core reset's two-cycle passage into the register block,

@@ -1266,24 +1266,25 @@ Run              Drives and checks                                              
                  to their stop at 65,535
 ``random``       random channel order, gaps and ready patterns on every port.         3, 13
                  Checks every output against the model
-``core_reset``   ``rst_n`` alone at its minimum length in mid-traffic and in          2, 11, 18
-                 every cycle of a weight-store access, an access in the first
-                 cycle after release. Checks SLVERR, dropped accesses, the
-                 clear, zero caches and ``INT_LENGTH_ACTIVE`` of 16
-``axi_reset``    ``axi_rst_n`` alone at its minimum length in mid-traffic and in      2, 18, 19
-                 every cycle of a hand-over, an access in the first cycle after
-                 release. Checks that the core keeps its state and its working
-                 copy of the length, and that the registers return to reset
-``both_resets``  both resets at their minimum lengths, together and overlapping       2, 18
-                 at several offsets, in mid-traffic. Checks that the design
-                 comes up as after power-up. The gate-level runs of sign-off
-                 repeat it from random start states
+``reset_core``   ``rst_n`` alone at its minimum length in mid-traffic, an access      2, 11, 18
+                 in the first cycle after release, both resets together in
+                 traffic from a random state. Checks SLVERR, dropped accesses,
+                 the clear, zero caches and ``INT_LENGTH_ACTIVE`` of 16
+``reset_axi``    ``axi_rst_n`` alone at its minimum length in mid-traffic, an         2, 18, 19
+                 access in the first cycle after release. Checks that the core
+                 keeps its state and its working copy of the length, and that
+                 the registers return to reset
+``reset_sweep``  each reset alone, started in every cycle of a WGT_DATA write,        2, 18
+                 a WGT_DATA read and a WGT_COMMIT, with an access in the first
+                 cycle after it. Checks no lost or repeated response and no
+                 access carried out later
 ``registers``    every register, unaligned and unmapped addresses, strobes,           10, 16
                  clamps, window reads and writes, commits and window writes
                  during traffic, a commit pending at a close with the update
                  enabled
-``saturation``   many integrations driving the weights into saturation,               12
-                 the beam sample wrapping at each ``BEAM_SHIFT``
+``weights``      committed weights with the update enabled, weights driven into       10, 12, 16
+                 saturation, window writes and commits during traffic, every
+                 ``BEAM_SHIFT`` from 0 to 8
 ``restart``      RESTART during traffic, INT_LENGTH written during traffic            19
                  without a restart, a closed channel dumped across a restart
 ===============  ===================================================================  ============
