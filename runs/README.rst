@@ -22,4 +22,9 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 001    top        global route,         +0.255    0.000     +0.100    0           not      die 5.32 mm2, not routed
                   density 0.60                                                    routed
 001    top        GDS, density 0.45     +0.416    0.000     +0.029    0           0        die 5.32 mm2, cells 0.281 mm2
+003    partition  GDS, whole sign-off   +0.669    0.000     +0.094    0           0        die 0.444 mm2, cells 0.196 mm2
+                                                                                  (decks)
+003    partition  GDS after RTL         +0.760    0.000     +0.113    0           0        die 0.444 mm2, cells not
+                  change, sign-off                                                         measured
+                  groups
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
