@@ -158,11 +158,22 @@ $(eval $(call layout_stage,xbf_part,final,$(PART_DIR)/8_fill.odb,flow/common/fin
 PART_SPEFS = $(PART_CORNERS:%=$(PART_DIR)/final.%.spef)
 $(PART_SPEFS): $(PART_DIR)/final.odb
 
-# placement, supplies, antennas and routing rules of the final database
-$(PART_DIR)/final.checked: $(PART_DIR)/final.odb
-	@sed 's/^/final: /' $(PART_DIR)/final.checks.rpt
-	@! grep -q '^FAIL' $(PART_DIR)/final.checks.rpt
+# placement, supplies, antennas and routing rules of the final DEF
+FINAL_CHECK = $(PNR) flow/common/final_checks.tcl
+
+$(PART_DIR)/final.checked: $(PART_DIR)/final.def flow/common/final_checks.tcl flow/xbf_part/setup.tcl
+	CHECK_SETUP=flow/xbf_part/setup.tcl CHECK_DEF=$< CHECK_RESULTS=$(PART_DIR) \
+	  $(FINAL_CHECK) > $(PART_DIR)/final.checks.log 2>&1 || (grep -E '^FAIL|Error' $(PART_DIR)/final.checks.log; false)
+	@grep -E '^(PASS|final checks)' $(PART_DIR)/final.checks.log
 	@touch $@
+
+# The final checks must fail on a layout with an unplaced cell, overlaps,
+# open supplies and shorted wires.
+test-final-checks:
+	@mkdir -p $(BUILD_DIR)/tests/final_bad
+	! CHECK_SETUP=tests/cases/final_bad/setup.tcl CHECK_DEF=tests/cases/final_bad/layout.def \
+	  CHECK_RESULTS=$(BUILD_DIR)/tests/final_bad $(FINAL_CHECK) > $(BUILD_DIR)/tests/final_bad.log 2>&1
+	@grep -c '^FAIL' $(BUILD_DIR)/tests/final_bad.log
 
 # timing of the functional mode, one corner a session
 $(PART_DIR)/final.timing.%.rpt: $(PART_DIR)/final.odb $(PART_DIR)/final.%.spef flow/common/final_timing.tcl $(FLOW_BASE) flow/xbf_part/setup.tcl $(PART_ROUTE)
@@ -206,7 +217,7 @@ $(PART_DIR)/xbf_part.lef: $(PART_DIR)/xbf_part.slow.lib
 
 part-views: $(PART_DIR)/xbf_part.lef $(PART_CORNERS:%=$(PART_DIR)/xbf_part.%.lib)
 
-.PHONY: part-groute part-route part-fill part-final part-final-check part-timing part-gds part-picture part-views
+.PHONY: part-groute part-route part-fill part-final part-final-check part-timing part-gds part-picture part-views test-final-checks
 part-groute:      $(PART_DIR)/6_groute.odb
 part-route:       $(PART_DIR)/7_route.odb
 part-fill:        $(PART_DIR)/8_fill.odb

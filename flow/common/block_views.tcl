@@ -1,5 +1,5 @@
 # ============================================================================
-# block_views.tcl : abstract and one corner's timing view of a routed block
+# block_views.tcl : abstract and one corner's timing view of a block
 # ============================================================================
 set design  $::env(DESIGN)
 set results $::env(RESULTS)

@@ -1,5 +1,5 @@
 # ============================================================================
-# fill.tcl : filler cells in the free sites of the routed rows
+# fill.tcl : filler cells in the free sites of routed rows
 # ============================================================================
 set ::clock_tree_built 1
 source flow/common/open.tcl

@@ -16,8 +16,7 @@ set route_options [list \
 
 detailed_route {*}$route_options
 
-# Antennas left on the routed wires get diodes, and the touched nets are
-# routed again.
+# antenna rounds on the routed wires
 set antennas [check_antennas]
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
   puts "antennas: round $round on $antennas nets"
