@@ -115,6 +115,7 @@ module xbf_weights (
   logic [2:0]  window_read_stage;
   logic        hand_new;
   logic        window_request;
+  logic        window_blocked;
   logic        window_grant;
   logic        commit_exec;
   logic        restart_exec;
@@ -405,8 +406,6 @@ module xbf_weights (
   end
 
   // Window writes to a channel wait from its load's start to its swap.
-  logic window_blocked;
-
   assign window_blocked = hand_write &
                           ((load_issue & (load_issue_channel == window_channel)) |
                            (tag1_valid & (tag1_channel == window_channel)) |
