@@ -256,7 +256,7 @@ include scripts/checks.mk
 # The flow's part: the partition through global placement with its
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
-CI_TARGETS += ci-flow top-early check-cases ci-source-part ci-source-top
+CI_TARGETS += ci-flow top-early check-cases test-part12 ci-source-part ci-source-top
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)
@@ -266,7 +266,7 @@ ci-flow: part-checks part-equiv test-checks $(PART_DIR)/2_place.layout_checked p
 # Sign-off groups that need only the sources, each level in a folder of its
 # own because a run empties its folder.
 SIGNOFF_OUT    = $(BUILD_DIR)/signoff-ci
-SOURCE_GROUPS ?= lock,design,bench,mutants
+SOURCE_GROUPS ?= lock,design,bench,coverage,mutants
 
 ci-source-part:
 	$(SIGNOFF) run signoff/xbf_part.toml --only $(SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part
@@ -280,6 +280,22 @@ top-early: $(TOP_DIR)/synth.v part-views
 	$(SIGNOFF) run signoff/xbf_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top.early
 
 .PHONY: ci-source-part ci-source-top top-early
+
+# The partition at 12 units, which the sign-off bench cannot set.
+PART12_DIR = $(BUILD_DIR)/tests/xbf_part12
+
+test-part12:
+	@mkdir -p $(BUILD_DIR)/tests
+	verilator --binary --timing -Wno-fatal --top-module xbf_part12_tb -Mdir $(PART12_DIR) -o sim \
+	  model/xbf_model_pkg.sv tests/xbf_part12_tb.sv $(RTL) tb/models/*.v > $(PART12_DIR).build.log 2>&1 \
+	  || (tail -20 $(PART12_DIR).build.log; false)
+	$(PART12_DIR)/sim +seed=1 > $(PART12_DIR).seed1.log 2>&1
+	$(PART12_DIR)/sim +seed=2 > $(PART12_DIR).seed2.log 2>&1
+	grep -h -v '^- ' $(PART12_DIR).seed1.log $(PART12_DIR).seed2.log | grep -c '^BENCH PASS' | grep -qx 2 \
+	  || (tail -5 $(PART12_DIR).seed*.log; false)
+	@echo "xbf_part at 12 units: BENCH PASS on seeds 1 and 2"
+
+.PHONY: test-part12
 
 clean-part:
 	rm -rf $(PART_DIR)
