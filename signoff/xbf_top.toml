@@ -113,100 +113,101 @@ output_ns = [0.0, 20.0]
 # power
 # ----------------------------------------------------------------------------
 # Each SRAM is taken at 5 mW, and the top is fed at the ends of its met5
-# straps on the west and east die edges.
+# straps on the west and east die edges, at the centres of the supply pins
+# that the grid stage puts there. They move with the outline.
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 sources.VPWR = [
-  ["met5", 1.00, 61.05], ["met5", 2824.32, 61.05], ["met5", 1.00, 84.65],
-  ["met5", 2824.32, 84.65], ["met5", 1.00, 115.07], ["met5", 2824.32, 115.07],
-  ["met5", 1.00, 138.67], ["met5", 2824.32, 138.67], ["met5", 1.00, 169.09],
-  ["met5", 2824.32, 169.09], ["met5", 1.00, 192.69], ["met5", 2824.32, 192.69],
-  ["met5", 1.00, 223.11], ["met5", 2824.32, 223.11], ["met5", 1.00, 246.71],
-  ["met5", 2824.32, 246.71], ["met5", 1.00, 277.13], ["met5", 2824.32, 277.13],
-  ["met5", 1.00, 300.73], ["met5", 2824.32, 300.73], ["met5", 1.00, 331.15],
-  ["met5", 2824.32, 331.15], ["met5", 1.00, 354.75], ["met5", 2824.32, 354.75],
-  ["met5", 1.00, 385.17], ["met5", 2824.32, 385.17], ["met5", 1.00, 408.77],
-  ["met5", 2824.32, 408.77], ["met5", 1.00, 439.19], ["met5", 2824.32, 439.19],
-  ["met5", 1.00, 462.79], ["met5", 2824.32, 462.79], ["met5", 1.00, 493.21],
-  ["met5", 2824.32, 493.21], ["met5", 1.00, 516.81], ["met5", 2824.32, 516.81],
-  ["met5", 1.00, 547.23], ["met5", 2824.32, 547.23], ["met5", 1.00, 570.83],
-  ["met5", 2824.32, 570.83], ["met5", 1.00, 601.25], ["met5", 2824.32, 601.25],
-  ["met5", 1.00, 624.85], ["met5", 2824.32, 624.85], ["met5", 1.00, 655.27],
-  ["met5", 2824.32, 655.27], ["met5", 1.00, 678.87], ["met5", 2824.32, 678.87],
-  ["met5", 1.00, 709.29], ["met5", 2824.32, 709.29], ["met5", 1.00, 732.89],
-  ["met5", 2824.32, 732.89], ["met5", 1.00, 763.31], ["met5", 2824.32, 763.31],
-  ["met5", 1.00, 786.91], ["met5", 2824.32, 786.91], ["met5", 1.00, 817.33],
-  ["met5", 2824.32, 817.33], ["met5", 1.00, 840.93], ["met5", 2824.32, 840.93],
-  ["met5", 1.00, 871.35], ["met5", 2824.32, 871.35], ["met5", 1.00, 894.95],
-  ["met5", 2824.32, 894.95], ["met5", 1.00, 925.37], ["met5", 2824.32, 925.37],
-  ["met5", 1.00, 948.97], ["met5", 2824.32, 948.97], ["met5", 1.00, 979.39],
-  ["met5", 2824.32, 979.39], ["met5", 1.00, 1002.99], ["met5", 2824.32, 1002.99],
-  ["met5", 1.00, 1033.41], ["met5", 2824.32, 1033.41], ["met5", 1.00, 1057.01],
-  ["met5", 2824.32, 1057.01], ["met5", 1.00, 1087.43], ["met5", 2824.32, 1087.43],
-  ["met5", 1.00, 1111.03], ["met5", 2824.32, 1111.03], ["met5", 1.00, 1141.45],
-  ["met5", 2824.32, 1141.45], ["met5", 1.00, 1165.05], ["met5", 2824.32, 1165.05],
-  ["met5", 1.00, 1195.47], ["met5", 2824.32, 1195.47], ["met5", 1.00, 1219.07],
-  ["met5", 2824.32, 1219.07], ["met5", 1.00, 1249.49], ["met5", 2824.32, 1249.49],
-  ["met5", 1.00, 1273.09], ["met5", 2824.32, 1273.09], ["met5", 1.00, 1303.51],
-  ["met5", 2824.32, 1303.51], ["met5", 1.00, 1327.11], ["met5", 2824.32, 1327.11],
-  ["met5", 1.00, 1357.53], ["met5", 2824.32, 1357.53], ["met5", 1.00, 1381.13],
-  ["met5", 2824.32, 1381.13], ["met5", 1.00, 1411.55], ["met5", 2824.32, 1411.55],
-  ["met5", 1.00, 1435.15], ["met5", 2824.32, 1435.15], ["met5", 1.00, 1465.57],
-  ["met5", 2824.32, 1465.57], ["met5", 1.00, 1489.17], ["met5", 2824.32, 1489.17],
-  ["met5", 1.00, 1519.59], ["met5", 2824.32, 1519.59], ["met5", 1.00, 1543.19],
-  ["met5", 2824.32, 1543.19], ["met5", 1.00, 1573.61], ["met5", 2824.32, 1573.61],
-  ["met5", 1.00, 1597.21], ["met5", 2824.32, 1597.21], ["met5", 1.00, 1627.63],
-  ["met5", 2824.32, 1627.63], ["met5", 1.00, 1651.23], ["met5", 2824.32, 1651.23],
-  ["met5", 1.00, 1681.65], ["met5", 2824.32, 1681.65], ["met5", 1.00, 1705.25],
-  ["met5", 2824.32, 1705.25], ["met5", 1.00, 1735.67], ["met5", 2824.32, 1735.67],
-  ["met5", 1.00, 1759.27], ["met5", 2824.32, 1759.27], ["met5", 1.00, 1789.69],
-  ["met5", 2824.32, 1789.69], ["met5", 1.00, 1813.29], ["met5", 2824.32, 1813.29],
+  ["met5", 1.00, 69.59], ["met5", 2835.36, 69.59], ["met5", 1.00, 93.19],
+  ["met5", 2835.36, 93.19], ["met5", 1.00, 123.61], ["met5", 2835.36, 123.61],
+  ["met5", 1.00, 147.21], ["met5", 2835.36, 147.21], ["met5", 1.00, 177.63],
+  ["met5", 2835.36, 177.63], ["met5", 1.00, 201.23], ["met5", 2835.36, 201.23],
+  ["met5", 1.00, 231.65], ["met5", 2835.36, 231.65], ["met5", 1.00, 255.25],
+  ["met5", 2835.36, 255.25], ["met5", 1.00, 285.67], ["met5", 2835.36, 285.67],
+  ["met5", 1.00, 309.27], ["met5", 2835.36, 309.27], ["met5", 1.00, 339.69],
+  ["met5", 2835.36, 339.69], ["met5", 1.00, 363.29], ["met5", 2835.36, 363.29],
+  ["met5", 1.00, 393.71], ["met5", 2835.36, 393.71], ["met5", 1.00, 417.31],
+  ["met5", 2835.36, 417.31], ["met5", 1.00, 447.73], ["met5", 2835.36, 447.73],
+  ["met5", 1.00, 471.33], ["met5", 2835.36, 471.33], ["met5", 1.00, 501.75],
+  ["met5", 2835.36, 501.75], ["met5", 1.00, 525.35], ["met5", 2835.36, 525.35],
+  ["met5", 1.00, 555.77], ["met5", 2835.36, 555.77], ["met5", 1.00, 579.37],
+  ["met5", 2835.36, 579.37], ["met5", 1.00, 609.79], ["met5", 2835.36, 609.79],
+  ["met5", 1.00, 633.39], ["met5", 2835.36, 633.39], ["met5", 1.00, 663.81],
+  ["met5", 2835.36, 663.81], ["met5", 1.00, 687.41], ["met5", 2835.36, 687.41],
+  ["met5", 1.00, 717.83], ["met5", 2835.36, 717.83], ["met5", 1.00, 741.43],
+  ["met5", 2835.36, 741.43], ["met5", 1.00, 771.85], ["met5", 2835.36, 771.85],
+  ["met5", 1.00, 795.45], ["met5", 2835.36, 795.45], ["met5", 1.00, 825.87],
+  ["met5", 2835.36, 825.87], ["met5", 1.00, 849.47], ["met5", 2835.36, 849.47],
+  ["met5", 1.00, 879.89], ["met5", 2835.36, 879.89], ["met5", 1.00, 903.49],
+  ["met5", 2835.36, 903.49], ["met5", 1.00, 933.91], ["met5", 2835.36, 933.91],
+  ["met5", 1.00, 957.51], ["met5", 2835.36, 957.51], ["met5", 1.00, 987.93],
+  ["met5", 2835.36, 987.93], ["met5", 1.00, 1011.53], ["met5", 2835.36, 1011.53],
+  ["met5", 1.00, 1041.95], ["met5", 2835.36, 1041.95], ["met5", 1.00, 1065.55],
+  ["met5", 2835.36, 1065.55], ["met5", 1.00, 1095.97], ["met5", 2835.36, 1095.97],
+  ["met5", 1.00, 1119.57], ["met5", 2835.36, 1119.57], ["met5", 1.00, 1149.99],
+  ["met5", 2835.36, 1149.99], ["met5", 1.00, 1173.59], ["met5", 2835.36, 1173.59],
+  ["met5", 1.00, 1204.01], ["met5", 2835.36, 1204.01], ["met5", 1.00, 1227.61],
+  ["met5", 2835.36, 1227.61], ["met5", 1.00, 1258.03], ["met5", 2835.36, 1258.03],
+  ["met5", 1.00, 1281.63], ["met5", 2835.36, 1281.63], ["met5", 1.00, 1312.05],
+  ["met5", 2835.36, 1312.05], ["met5", 1.00, 1335.65], ["met5", 2835.36, 1335.65],
+  ["met5", 1.00, 1366.07], ["met5", 2835.36, 1366.07], ["met5", 1.00, 1389.67],
+  ["met5", 2835.36, 1389.67], ["met5", 1.00, 1420.09], ["met5", 2835.36, 1420.09],
+  ["met5", 1.00, 1443.69], ["met5", 2835.36, 1443.69], ["met5", 1.00, 1474.11],
+  ["met5", 2835.36, 1474.11], ["met5", 1.00, 1497.71], ["met5", 2835.36, 1497.71],
+  ["met5", 1.00, 1528.13], ["met5", 2835.36, 1528.13], ["met5", 1.00, 1551.73],
+  ["met5", 2835.36, 1551.73], ["met5", 1.00, 1582.15], ["met5", 2835.36, 1582.15],
+  ["met5", 1.00, 1605.75], ["met5", 2835.36, 1605.75], ["met5", 1.00, 1636.17],
+  ["met5", 2835.36, 1636.17], ["met5", 1.00, 1659.77], ["met5", 2835.36, 1659.77],
+  ["met5", 1.00, 1690.19], ["met5", 2835.36, 1690.19], ["met5", 1.00, 1713.79],
+  ["met5", 2835.36, 1713.79], ["met5", 1.00, 1744.21], ["met5", 2835.36, 1744.21],
+  ["met5", 1.00, 1767.81], ["met5", 2835.36, 1767.81], ["met5", 1.00, 1798.23],
+  ["met5", 2835.36, 1798.23], ["met5", 1.00, 1821.83], ["met5", 2835.36, 1821.83],
 ]
 sources.VGND = [
-  ["met5", 1.00, 57.65], ["met5", 2824.32, 57.65], ["met5", 1.00, 88.05],
-  ["met5", 2824.32, 88.05], ["met5", 1.00, 111.67], ["met5", 2824.32, 111.67],
-  ["met5", 1.00, 142.07], ["met5", 2824.32, 142.07], ["met5", 1.00, 165.69],
-  ["met5", 2824.32, 165.69], ["met5", 1.00, 196.09], ["met5", 2824.32, 196.09],
-  ["met5", 1.00, 219.71], ["met5", 2824.32, 219.71], ["met5", 1.00, 250.11],
-  ["met5", 2824.32, 250.11], ["met5", 1.00, 273.73], ["met5", 2824.32, 273.73],
-  ["met5", 1.00, 304.13], ["met5", 2824.32, 304.13], ["met5", 1.00, 327.75],
-  ["met5", 2824.32, 327.75], ["met5", 1.00, 358.15], ["met5", 2824.32, 358.15],
-  ["met5", 1.00, 381.77], ["met5", 2824.32, 381.77], ["met5", 1.00, 412.17],
-  ["met5", 2824.32, 412.17], ["met5", 1.00, 435.79], ["met5", 2824.32, 435.79],
-  ["met5", 1.00, 466.19], ["met5", 2824.32, 466.19], ["met5", 1.00, 489.81],
-  ["met5", 2824.32, 489.81], ["met5", 1.00, 520.21], ["met5", 2824.32, 520.21],
-  ["met5", 1.00, 543.83], ["met5", 2824.32, 543.83], ["met5", 1.00, 574.23],
-  ["met5", 2824.32, 574.23], ["met5", 1.00, 597.85], ["met5", 2824.32, 597.85],
-  ["met5", 1.00, 628.25], ["met5", 2824.32, 628.25], ["met5", 1.00, 651.87],
-  ["met5", 2824.32, 651.87], ["met5", 1.00, 682.27], ["met5", 2824.32, 682.27],
-  ["met5", 1.00, 705.89], ["met5", 2824.32, 705.89], ["met5", 1.00, 736.29],
-  ["met5", 2824.32, 736.29], ["met5", 1.00, 759.91], ["met5", 2824.32, 759.91],
-  ["met5", 1.00, 790.31], ["met5", 2824.32, 790.31], ["met5", 1.00, 813.93],
-  ["met5", 2824.32, 813.93], ["met5", 1.00, 844.33], ["met5", 2824.32, 844.33],
-  ["met5", 1.00, 867.95], ["met5", 2824.32, 867.95], ["met5", 1.00, 898.35],
-  ["met5", 2824.32, 898.35], ["met5", 1.00, 921.97], ["met5", 2824.32, 921.97],
-  ["met5", 1.00, 952.37], ["met5", 2824.32, 952.37], ["met5", 1.00, 975.99],
-  ["met5", 2824.32, 975.99], ["met5", 1.00, 1006.39], ["met5", 2824.32, 1006.39],
-  ["met5", 1.00, 1030.01], ["met5", 2824.32, 1030.01], ["met5", 1.00, 1060.41],
-  ["met5", 2824.32, 1060.41], ["met5", 1.00, 1084.03], ["met5", 2824.32, 1084.03],
-  ["met5", 1.00, 1114.43], ["met5", 2824.32, 1114.43], ["met5", 1.00, 1138.05],
-  ["met5", 2824.32, 1138.05], ["met5", 1.00, 1168.45], ["met5", 2824.32, 1168.45],
-  ["met5", 1.00, 1192.07], ["met5", 2824.32, 1192.07], ["met5", 1.00, 1222.47],
-  ["met5", 2824.32, 1222.47], ["met5", 1.00, 1246.09], ["met5", 2824.32, 1246.09],
-  ["met5", 1.00, 1276.49], ["met5", 2824.32, 1276.49], ["met5", 1.00, 1300.11],
-  ["met5", 2824.32, 1300.11], ["met5", 1.00, 1330.51], ["met5", 2824.32, 1330.51],
-  ["met5", 1.00, 1354.13], ["met5", 2824.32, 1354.13], ["met5", 1.00, 1384.53],
-  ["met5", 2824.32, 1384.53], ["met5", 1.00, 1408.15], ["met5", 2824.32, 1408.15],
-  ["met5", 1.00, 1438.55], ["met5", 2824.32, 1438.55], ["met5", 1.00, 1462.17],
-  ["met5", 2824.32, 1462.17], ["met5", 1.00, 1492.57], ["met5", 2824.32, 1492.57],
-  ["met5", 1.00, 1516.19], ["met5", 2824.32, 1516.19], ["met5", 1.00, 1546.59],
-  ["met5", 2824.32, 1546.59], ["met5", 1.00, 1570.21], ["met5", 2824.32, 1570.21],
-  ["met5", 1.00, 1600.61], ["met5", 2824.32, 1600.61], ["met5", 1.00, 1624.23],
-  ["met5", 2824.32, 1624.23], ["met5", 1.00, 1654.63], ["met5", 2824.32, 1654.63],
-  ["met5", 1.00, 1678.25], ["met5", 2824.32, 1678.25], ["met5", 1.00, 1708.65],
-  ["met5", 2824.32, 1708.65], ["met5", 1.00, 1732.27], ["met5", 2824.32, 1732.27],
-  ["met5", 1.00, 1762.67], ["met5", 2824.32, 1762.67], ["met5", 1.00, 1786.29],
-  ["met5", 2824.32, 1786.29], ["met5", 1.00, 1816.69], ["met5", 2824.32, 1816.69],
-  ["met5", 1.00, 1840.31], ["met5", 2824.32, 1840.31],
+  ["met5", 1.00, 66.19], ["met5", 2835.36, 66.19], ["met5", 1.00, 96.59],
+  ["met5", 2835.36, 96.59], ["met5", 1.00, 120.21], ["met5", 2835.36, 120.21],
+  ["met5", 1.00, 150.61], ["met5", 2835.36, 150.61], ["met5", 1.00, 174.23],
+  ["met5", 2835.36, 174.23], ["met5", 1.00, 204.63], ["met5", 2835.36, 204.63],
+  ["met5", 1.00, 228.25], ["met5", 2835.36, 228.25], ["met5", 1.00, 258.65],
+  ["met5", 2835.36, 258.65], ["met5", 1.00, 282.27], ["met5", 2835.36, 282.27],
+  ["met5", 1.00, 312.67], ["met5", 2835.36, 312.67], ["met5", 1.00, 336.29],
+  ["met5", 2835.36, 336.29], ["met5", 1.00, 366.69], ["met5", 2835.36, 366.69],
+  ["met5", 1.00, 390.31], ["met5", 2835.36, 390.31], ["met5", 1.00, 420.71],
+  ["met5", 2835.36, 420.71], ["met5", 1.00, 444.33], ["met5", 2835.36, 444.33],
+  ["met5", 1.00, 474.73], ["met5", 2835.36, 474.73], ["met5", 1.00, 498.35],
+  ["met5", 2835.36, 498.35], ["met5", 1.00, 528.75], ["met5", 2835.36, 528.75],
+  ["met5", 1.00, 552.37], ["met5", 2835.36, 552.37], ["met5", 1.00, 582.77],
+  ["met5", 2835.36, 582.77], ["met5", 1.00, 606.39], ["met5", 2835.36, 606.39],
+  ["met5", 1.00, 636.79], ["met5", 2835.36, 636.79], ["met5", 1.00, 660.41],
+  ["met5", 2835.36, 660.41], ["met5", 1.00, 690.81], ["met5", 2835.36, 690.81],
+  ["met5", 1.00, 714.43], ["met5", 2835.36, 714.43], ["met5", 1.00, 744.83],
+  ["met5", 2835.36, 744.83], ["met5", 1.00, 768.45], ["met5", 2835.36, 768.45],
+  ["met5", 1.00, 798.85], ["met5", 2835.36, 798.85], ["met5", 1.00, 822.47],
+  ["met5", 2835.36, 822.47], ["met5", 1.00, 852.87], ["met5", 2835.36, 852.87],
+  ["met5", 1.00, 876.49], ["met5", 2835.36, 876.49], ["met5", 1.00, 906.89],
+  ["met5", 2835.36, 906.89], ["met5", 1.00, 930.51], ["met5", 2835.36, 930.51],
+  ["met5", 1.00, 960.91], ["met5", 2835.36, 960.91], ["met5", 1.00, 984.53],
+  ["met5", 2835.36, 984.53], ["met5", 1.00, 1014.93], ["met5", 2835.36, 1014.93],
+  ["met5", 1.00, 1038.55], ["met5", 2835.36, 1038.55], ["met5", 1.00, 1068.95],
+  ["met5", 2835.36, 1068.95], ["met5", 1.00, 1092.57], ["met5", 2835.36, 1092.57],
+  ["met5", 1.00, 1122.97], ["met5", 2835.36, 1122.97], ["met5", 1.00, 1146.59],
+  ["met5", 2835.36, 1146.59], ["met5", 1.00, 1176.99], ["met5", 2835.36, 1176.99],
+  ["met5", 1.00, 1200.61], ["met5", 2835.36, 1200.61], ["met5", 1.00, 1231.01],
+  ["met5", 2835.36, 1231.01], ["met5", 1.00, 1254.63], ["met5", 2835.36, 1254.63],
+  ["met5", 1.00, 1285.03], ["met5", 2835.36, 1285.03], ["met5", 1.00, 1308.65],
+  ["met5", 2835.36, 1308.65], ["met5", 1.00, 1339.05], ["met5", 2835.36, 1339.05],
+  ["met5", 1.00, 1362.67], ["met5", 2835.36, 1362.67], ["met5", 1.00, 1393.07],
+  ["met5", 2835.36, 1393.07], ["met5", 1.00, 1416.69], ["met5", 2835.36, 1416.69],
+  ["met5", 1.00, 1447.09], ["met5", 2835.36, 1447.09], ["met5", 1.00, 1470.71],
+  ["met5", 2835.36, 1470.71], ["met5", 1.00, 1501.11], ["met5", 2835.36, 1501.11],
+  ["met5", 1.00, 1524.73], ["met5", 2835.36, 1524.73], ["met5", 1.00, 1555.13],
+  ["met5", 2835.36, 1555.13], ["met5", 1.00, 1578.75], ["met5", 2835.36, 1578.75],
+  ["met5", 1.00, 1609.15], ["met5", 2835.36, 1609.15], ["met5", 1.00, 1632.77],
+  ["met5", 2835.36, 1632.77], ["met5", 1.00, 1663.17], ["met5", 2835.36, 1663.17],
+  ["met5", 1.00, 1686.79], ["met5", 2835.36, 1686.79], ["met5", 1.00, 1717.19],
+  ["met5", 2835.36, 1717.19], ["met5", 1.00, 1740.81], ["met5", 2835.36, 1740.81],
+  ["met5", 1.00, 1771.21], ["met5", 2835.36, 1771.21], ["met5", 1.00, 1794.83],
+  ["met5", 2835.36, 1794.83], ["met5", 1.00, 1825.23], ["met5", 2835.36, 1825.23],
+  ["met5", 1.00, 1848.85], ["met5", 2835.36, 1848.85],
 ]

@@ -1,6 +1,7 @@
 # ============================================================================
 # gds.py : top GDS from the routed DEF, kit cells, SRAMs and partitions
 # ============================================================================
+import re
 import sys
 
 import pya
@@ -41,6 +42,55 @@ def merge_cells(layout):
     return merged
 
 
+def block_sizes():
+    """Width and height in microns of each LEF macro of class BLOCK."""
+    sizes = {}
+    for lef in lef_files.split():
+        with open(lef) as stream:
+            text = stream.read()
+        for name, body in re.findall(r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if re.search(r"CLASS\s+BLOCK", body) and size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def place_blocks(layout, sizes):
+    """A DEF point is the lower left corner of the turned outline. The reader
+    takes it as the origin of a turned or mirrored block whose LEF holds no
+    shapes it maps, so each block is moved to where the DEF puts it."""
+    with open(def_file) as stream:
+        text = stream.read()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    points = {}
+    for master, x, y in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
+        if master in sizes:
+            points.setdefault(master, []).append((int(x), int(y)))
+
+    top_cell = layout.cell(top)
+    scale = round(1 / layout.dbu)
+    moved = 0
+    for instance in list(top_cell.each_inst()):
+        name = instance.cell.name
+        if name not in sizes:
+            continue
+        width, height = sizes[name]
+        turn = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), 0, 0)
+        corner = turn.trans(pya.Box(0, 0, round(width * scale), round(height * scale))).p1
+        origin = instance.trans.disp
+        for x, y in points.get(name, []):
+            wanted = pya.Vector(x - corner.x, y - corner.y)
+            if origin == pya.Vector(x, y) or origin == wanted:
+                if origin != wanted:
+                    instance.trans = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), wanted)
+                    moved += 1
+                points[name].remove((x, y))
+                break
+        else:
+            sys.exit(f"gds: ERROR no DEF placement of {name} at {origin}")
+    return moved
+
+
 def copy_pins(layout, cell_name):
     """Pin shapes on met1 to met5 (GDS layers 68 to 72) drawn on datatype 16
     only would meet no metal where a wire ends on them. What they cover
@@ -65,7 +115,9 @@ def copy_pins(layout, cell_name):
 
 
 def main():
-    merged = merge_cells(read_def())
+    layout = read_def()
+    print(f"gds: {place_blocks(layout, block_sizes())} turned or mirrored blocks moved to their DEF places")
+    merged = merge_cells(layout)
 
     failed = False
     for cell in merged.each_cell():
