@@ -769,6 +769,26 @@ SRAMs                      1.33            25%
 band                       0.82            16%
 =========================  ==============  ===========
 
+8.1.1 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit eaac03c. The outlines derived from the frozen
+cell area are listed below, and they are the values to lock as goals. The
+partition's placed cell area is 195,963 um2 (run 003), so 50% utilization
+needs a core of at least 391,926 um2. The flow rounds the side up to whole
+rows and sites with 5.44 um between core and die, which gives a core of
+655.5 x 655.5 um at 47.3% and the die below. The top's width is four
+partition sides, three 30 um channels and two margins of about 40 um, and its
+height is two thirds of the width, rounded to whole rows.
+
+===========  =================================  =================  ============
+Level        Arithmetic                         Die (um)           Area (um2)
+===========  =================================  =================  ============
+xbf_part     655.5 core + 2 x 5.52 margin       666.54 x 666.54    444,276
+xbf_top      4 x 666.54 + 3 x 30 + 2 x 40.1     2,836.36 x         5,361,856
+             wide, 2/3 of that high             1,890.40
+===========  =================================  =================  ============
+
 8.2 Band
 --------
 
