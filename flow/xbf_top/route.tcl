@@ -23,9 +23,10 @@ set route_adjustments {
 set route_setup_margin  0.05
 set route_hold_margin   0.10
 
-# Extraction reads a few slews above the routed estimate, so the repair
-# keeps some of each limit in hand.
-set route_slew_margin   20
+# Extraction at the slow corner's wire corner reads long nets' slews up to a
+# quarter above the routed estimate, so the repair keeps 30% of each slew
+# limit in hand.
+set route_slew_margin   30
 set route_cap_margin    10
 
 # ----------------------------------------------------------------------------
@@ -34,6 +35,7 @@ set route_cap_margin    10
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set antenna_rounds       3
+set macro_input_buffer   sky130_fd_sc_hd__buf_2
 
 # ----------------------------------------------------------------------------
 # fill
