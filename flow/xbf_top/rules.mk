@@ -15,16 +15,17 @@ TOP_PART_VIEW_DIR = $(BUILD_DIR)/xbf_part
 # pass the antenna check unrepaired. The flow reads copies that do.
 SRAM_LEFS      = $(SRAMS:%=$(KIT_DIR)/%.lef)
 
-$(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+$(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef flow/xbf_top/gate_area.awk
 	@mkdir -p $(@D)
-	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	awk -v area=0.06 -f flow/xbf_top/gate_area.awk $< > $@
 
-# The partition's abstract states no gate area on its inputs either.
+# An input of the partition's abstract that states no gate area gets the
+# same, and those that state one keep it.
 TOP_PART_LEF   = $(TOP_DIR)/views/xbf_part.lef
 
-$(TOP_PART_LEF): $(PART_ABSTRACT)
+$(TOP_PART_LEF): $(PART_ABSTRACT) flow/xbf_top/gate_area.awk
 	@mkdir -p $(@D)
-	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	awk -v area=0.06 -f flow/xbf_top/gate_area.awk $< > $@
 
 TOP_MACRO_LEFS = $(SRAM_LEFS) $(TOP_PART_LEF)
 TOP_MACRO_LIBS = $(SRAM_LIBS) $(PART_VIEW)
