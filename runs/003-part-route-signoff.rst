@@ -166,8 +166,8 @@ The whole sign-off run ended with::
 7. Not checked here
 ===================
 
-DRC, LVS, IR drop and power were not run on the second layout, which differs
-from the first only by the new RTL of the output stage and the boundary. The
+DRC, LVS, IR drop and power were not run on the second layout here. Run 004
+ran them in a whole sign-off. The
 DRC deck left density out. The spare cells moved at most 11 um in legal
 placement and stay beside the beam output stage. Hold across the partition's
 boundary is left to the flat timing check at the top.

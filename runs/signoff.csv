@@ -1,0 +1,20 @@
+name,figure,value
+xbf_part,bench_beam_latency_cycles,6
+xbf_part,bench_busy_end_ns,145519
+xbf_part,bench_busy_start_ns,49518.8
+xbf_part,bench_cycles,20393
+xbf_part,bench_idle_end_ns,249331
+xbf_part,bench_idle_start_ns,224331
+xbf_part,bench_mvectors_per_s,160
+xbf_part,cell_area_um2,196671
+xbf_part,core_area_um2,429693
+xbf_part,die_area_um2,444276
+xbf_part,excepted_endpoints,0
+xbf_part,exceptions,4
+xbf_part,hold_slack_ns,0.11271
+xbf_part,period_ns,12.5
+xbf_part,power_mw,9.01971
+xbf_part,setup_slack_ns,0.759906
+xbf_part,synth_cells,12823
+xbf_part,timed_endpoints,17616
+xbf_part,wire_length_um,573628
