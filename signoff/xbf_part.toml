@@ -89,3 +89,12 @@ output_ns = [0.0, 25.0]
 name     = "scan_en"
 modes    = ["shift"]
 input_ns = [0.0, 6.0]
+
+# ----------------------------------------------------------------------------
+# scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added in layout"
