@@ -29,4 +29,6 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   groups
 004    partition  GDS, whole sign-off   +0.760    0.000     +0.113    0           0        die 0.444 mm2, cells 0.197 mm2
                   on the new RTL                                                  (decks)
+005    partition  GDS, whole sign-off   +0.760    0.000     +0.113    0           0        die 0.444 mm2, cells 0.197 mm2
+                  passed                                                          (decks)
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
