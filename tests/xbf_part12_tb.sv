@@ -328,11 +328,17 @@ module xbf_part12_tb #(
     repeat (8) @(posedge clk);
   endtask
 
-  // Loads every weight of the six channels while no vector is in the partition.
+  // Loads every weight of the six channels while no vector is in the
+  // partition, the four words of a channel in a random order.
   task automatic load_weights();
     for (int c = 0; c < PART_CHANNELS; c++) begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
+      int order [PAIRS];
+      foreach (order[k]) order[k] = k;
+      order.shuffle();
+      foreach (order[k]) begin
         logic [31:0] word;
+        int          pair;
+        pair = order[k];
         word = {$urandom};
         @(posedge clk);
         #(DRIVE_DELAY);
