@@ -31,4 +31,6 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   on the new RTL                                                  (decks)
 005    partition  GDS, whole sign-off   +0.760    0.000     +0.113    0           0        die 0.444 mm2, cells 0.197 mm2
                   passed                                                          (decks)
+006    top        GDS, whole sign-off   +1.386    0.000     +0.074    0           0        die 5.36 mm2, cells 0.279 mm2
+                                                                                  (decks)
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
