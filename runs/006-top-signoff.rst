@@ -117,7 +117,8 @@ equiv        4 scan outputs and 4,075 of 4,095 registers differ from the
              that the partition's configuration has, equiv passes
              (6 of 6).
 rtl          19 outputs, 3,264 registers, 600 resets and 65 macro inputs
-             differ from the RTL, for the same reason.
+             differ from the RTL, for the same reason. With the entry,
+             rtl passes (6 of 6).
 gatesim      test=reset_core fails on the synthesized and the final netlist
              alike at cycle 18,669 (STATUS stays 0x00000001).
 structure    6 unread inputs, s_axi_arprot and s_axi_awprot, not listed
