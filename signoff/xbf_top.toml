@@ -211,3 +211,37 @@ sources.VGND = [
   ["met5", 2835.36, 1794.83], ["met5", 1.00, 1825.23], ["met5", 2835.36, 1825.23],
   ["met5", 1.00, 1848.85], ["met5", 2835.36, 1848.85],
 ]
+
+# ----------------------------------------------------------------------------
+# structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_arprot", "s_axi_awprot"]
+reason = "AXI4-Lite protection bits are accepted and ignored, as the interface specification states"
+
+# ----------------------------------------------------------------------------
+# crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.stages"]
+modes  = ["func"]
+reason = "core reset port, asserted and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_reset.u_axi_sync.stages"]
+modes  = ["func"]
+reason = "register reset port, asserted and released through its two-stage synchronizer"
+
+# ----------------------------------------------------------------------------
+# scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added in layout"
