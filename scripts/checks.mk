@@ -87,20 +87,22 @@ check-reset-gates:
 # ----------------------------------------------------------------------------
 # flat timing
 # ----------------------------------------------------------------------------
-# One session for each corner, with its libraries. The parasitics' names hold
-# CORNER in place of the corner's name.
+# One session for each corner and mode, with the corner's libraries. With
+# both modes in one session, the second mode was timed as if its clock trees
+# had no parasitics, so each mode gets a session of its own. The parasitics'
+# names hold CORNER in place of the corner's name.
 define flat_session
 	@mkdir -p $(SESSION_RESULTS)
-	@rm -f $(SESSION_RESULTS)/$(1).failed
+	@rm -f $(SESSION_RESULTS)/$(1).$(3).failed
 	@FLAT_CORNER=$(1) FLAT_LIBS="$(2)" FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(CHECK_SRAM_LEFS)" \
 	  FLAT_NETLISTS="$(SESSION_NETLISTS)" FLAT_TOP=$(SESSION_TOP) FLAT_INSTANCES="$(SESSION_INSTANCES)" \
 	  FLAT_TOP_SPEF=$(subst CORNER,$(1),$(SESSION_TOP_SPEF)) FLAT_PART_SPEF=$(subst CORNER,$(1),$(SESSION_PART_SPEF)) \
-	  FLAT_MODES="$(SESSION_MODES)" FLAT_RESULTS=$(SESSION_RESULTS) \
-	  timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl > $(SESSION_RESULTS)/flat.$(1).log 2>&1; status=$$?; \
-	  grep -E '^(flat:|mode |func |shift |Error)' $(SESSION_RESULTS)/flat.$(1).log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^flat: PASS' $(SESSION_RESULTS)/flat.$(1).log; then \
-	    echo "flat: FAIL: the session at $(1) ended with code $$status, see $(SESSION_RESULTS)/flat.$(1).log"; \
-	    touch $(SESSION_RESULTS)/$(1).failed; fi
+	  FLAT_MODES="$(3) $(4)" FLAT_RESULTS=$(SESSION_RESULTS) \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl > $(SESSION_RESULTS)/flat.$(1).$(3).log 2>&1; status=$$?; \
+	  grep -E '^(flat:|mode |func |shift |Error)' $(SESSION_RESULTS)/flat.$(1).$(3).log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^flat: PASS' $(SESSION_RESULTS)/flat.$(1).$(3).log; then \
+	    echo "flat: FAIL: the session at $(1) in $(3) ended with code $$status, see $(SESSION_RESULTS)/flat.$(1).$(3).log"; \
+	    touch $(SESSION_RESULTS)/$(1).$(3).failed; fi
 endef
 
 define flat_verdict
@@ -117,8 +119,10 @@ check-timing-flat: SESSION_PART_SPEF = $(PART_SPEF_DIR)/CORNER.spef
 check-timing-flat: SESSION_MODES     = $(TOP_MODES)
 check-timing-flat: SESSION_RESULTS   = $(CHECK_DIR)/flat
 check-timing-flat: $(CHECK_SRAM_LIBS)
-	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS))
-	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS))
+	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS),func,constraints/xbf_top.func.sdc)
+	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS),shift,constraints/xbf_top.shift.sdc)
+	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS),func,constraints/xbf_top.func.sdc)
+	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS),shift,constraints/xbf_top.shift.sdc)
 	$(call flat_verdict)
 
 # ----------------------------------------------------------------------------
@@ -127,7 +131,7 @@ check-timing-flat: $(CHECK_SRAM_LIBS)
 # The flat timing sessions leave the arrivals at each level's registers.
 check-clock-levels:
 	@python3 scripts/clock_levels.py --levels "$(CLOCK_LEVELS)" --limit-ns $(CLOCK_OFFSET_NS) \
-	  $(CHECK_DIR)/flat/clocks.ss_100C_1v60.txt $(CHECK_DIR)/flat/clocks.ff_n40C_1v95.txt
+	  $(CHECK_DIR)/flat/clocks.ss_100C_1v60.func.txt $(CHECK_DIR)/flat/clocks.ff_n40C_1v95.func.txt
 
 # ----------------------------------------------------------------------------
 # floorplan targets
@@ -211,5 +215,5 @@ flat-case: SESSION_PART_SPEF = $(CASE_PART_SPEF)
 flat-case: SESSION_MODES     = func tests/cases/flat_slow/case.sdc
 flat-case: SESSION_RESULTS   = $(CHECK_DIR)
 flat-case:
-	$(call flat_session,ss_100C_1v60,$(LIB_SLOW))
+	$(call flat_session,ss_100C_1v60,$(LIB_SLOW),func,tests/cases/flat_slow/case.sdc)
 	$(call flat_verdict)

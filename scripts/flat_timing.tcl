@@ -48,7 +48,7 @@ foreach {mode sdc} $::env(FLAT_MODES) {
   need $sdc
 }
 file mkdir $results
-file delete -force $results/clocks.$corner.txt
+file delete -force $results/clocks.$corner.[join [dict keys [dict create {*}$::env(FLAT_MODES)]] _].txt
 
 # ----------------------------------------------------------------------------
 # design and parasitics
@@ -182,7 +182,7 @@ foreach pin [all_registers -clock_pins] {
     dict lappend arrivals "$level [get_name $clock]" [list $early $late]
   }
 }
-set clock_file [open $results/clocks.$corner.txt w]
+set clock_file [open $results/clocks.$corner.[join $modes _].txt w]
 dict for {key values} $arrivals {
   set early [lmap value $values {lindex $value 0}]
   set late  [lmap value $values {lindex $value 1}]
