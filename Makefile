@@ -299,3 +299,20 @@ test-part12:
 
 clean-part:
 	rm -rf $(PART_DIR)
+
+# ----------------------------------------------------------------------------
+# sign-off of every level from a clean build
+# ----------------------------------------------------------------------------
+# The partition is signed off first, because the top's level check reads its
+# passing run. The project's own checks follow the sign-off runs, whose final
+# netlists and parasitics they read.
+TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
+
+signoff:
+	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/kit $(BUILD_DIR)/signoff $(BUILD_DIR)/checks
+	scripts/run_steps.sh part-signoff top-signoff-run checks
+
+top-signoff-run: top-signoff
+	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
+
+.PHONY: signoff top-signoff-run
