@@ -316,3 +316,47 @@ top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
 
 .PHONY: signoff top-signoff-run
+
+# ----------------------------------------------------------------------------
+# hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty for each corner, netlist, parasitics and constraints of
+# both levels, and the whole design as one flat netlist. The top's timing
+# views are written like the partition's, one corner a session, each with
+# the partition's view of that corner.
+HANDOFF_DIR  = $(BUILD_DIR)/handoff
+TOP_VIEW_SDC = $(TOP_DIR)/views.sdc
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(TOP_DIR)/xbf_top.%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.%.spef $(TOP_VIEW_SDC) $(PART_DIR)/xbf_part.%.lib \
+  flow/common/block_views.tcl flow/xbf_top/setup.tcl
+	DESIGN=xbf_top STAGE_INPUT=$< RESULTS=$(TOP_DIR) CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) \
+	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(PART_DIR)/xbf_part.$*.lib" \
+	  $(PNR) flow/common/block_views.tcl > $(TOP_DIR)/views.$*.log 2>&1 || (tail -30 $(TOP_DIR)/views.$*.log; false)
+
+$(TOP_DIR)/xbf_top.lef: $(TOP_DIR)/xbf_top.slow.lib
+
+# The partition's cells are read as black boxes of the kit's library, so
+# that the flat netlist holds kit cells and SRAMs only.
+$(HANDOFF_DIR)/xbf_top_flat.v: $(TOP_DIR)/final.v $(PART_DIR)/final.v
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -lib $(LIB_SLOW) $(SRAM_LIBS); read_verilog $(TOP_DIR)/final.v $(PART_DIR)/final.v; \
+	  hierarchy -top xbf_top; flatten; write_verilog -noattr $@" > $(HANDOFF_DIR)/flat.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/flat.log; false)
+
+handoff: part-views $(TOP_DIR)/xbf_top.lef $(PART_CORNERS:%=$(TOP_DIR)/xbf_top.%.lib) part-gds top-gds \
+  $(HANDOFF_DIR)/xbf_top_flat.v
+	@for level in xbf_part xbf_top; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp $(BUILD_DIR)/$$level/$$level.lef $(BUILD_DIR)/$$level/$$level.*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp $(BUILD_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  for corner in $(PART_CORNERS); do cp $(BUILD_DIR)/$$level/final.$$corner.spef $(HANDOFF_DIR)/$$level/$$level.$$corner.spef; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	@ls $(HANDOFF_DIR)/*
+
+.PHONY: handoff
