@@ -59,10 +59,12 @@ proc place_fixed {inst x y orient} {
 # ----------------------------------------------------------------------------
 # partitions
 # ----------------------------------------------------------------------------
-set part_pitch [expr {$part_width + $partition_channel}]
+# The pitch is rounded down to whole sites once, so that every channel is
+# the same and none is wider than its limit.
+set part_pitch [snap_down [expr {$part_width + $partition_channel}] $site_width]
 set part_x {}
 for {set p 0} {$p < 4} {incr p} {
-  set x [expr {$core_lx + [snap [expr {$p * $part_pitch}] $site_width]}]
+  set x [expr {$core_lx + $p * $part_pitch}]
   lappend part_x $x
   place_fixed [lindex $partitions $p] $x $core_ly R0
 }
