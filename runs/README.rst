@@ -33,4 +33,6 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   passed                                                          (decks)
 006    top        GDS, whole sign-off   +1.386    0.000     +0.074    0           0        die 5.36 mm2, cells 0.279 mm2
                                                                                   (decks)
+007    top        GDS, whole sign-off   +1.386    0.000     +0.074    0           0        die 5.36 mm2, cells 0.279 mm2
+                  passed                                                          (decks)
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
