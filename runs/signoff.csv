@@ -25,16 +25,16 @@ xbf_top,bench_cycles,20393
 xbf_top,bench_idle_end_ns,249331
 xbf_top,bench_idle_start_ns,224331
 xbf_top,bench_mvectors_per_s,160
-xbf_top,cell_area_um2,279003
+xbf_top,cell_area_um2,282540
 xbf_top,core_area_um2,3.13383e+06
 xbf_top,die_area_um2,5.36185e+06
 xbf_top,excepted_endpoints,3162
 xbf_top,exceptions,8
-xbf_top,hold_slack_ns,0.074365
+xbf_top,hold_slack_ns,0.072325
 xbf_top,max_delays_ns,10
 xbf_top,period_ns,12.5
-xbf_top,power_mw,92.4702
-xbf_top,setup_slack_ns,1.38585
+xbf_top,power_mw,92.7482
+xbf_top,setup_slack_ns,0.392118
 xbf_top,synth_cells,13969
 xbf_top,timed_endpoints,21024
-xbf_top,wire_length_um,2.06963e+06
+xbf_top,wire_length_um,2.14827e+06
