@@ -1342,6 +1342,13 @@ They are listed below.
        the slow and fast corners with the top's constraints and the limits of
        sign-off.
      - 6, 17
+   * - clock levels
+     - From the flat timing sessions, the mean clock arrival at the registers
+       of each partition and of ``axi_clk`` against that of ``clk`` at the
+       top's registers, at the slow and fast corners. It fails beyond
+       0.30 ns, the bound that sign-off applies to registers on port paths,
+       because the port budgets of both levels count from that mean.
+     - 17
    * - idle power
      - Power of the final netlist over the workload's sustained and idle
        windows. It fails above 15%.

@@ -45,7 +45,7 @@ TOP_MODES           = func constraints/xbf_top.func.sdc shift constraints/xbf_to
 # limits
 UTILIZATION_PCT     = 50
 CHANNEL_UM          = 30
-CLOCK_OFFSET_NS     = 0.25
+CLOCK_OFFSET_NS     = 0.30
 IDLE_POWER_PCT      = 15
 
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_NETLIST="$(CHECK_SIM_NETLIST)" \
