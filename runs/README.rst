@@ -35,4 +35,7 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                                                                                   (decks)
 007    top        GDS, whole sign-off   +1.386    0.000     +0.074    0           0        die 5.36 mm2, cells 0.279 mm2
                   passed                                                          (decks)
+008    top        GDS, whole sign-off   +0.392    0.000     +0.072    0           0        die 5.36 mm2, cells 0.283 mm2
+                  passed, equal                                                   (decks)
+                  channels
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
