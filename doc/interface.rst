@@ -224,8 +224,9 @@ input. With ``beam_ready`` high, a vector that leaves the skid buffer in the
 cycle after its transfer gives its sample exactly 6 cycles after that
 transfer, so in the order of section 4.2 samples of the two streams taken in
 the same cycle share a beat. A vector that waits in the skid buffer (its
-partition took a vector in the previous cycle, its burst start is held for a
-swap, or its lane has no credit) leaves later by the cycles it waited.
+partition took a vector in the previous cycle or is still leaving reset, its
+burst start is held for a swap, or its lane has no credit) leaves later by the
+cycles it waited.
 
 Each lane has 16 credits. A vector takes one when it leaves the skid buffer
 for a partition, and the credit returns when its sample leaves the beam port.
