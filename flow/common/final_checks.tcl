@@ -6,6 +6,9 @@ set_thread_count 8
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
+foreach lef $macro_lefs {
+  read_lef $lef
+}
 read_def $::env(CHECK_DEF)
 
 set block    [ord::get_db_block]

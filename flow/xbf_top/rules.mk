@@ -70,9 +70,10 @@ TOP_SPEFS   = $(TOP_CORNERS:%=$(TOP_DIR)/final.%.spef)
 $(TOP_SPEFS): $(TOP_DIR)/final.odb
 
 # placement, supplies, antennas and routing rules of the final database
-$(TOP_DIR)/final.checked: $(TOP_DIR)/final.odb
-	@sed 's/^/final: /' $(TOP_DIR)/final.checks.rpt
-	@! grep -q '^FAIL' $(TOP_DIR)/final.checks.rpt
+$(TOP_DIR)/final.checked: $(TOP_DIR)/final.odb flow/common/final_checks.tcl flow/xbf_top/setup.tcl
+	CHECK_SETUP=flow/xbf_top/setup.tcl CHECK_DEF=$(TOP_DIR)/final.def CHECK_RESULTS=$(TOP_DIR) \
+	  $(FINAL_CHECK) > $(TOP_DIR)/final.checks.log 2>&1 || (grep -E '^FAIL|Error' $(TOP_DIR)/final.checks.log; false)
+	@grep -E '^(PASS|final checks)' $(TOP_DIR)/final.checks.log
 	@touch $@
 
 # one corner's timing on its extracted parasitics, with that corner's
