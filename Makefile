@@ -173,7 +173,8 @@ test-final-checks:
 	@mkdir -p $(BUILD_DIR)/tests/final_bad
 	! CHECK_SETUP=tests/cases/final_bad/setup.tcl CHECK_DEF=tests/cases/final_bad/layout.def \
 	  CHECK_RESULTS=$(BUILD_DIR)/tests/final_bad $(FINAL_CHECK) > $(BUILD_DIR)/tests/final_bad.log 2>&1
-	@grep -c '^FAIL' $(BUILD_DIR)/tests/final_bad.log
+	@test $$(grep -c '^FAIL' $(BUILD_DIR)/tests/final_bad.log) -ge 6 || (tail -5 $(BUILD_DIR)/tests/final_bad.log; false)
+	@echo "final checks: the failing case fails $$(grep -c '^FAIL' $(BUILD_DIR)/tests/final_bad.log) of its checks"
 
 # timing of the functional mode, one corner a session
 $(PART_DIR)/final.timing.%.rpt: $(PART_DIR)/final.odb $(PART_DIR)/final.%.spef flow/common/final_timing.tcl $(FLOW_BASE) flow/xbf_part/setup.tcl $(PART_ROUTE)
@@ -256,7 +257,7 @@ include scripts/checks.mk
 # The flow's part: the partition through global placement with its
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
-CI_TARGETS += ci-flow top-early check-cases test-part12 ci-source-part ci-source-top
+CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)

@@ -3,3 +3,4 @@
 # ============================================================================
 set power_net  VPWR
 set ground_net VGND
+set macro_lefs {}
