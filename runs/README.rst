@@ -38,4 +38,7 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 008    top        GDS, whole sign-off   +0.392    0.000     +0.072    0           0        die 5.36 mm2, cells 0.283 mm2
                   passed, equal                                                   (decks)
                   channels
+009    both       make signoff from a   +0.392    0.000     +0.072    0           0        as runs 005 and 008
+                  clean checkout,                                                 (decks)
+                  passed
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
