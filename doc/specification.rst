@@ -1202,54 +1202,170 @@ The further requirements on the chip are listed below.
 11. ECO
 =======
 
-11.1 Change
+The ECO changes the beam sample from truncation and wrapping to rounding and
+saturation. It is made on the routed partition database, and the top takes the
+changed partition in all four placements. Only the combinational logic of the
+beam output stage changes, between the adder-tree registers and the boundary
+register ``beam_shift_q`` on one side and the output registers
+``u_output.beam_data`` on the other.
+
+11.1 Rounding rule
+------------------
+
+Each part of the sample (real and imaginary) is formed from its own 16-bit
+two's complement sum s, the real sum being 15 bits wide and sign-extended. With
+n the value of BEAM_SHIFT (0 to 8), the bits of s fall into the groups listed
+below.
+
+=============  ==================  ====================================================
+Group          Bits of s           Use
+=============  ==================  ====================================================
+kept bits      15 to n             k, the signed integer they form, s / 2^n rounded down
+half bit       n-1 (n >= 1)        h, the first bit below the kept ones
+sticky bits    n-2 to 0 (n >= 2)   t, the OR of these bits, 0 for n of 0 or 1
+=============  ==================  ====================================================
+
+The rounded value is r = k + 1 when h is 1 and either t is 1 or bit 0 of k is
+1, and r = k otherwise. This rounds s / 2^n to the nearest integer, and a tie
+(h of 1 and t of 0) goes to the even one. The part is then limited to 8 bits:
+127 when r is above 127, -128 when r is below -128, and r otherwise, in two's
+complement. With n = 0 there is neither a half bit nor a sticky bit, so the sum
+is only limited. Each step of n halves the sample. A sum from
+-128.5 x 2^n up to just below 127.5 x 2^n gives its rounded quotient without
+limiting, and at n = 8 that covers every sum that the adder tree can form
+(real sums lie within -16,320 to 16,320 and imaginary sums within -16,256 to
+16,384). Examples are listed below.
+
+=========  ===  =========  ======  ===============================
+Sum s      n    s / 2^n    Part    Reason
+=========  ===  =========  ======  ===============================
+5          1    2.5        2       tie, k = 2 is even
+7          1    3.5        4       tie, k = 3 is odd
+-5         1    -2.5       -2      tie, k = -3 is odd
+-7         1    -3.5       -4      tie, k = -4 is even
+9          2    2.25       2       h = 0
+11         2    2.75       3       h = 1, t = 1
+300        0    300        127     limited
+-300       0    -300       -128    limited
+255        1    127.5      127     tie rounds to 128, then limited
+-257       1    -128.5     -128    tie rounds to -128
+=========  ===  =========  ======  ===============================
+
+11.2 Output stage and path budget
+---------------------------------
+
+The rounding and limiting take the place of the truncation in the output
+stage, which keeps its registers and their names and gains no stage. Its
+inputs all leave registers on the partition clock: the adder-tree sums and
+``beam_shift_q``, which the frozen design already registers from the
+``cfg_beam_shift`` pins. The ECO therefore adds no register.
+
+The path budget at the slow corner was estimated by synthesizing the patched
+``xbf_beam_output`` alone (``make eco-output-synth``), with the partition's
+clock, setup uncertainty and 5% late derate, the inputs driven as from a
+flip-flop 0.80 ns after the clock edge, and timed without wires. The frozen
+stage, synthesized the same way, is listed beside it.
+
+=================================  ==============  ==============
+Figure                             Frozen stage    ECO stage
+=================================  ==============  ==============
+cells (21 of them registers)       109             259
+area                               1,111 um2       1,831 um2
+path, from the clock edge          3.26 ns         6.43 ns
+slack before wires                 8.56 ns         5.40 ns
+=================================  ==============  ==============
+
+The longest path runs from ``shift[3]`` through the masks of the half and
+sticky bits, the increment and the limit into ``beam_data[5]``. The stage has
+12.5 - 0.35 = 12.15 ns less the setup time, so the 5.40 ns of slack are left
+for wires and for the placement of the new cells among the existing ones.
+Synthesis, with its own estimate of wires, clock tree and buffers, gives a
+worst slack of 3.02 ns. These are estimates before layout, and the routed
+ECO database is timed by sign-off.
+
+The ECO adds 150 logic cells net (238 in place of 88). Of the partition's 58
+spare cells, 32 have a type that the new stage uses (NAND2, NOR2, inverter,
+AOI21, OAI21, AND2, OR2 and XOR2). The 12 spare flip-flops are not needed.
+
+11.3 BEAM_SHIFT timing
+----------------------
+
+The timing of BEAM_SHIFT at the ports is that of the frozen design. Let e be
+the rising edge of ``clk``, at an edge of ``axi_clk``, at which a write of
+BEAM_SHIFT raises ``s_axi_bvalid``. The register takes the new value at edge
+e, ``beam_shift_q`` at e + 1, and the output stage computes with it from then
+on. The stages are listed below.
+
+=================================================  ==================
+Point                                              New value from
+=================================================  ==================
+BEAM_SHIFT register (``cfg_beam_shift`` pins)      edge e
+partition boundary register ``beam_shift_q``       edge e + 1
+partition ``beam_*`` outputs                       edge e + 2
+top ``beam_*`` port, ``beam_ready`` high           edge e + 3
+=================================================  ==================
+
+The write therefore takes effect within the two cycles of the interface
+specification, section 6.2. A vector that leaves its skid buffer in the
+cycle after its transfer gives its sample with the new value if it was
+transferred in the cycle that begins at edge e - 3 or later, and with the old
+value otherwise. The interface specification leaves the value open for
+samples in the beam path around the write.
+
+11.4 Unchanged behaviour
+------------------------
+
+Everything at the ports other than the value of a beam sample is unchanged.
+Ports and pins keep their names, widths and order, and the registers keep
+their names, fields and reset values. The beam latency stays 6 cycles. The
+``beam_valid``, ``beam_first`` and ``beam_channel`` fields, and the zero fields
+of a lane or cycle without a sample, are as before. The register map,
+BEAM_SHIFT's clamp to 8 and the timing of section 11.3 do not change.
+
+11.5 Method
 -----------
 
-The ECO makes the beam output stage round to nearest with ties to even and
-saturate, in place of truncation and wrapping. For a 16-bit sum s and shift n
-the sample is s / 2^n rounded to the nearest integer, a tie going to the even
-one, and then limited to -128 to 127. With n = 0 the sum is only limited.
+The frozen design's RTL, model, testbench and scripts stay as they are, so
+that make still rebuilds the frozen database. The RTL, model and testbench
+changes are unified patches in ``eco/``, and ``make eco-sources`` copies the
+RTL, model and testbench to ``build/eco/src/`` and applies every patch to the
+copy. The model's beam sample follows section 11.1 in its own arithmetic (a
+remainder compared with half the step), not in the RTL's bit masks.
 
-11.2 Method
------------
+The layout change is a scripted stage on the routed frozen partition
+database, with its make rules beside the partition's scripts. It replaces the
+output stage's combinational cells with those of the patched stage synthesized
+alone, connected to the same registers by name. A new cell takes a spare cell
+where the spare's type fits (names containing ``spare``, placed beside the
+output registers), and the other new cells are placed in the free sites near
+the output registers, which the 50% utilization leaves open. Placement is
+legalized for the new cells only, and global and detailed routing run
+incrementally on the touched nets. The outline, the pin shapes and the pin
+order are unchanged. The stage writes the ECO partition's database, netlist,
+parasitics of the three corners, GDS and abstract and timing views.
 
-The frozen design's RTL and scripts stay as they are, so that make rebuilds the
-frozen database. The ECO is an RTL patch applied to a copy and a script on the
-routed partition database. It keeps the partition's outline, the pin shapes and
-the pin order, so the four placements in the top do not move. The new logic
-goes into the output stage only.
+The top takes the ECO partition's views in all four placements, and its
+outline, floorplan and routing stay. Any fix at the top, such as a repair of
+a path at a partition pin, is made by a scripted ECO on the routed top
+database.
 
-The truncating stage alone, synthesized before placement at the slow corner,
-has a path of about 3.5 ns and 36 cells for each part. A plain form of rounding
-and saturation has about 8.5 ns and 167 cells for each part. The stage has
-about 11.5 ns after the uncertainty, the setup time and the clock-to-output of
-the adder-tree register, so it holds the ECO without a new stage. These are
-estimates. The shift select reaches the output stage from the
-``cfg_beam_shift`` pins, which leave only 6.15 ns inside the partition (section
-9.10). The ECO therefore registers ``cfg_beam_shift`` at the pins, so that the
-rounding starts from local registers. A BEAM_SHIFT write then takes effect one
-cycle later, still within the two cycles of the interface specification,
-section 6.2.
-
-The frozen partition carries 300 spare cells beside the output stage's
-registers, with their inputs tied: full adders, two-input gates, and-or-invert
-gates, multiplexers, inverters, buffers and eight flip-flops. That is about the
-number of cells the ECO adds (2 x (167 - 36) plus the four shift registers).
-The ECO connects spare cells where their types fit and places any other new
-cells in the free sites of the same region, which the 50% utilization leaves
-open. Global and detailed routing then run incrementally on the touched nets.
-The spare cells are listed as allowed in the sign-off configuration, with this
-reason.
-
-11.3 Closure
+11.6 Closure
 ------------
 
-The ECO database is signed off at the same limits as the frozen one, with its
-own sign-off configuration and a frozen table that holds it to the frozen
-database's outline, pins and pin order. The top is rebuilt with the ECO
-partition in all four placements, and the flat timing across the hierarchy is
-closed again at the same limits. The interface specification's description of
-the beam sample changes with the ECO.
+Each level of the ECO has its own sign-off configuration. It includes the
+frozen level's limits unchanged, so the limits are the same, and it holds a
+frozen table that compares the ECO database with the routed frozen database
+of its level (outline, pin shapes, pin order, and the placement of every cell
+outside the output stage). The bench of
+the ECO configurations is the top-level testbench on the patched sources: the
+frozen runs, whose beam samples are checked against the patched model, and
+the ``rounding`` run. It drives ties of both signs at every shift from 0 to 8,
+sums one step either side of a tie, both limits of both parts, and the
+sustained workload. An exhaustive test of the patched output stage alone
+(``make eco-unit``) checks every sum of each part at every shift against the
+model. The flat timing across the hierarchy is closed again with the ECO
+partition at the same limits. The interface specification's description of
+the beam sample gains the ECO's outcome.
 
 12. Verification plan
 =====================
