@@ -250,6 +250,7 @@ part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layou
 # own checks
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
