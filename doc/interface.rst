@@ -223,10 +223,13 @@ in the order of their vectors. Each stream has a two-entry skid buffer at its
 input. With ``beam_ready`` high, a vector that leaves the skid buffer in the
 cycle after its transfer gives its sample exactly 6 cycles after that
 transfer, so in the order of section 4.2 samples of the two streams taken in
-the same cycle share a beat. A vector that waits in the skid buffer (its
-partition took a vector in the previous cycle or is still leaving reset, its
-burst start is held for a swap, or its lane has no credit) leaves later by the
-cycles it waited.
+the same cycle share a beat. A vector that waits in the skid buffer leaves
+later by the cycles it waited. It waits while the vector ahead of it waits,
+when its partition took a vector in the previous cycle or is still leaving
+reset (section 7.2), when it is a burst start held for a swap, when its
+partition holds 63 vectors of the open burst while the sums of its previous
+burst are still in the partition, and when its lane has no credit. A
+vector that is dropped leaves the skid buffer in its first cycle at the head.
 
 Each lane has 16 credits. A vector takes one when it leaves the skid buffer
 for a partition, and the credit returns when its sample leaves the beam port.
@@ -416,6 +419,28 @@ axi_rst_n  8             the register block: all registers return to
 The minimum lengths cover the synchronizers, the registered reset into the
 partitions and the core reset's two-cycle passage into the register block,
 which must see it before the core leaves reset.
+
+The first cycles after a core reset are counted from the first rising edge of
+``clk`` at which ``rst_n`` is high, which starts cycle 1. With ``test_mode``
+low the streams leave reset after the two synchronizer stages, and the
+partitions two cycles later, after the partition reset register and the
+partition's own reset register. A vector offered on a stream before cycle 3
+is therefore transferred in cycle 3 and waits one cycle in the skid buffer
+for its partition. Its sample leaves 7 cycles after the transfer. A
+vector of the stream's other partition transferred in cycle 4 leaves the skid
+buffer in cycle 6 and also gives its sample 7 cycles after its transfer. From
+then on the rules of section 5.1 apply. With ``test_mode`` high the
+synchronizers and both reset registers are bypassed, and the first vector
+gives its sample after 6 cycles. The cycles are listed below.
+
+==========================================  ===============  ================
+Event after the release                     ``test_mode`` 0  ``test_mode`` 1
+==========================================  ===============  ================
+``vec*_ready`` first high                   cycle 3          cycle 1
+partitions first take a vector              cycle 5          cycle 2
+first vector's sample on the beam port      cycle 10         cycle 7
+latency of the first vector                 7 cycles         6 cycles
+==========================================  ===============  ================
 
 7.3 Test
 --------
