@@ -1376,8 +1376,11 @@ the beam sample gains the ECO's outcome.
 The top-level testbench is self-checking against the reference model and is
 written from the specifications, independently of the RTL. It has twelve runs,
 each selected by name. Each run ends with BENCH PASS or BENCH FAIL and has a
-watchdog, and all runs together take less than 40 seconds. The runs are listed
-below with the items of the design review record that each covers.
+watchdog, and all runs together take less than 40 seconds. In every run each
+beam sample of a stream without beam backpressure is checked at the exact
+latency that the interface specification gives in sections 5.1 and 7.2. The
+runs are listed below with the items of the design review record that each
+covers.
 
 ===============  ===================================================================  ============
 Run              Drives and checks                                                    Items
@@ -1404,8 +1407,11 @@ Run              Drives and checks                                              
                  Checks every output against the model
 ``reset_core``   ``rst_n`` alone at its minimum length in mid-traffic, an access      2, 11, 18
                  in the first cycle after release, both resets together in
-                 traffic from a random state. Checks SLVERR, dropped accesses,
-                 the clear, zero caches and ``INT_LENGTH_ACTIVE`` of 16
+                 traffic from a random state, bursts of every partition
+                 waiting through a core reset with ``test_mode`` low and
+                 high. Checks SLVERR, dropped accesses, the clear, zero
+                 caches, ``INT_LENGTH_ACTIVE`` of 16 and the first samples
+                 after the reset at 7 cycles (6 with ``test_mode`` high)
 ``reset_axi``    ``axi_rst_n`` alone at its minimum length in mid-traffic, an         2, 18, 19
                  access in the first cycle after release. Checks that the core
                  keeps its state and its working copy of the length, and that
