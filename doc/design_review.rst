@@ -193,3 +193,101 @@ the same kind of the interface specification and the internal interfaces.
        register block alone leaves the copy unchanged (Interface specification
        6.4, 7.2, Specification 5).
      - ``restart``, ``reset_axi``
+
+The review of the ECO plan (Specification 11, with the patches of the output
+stage and the model) gave the findings below, whose fixes are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 20
+     - The stage's path budget ends at plain flip-flops
+       (``sky130_fd_sc_hd__dfrtp_1``, setup 0.315 ns at the slow corner), but
+       the partition's output registers are scan flip-flops. The patched stage
+       synthesized alone as in Specification 11.2 (259 cells, 1,831 um2, path
+       6.43 ns from the clock edge) and timed again with
+       ``sky130_fd_sc_hd__sdfrtp_1`` in place of its flip-flops has a setup
+       time of 0.695 ns and 5.02 ns of slack before wires, not 5.40 ns.
+     - minor
+     - Open. The budget is stated with the scan flip-flop's setup time
+       (12.15 - 0.70 - 6.43 = 5.02 ns), or the stage alone is timed with the
+       partition's scan flip-flops. The margin stays large.
+     - slow-corner timing of the routed ECO partition, flat timing of the ECO
+       database
+   * - 21
+     - The partition's spare cells include 38 of the eight types that
+       Specification 11.2 names (6 NAND2, 6 NOR2, 6 inverters and 4 each of
+       AOI21, OAI21, AND2, OR2 and XOR2), not 32. The patched stage needs
+       only one OR2 and one XOR2, so 32 spares can take a new cell and 206 of
+       its 238 logic cells need free sites.
+     - minor
+     - Open. The plan gives 38 spares of a type the stage uses, 32 of them
+       taken, with the count for each type.
+     - the ECO layout stage's count of spares taken for each type, against 32
+   * - 22
+     - ``beam_shift_q`` is clocked by the partition's gated clock, whose
+       enable is ``vec_valid``, ``wgt_valid``, reset or the partition's own
+       activity. In a partition without traffic, a write of BEAM_SHIFT at edge
+       e leaves ``beam_shift_q`` at the old value at e + 1, against the table
+       of Specification 11.3. It loads at the next edge that the gate passes.
+     - minor
+     - Open. The table says that ``beam_shift_q`` takes the value at the first
+       edge of the partition clock after e. That edge is e + 1 in traffic and
+       never later than the edge at which the next vector enters the boundary
+       register, so the rule for samples (new value for a transfer at e - 3
+       or later) stands.
+     - a bench run that writes BEAM_SHIFT while every partition is idle and
+       sends a vector in the next cycle, each sample checked against the rule
+   * - 23
+     - The ``rounding`` run of Specification 11.6 asks for ties of both signs
+       and both limits, and shift 0 has no tie. A stage that rounds every tie
+       up (r = k + h) matches the rule at every tie whose k is odd. A stage
+       whose limit tests bits 14 to 8 in place of 14 to 7 matches it for every
+       sum that rounds above 255 or below -256, such as 300 and -300 at shift
+       0, and fails for rounded values from 128 to 255 and from -129 to -256.
+       A run with only such cases passes both stages.
+     - minor
+     - Open. At each shift from 1 to 8 the run drives ties of each sign with
+       k even and with k odd (2.5, 3.5, -2.5 and -3.5 times 2^n), and for
+       each part the rounded values 127, 128, -128 and -129 where the sums
+       reach them (128 up to shift 7, -129 up to shift 6). The exhaustive
+       test of the stage alone already covers both on the RTL, but only this
+       run checks the ECO netlists and carries the mutants of sign-off.
+     - ``rounding`` on RTL and netlists, mutants of the ECO sign-off
+
+The cases below were worked through the ECO plan without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Ties and shift 0
+     - The patched stage and the patched model match an independent
+       nearest-even reference for every sum of each part at shifts 0 to 8
+       (589,824 cases in two simulators), and the examples of Specification
+       11.1 hold.
+   * - Limits and the 15-bit real part
+     - Real sums reach -16,320 to 16,320, within 15 bits and the bounds of
+       Specification 11.1. Both limits are reached up to shift 6, the upper
+       one up to shift 7 and neither at shift 8.
+   * - BEAM_SHIFT write in traffic
+     - Both parts read the one register ``beam_shift_q``, so no sample mixes
+       the old and the new shift. A vector transferred at e - 3 or later gets
+       the new value.
+   * - Registers and scan
+     - The patch adds no register (21 before and after), so the scan chains
+       do not change.
+   * - Latency
+     - No stage is added and the beam latency stays 6 cycles.
+   * - Figures of Specification 11.2
+     - Synthesis of each stage alone gives 259 and 109 cells, 1,831 and
+       1,111 um2, paths of 6.43 and 3.26 ns and a worst slack of 3.02 ns with
+       wires, as stated.
