@@ -71,6 +71,32 @@ The sample is bits ``beam_shift+7`` to ``beam_shift`` of each 16-bit sum.
 Higher bits are dropped, so the sample wraps on overflow, and lower bits are
 truncated.
 
+3.2.1 ECO database
+~~~~~~~~~~~~~~~~~~
+
+In the ECO database each part of the sample is the 16-bit sum divided by
+2^n, with n the value of BEAM_SHIFT, rounded to the nearest integer and then
+limited to -128 to 127. A quotient exactly halfway between two integers goes
+to the even one, so 2.5 gives 2, 3.5 gives 4, -2.5 gives -2 and 127.5 gives
+128, which is limited to 127. With n = 0 the sum is only limited. The sample
+never wraps. Examples for one part are listed below.
+
+=========  ==========  ======
+Sum        BEAM_SHIFT  Part
+=========  ==========  ======
+5          1           2
+-7         1           -4
+11         2           3
+300        0           127
+-257       1           -128
+16,384     7           127
+=========  ==========  ======
+
+Everything else at the ports is as in the frozen database: the beam latency,
+the ``beam_valid``, ``beam_lane_valid``, ``beam_channel`` and ``beam_first``
+fields, the zero fields of a lane without a sample, and the cycle from which a
+write of BEAM_SHIFT applies (section 6.2).
+
 3.3 Integration framing
 -----------------------
 
