@@ -183,6 +183,23 @@ $(PART_DIR)/final.timing.%.rpt: $(PART_DIR)/final.odb $(PART_DIR)/final.%.spef f
 	@! grep -E '$(PNR_UNMATCHED)' $(PART_DIR)/final.timing.$*.log
 	@grep '^timing:' $(PART_DIR)/final.timing.$*.log
 
+# ten worst setup paths at the slow corner and hold paths at the fast
+# corner of a level and mode: level, corner, mode, further variables
+define worst_paths
+$(BUILD_DIR)/$(1)/paths.$(2).$(3).txt: $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.$(2).spef flow/common/worst_paths.tcl constraints/$(1).$(3).sdc
+	DESIGN=$(1) STAGE_INPUT=$$< RESULTS=$(BUILD_DIR)/$(1) CORNER=$(2) MODE=$(3) MODE_SDC=constraints/$(1).$(3).sdc $(4) \
+	  $(PNR) flow/common/worst_paths.tcl > $$@.log 2>&1 || (tail -20 $$@.log; false)
+	@grep '^path:' $$@.log | grep -E ' $(if $(filter slow,$(2)),setup,hold) ' > $$@
+	@cat $$@
+endef
+
+PATH_MODES = func shift
+$(foreach mode,$(PATH_MODES),$(foreach corner,slow fast,$(eval $(call worst_paths,xbf_part,$(corner),$(mode),))))
+
+part-paths: $(foreach mode,$(PATH_MODES),$(PART_DIR)/paths.slow.$(mode).txt $(PART_DIR)/paths.fast.$(mode).txt)
+
+.PHONY: part-paths
+
 # GDS from the final DEF and the kit's cell layouts, the pin shapes on the
 # drawing datatype too
 PART_GDS_INPUTS = $(PART_DIR)/final.def flow/common/gds.py $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
