@@ -10,11 +10,12 @@ set tie_cells        {sky130_fd_sc_hd__conb_1}
 # ----------------------------------------------------------------------------
 # floorplan
 # ----------------------------------------------------------------------------
-# The side follows from the scan netlist's cell area. Taps, repair buffers
-# and the clock tree add some 15% to it, and the placed cells must stay
-# within half of the core.
-set utilization      0.50
-set growth           1.15
+# The side follows from the scan netlist's cell area. Placement, repair and
+# the clock tree grew that area by 6.0% (run 009), and taps take 1.66% of the
+# core, so the placed cells come to 49.4% of a core of whole rows.
+set utilization      0.495
+set growth           1.060
+set tap_share        0.0166
 set core_margin      5.44
 set site             unithd
 set row_height       2.72
