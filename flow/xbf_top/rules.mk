@@ -51,8 +51,9 @@ $(eval $(call layout_stage,xbf_top,6_detail,$(TOP_DIR)/5_resize.odb,flow/common/
 $(eval $(call layout_stage,xbf_top,7_clock,$(TOP_DIR)/6_detail.odb,flow/xbf_top/clock.tcl,$(TOP_LATE)))
 $(eval $(call layout_stage,xbf_top,8_global,$(TOP_DIR)/7_clock.odb,flow/xbf_top/global.tcl,$(TOP_LATE) $(TOP_ROUTE)))
 $(eval $(call layout_stage,xbf_top,9_route,$(TOP_DIR)/8_global.odb,flow/common/route.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
-$(eval $(call layout_stage,xbf_top,10_fill,$(TOP_DIR)/9_route.odb,flow/common/fill.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
-$(eval $(call layout_stage,xbf_top,final,$(TOP_DIR)/10_fill.odb,flow/common/finish.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
+$(eval $(call layout_stage,xbf_top,10_balance,$(TOP_DIR)/9_route.odb,flow/xbf_top/balance.tcl,$(TOP_LATE) $(TOP_ROUTE)))
+$(eval $(call layout_stage,xbf_top,11_fill,$(TOP_DIR)/10_balance.odb,flow/common/fill.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
+$(eval $(call layout_stage,xbf_top,final,$(TOP_DIR)/11_fill.odb,flow/common/finish.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
 $(eval $(call stage_checks,xbf_top,6_detail,))
 
 # utilization and a trial route of the placed top
@@ -84,6 +85,14 @@ $(TOP_DIR)/final.timing.%.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.%.spef flow
 	  $(PNR) flow/common/final_timing.tcl > $(TOP_DIR)/final.timing.$*.log 2>&1 || (tail -30 $(TOP_DIR)/final.timing.$*.log; false)
 	@! grep -E '$(PNR_UNMATCHED)' $(TOP_DIR)/final.timing.$*.log
 	@grep '^timing:' $(TOP_DIR)/final.timing.$*.log
+
+# worst paths of each mode, with each corner's partition view
+$(foreach mode,$(PATH_MODES),$(foreach corner,slow fast,$(eval $(call worst_paths,xbf_top,$(corner),$(mode),\
+  TOP_MACRO_LIBS="$(SRAM_LIBS) $(PART_DIR)/xbf_part.$(corner).lib")))) 
+
+top-paths: $(foreach mode,$(PATH_MODES),$(TOP_DIR)/paths.slow.$(mode).txt $(TOP_DIR)/paths.fast.$(mode).txt)
+
+.PHONY: top-paths
 
 # GDS from the final DEF with the kit's cells, the SRAMs and the partition.
 # The kit's GDS files are read where they lie.
@@ -121,7 +130,7 @@ doc/pictures/xbf_top.png: $(TOP_DIR)/final.gds flow/xbf_top/picture.py
 	  -rd out=$@ > $(TOP_DIR)/picture.log 2>&1 || (tail -20 $(TOP_DIR)/picture.log; false)
 
 .PHONY: top-synth top-floorplan top-grid top-pins top-place top-resize top-detail top-checks top-report top-pictures clean-top
-.PHONY: top-clock top-global top-route top-fill top-final top-final-check top-timing top-gds top-picture top-signoff
+.PHONY: top-clock top-global top-route top-balance top-fill top-final top-final-check top-timing top-gds top-picture top-signoff
 top-synth:       $(TOP_DIR)/synth.v
 top-floorplan:   $(TOP_DIR)/1_floorplan.odb
 top-grid:        $(TOP_DIR)/2_grid.odb
@@ -135,7 +144,8 @@ top-pictures:    $(TOP_PICTURES)
 top-clock:       $(TOP_DIR)/7_clock.odb
 top-global:      $(TOP_DIR)/8_global.odb
 top-route:       $(TOP_DIR)/9_route.odb
-top-fill:        $(TOP_DIR)/10_fill.odb
+top-balance:     $(TOP_DIR)/10_balance.odb
+top-fill:        $(TOP_DIR)/11_fill.odb
 top-final:       $(TOP_DIR)/final.odb
 top-final-check: $(TOP_DIR)/final.checked
 top-timing:      $(TOP_CORNERS:%=$(TOP_DIR)/final.timing.%.rpt)

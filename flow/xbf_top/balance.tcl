@@ -1,0 +1,120 @@
+# ============================================================================
+# balance.tcl : register clock trimmed to the clk mean on routed wires
+# ============================================================================
+set ::clock_tree_built 1
+source flow/xbf_top/open.tcl
+source flow/xbf_top/arrival.tcl
+source flow/$design/route.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# extracted offsets
+# ----------------------------------------------------------------------------
+# The chain at the root of axi_clk is set in the tree stage on placement
+# estimates, and the routed wires then left the axi_clk registers up to 0.25
+# ns behind the clk mean at the slow corner. Each corner's offset is read
+# here on its own extracted parasitics, and the chain is trimmed by whole
+# buffers.
+proc extracted_offsets {label} {
+  set offsets {}
+  foreach corner $::corners {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::extraction_rules_dir/[dict get $::extraction_rules $corner]
+    write_spef $::results/$::stage.$corner.spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/$::stage.$corner.spef
+    dict set offsets $corner [expr {[mean_arrival axi_clk $corner] - [mean_arrival clk $corner]}]
+  }
+  puts [format "register clock: %-7s registers %+.3f ns from the clk mean at slow, %+.3f at fast" \
+    $label [dict get $offsets slow] [dict get $offsets fast]]
+  return [list [dict get $offsets slow] [dict get $offsets fast]]
+}
+
+proc chain_buffers {} {
+  set chain {}
+  set net [[$::block findBTerm axi_clk] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[string match axi_clk_delay* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm X] getNet]
+  }
+}
+
+proc buffer_delay {inst corner} {
+  set from [get_property [get_pins [$inst getName]/A] [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  set to   [get_property [get_pins [$inst getName]/X] [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  expr {$to - $from}
+}
+
+set offsets [extracted_offsets "routed"]
+set chain   [chain_buffers]
+if {[llength $chain] == 0} {
+  error "no delay chain at the root of axi_clk"
+}
+
+# ----------------------------------------------------------------------------
+# trim
+# ----------------------------------------------------------------------------
+# The number of buffers to take out is the one that gives the smallest of
+# the larger offset of the two corners, from each buffer's own delay. A
+# negative offset would need buffers added, which the tree stage does.
+proc worse_offset {slow fast} {
+  expr {max(abs($slow), abs($fast))}
+}
+
+set slow_step [expr {[buffer_delay [lindex $chain 0] slow]}]
+set fast_step [expr {[buffer_delay [lindex $chain 0] fast]}]
+lassign $offsets slow fast
+set remove 0
+set best [worse_offset $slow $fast]
+for {set count 1} {$count < [llength $chain]} {incr count} {
+  set trial [worse_offset [expr {$slow - $count * $slow_step}] [expr {$fast - $count * $fast_step}]]
+  if {$trial < $best} {
+    set best   $trial
+    set remove $count
+  }
+}
+puts [format "register clock: chain of %d buffers, %.3f ns each at slow and %.3f at fast, %d to take out" \
+  [llength $chain] $slow_step $fast_step $remove]
+
+# A buffer is taken out by moving its loads to its input net. The net's
+# wires are then routed again.
+if {$remove > 0} {
+  global_route -start_incremental
+  set root [[$block findBTerm axi_clk] getNet]
+  foreach inst [lrange $chain 0 [expr {$remove - 1}]] {
+    set output [[$inst findITerm X] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  if {[$root getWire] ne "NULL"} {
+    odb::dbWire_destroy [$root getWire]
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer    $route_top_layer \
+    -output_drc           $results/$stage.drc.rpt \
+    -droute_end_iter      64 \
+    -verbose              1
+  extracted_offsets "trimmed"
+}
+
+source flow/common/close.tcl
