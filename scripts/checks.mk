@@ -54,11 +54,27 @@ CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_
 # ----------------------------------------------------------------------------
 # all checks
 # ----------------------------------------------------------------------------
-.PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat \
-  check-clock-levels check-floorplan check-idle-power
+# one line for each check and level: name, level and target
+CHECK_LINES = \
+  scan_shift:xbf_part:check-scan-part \
+  scan_shift:xbf_top:check-scan-top \
+  reset_RTL:xbf_part:check-reset-rtl-part \
+  reset_RTL:xbf_top:check-reset-rtl-top \
+  reset_netlist:xbf_part:check-reset-gates-part \
+  reset_netlist:xbf_top:check-reset-gates-top \
+  flat_timing:design:check-timing-flat \
+  clock_levels:design:check-clock-levels \
+  utilization:xbf_part:check-utilization \
+  channels:xbf_top:check-channels \
+  idle_power:design:check-idle-power
 
-checks: check-scan-part check-scan-top check-reset-rtl check-reset-gates check-timing-flat check-clock-levels \
-  check-floorplan check-idle-power
+.PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-rtl-part check-reset-rtl-top \
+  check-reset-gates check-reset-gates-part check-reset-gates-top check-timing-flat check-clock-levels \
+  check-floorplan check-utilization check-channels check-idle-power
+
+checks:
+	@STEPS_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/run_steps.sh --lines $(CHECK_DIR)/lines \
+	  $(CHECK_LINES)
 
 # ----------------------------------------------------------------------------
 # scan shift
@@ -74,13 +90,21 @@ check-scan-top:
 # ----------------------------------------------------------------------------
 # four-state reset
 # ----------------------------------------------------------------------------
-check-reset-rtl:
+check-reset-rtl: check-reset-rtl-part check-reset-rtl-top
+
+check-reset-rtl-part:
 	@$(CHECK_ENV) python3 scripts/reset_check.py --top xbf_part --work $(CHECK_DIR)/reset_rtl_part $(CHECK_RTL) $(RTL_MODELS)
+
+check-reset-rtl-top:
 	@$(CHECK_ENV) python3 scripts/reset_check.py --top xbf_top --work $(CHECK_DIR)/reset_rtl_top $(CHECK_RTL) $(RTL_MODELS)
 
-check-reset-gates:
+check-reset-gates: check-reset-gates-part check-reset-gates-top
+
+check-reset-gates-part:
 	@$(CHECK_ENV) python3 scripts/reset_check.py --netlist --top xbf_part --work $(CHECK_DIR)/reset_gates_part \
 	  $(CHECK_PART_SYNTH)
+
+check-reset-gates-top:
 	@$(CHECK_ENV) python3 scripts/reset_check.py --netlist --top xbf_top --work $(CHECK_DIR)/reset_gates_top \
 	  $(CHECK_TOP_SYNTH) $(CHECK_PART_SYNTH) $(SRAM_MODELS)
 
@@ -90,10 +114,12 @@ check-reset-gates:
 # One session for each corner and mode, with the corner's libraries. With
 # both modes in one session, the second mode was timed as if its clock trees
 # had no parasitics, so each mode gets a session of its own. The parasitics'
-# names hold CORNER in place of the corner's name.
+# names hold CORNER in place of the corner's name. The session's results are
+# removed first, so that the clock-level check never reads those of an
+# earlier run.
 define flat_session
 	@mkdir -p $(SESSION_RESULTS)
-	@rm -f $(SESSION_RESULTS)/$(1).$(3).failed
+	@rm -f $(SESSION_RESULTS)/$(1).$(3).failed $(SESSION_RESULTS)/clocks.$(1).$(3).txt $(SESSION_RESULTS)/flat.$(1).$(3).log
 	@FLAT_CORNER=$(1) FLAT_LIBS="$(2)" FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(CHECK_SRAM_LEFS)" \
 	  FLAT_NETLISTS="$(SESSION_NETLISTS)" FLAT_TOP=$(SESSION_TOP) FLAT_INSTANCES="$(SESSION_INSTANCES)" \
 	  FLAT_TOP_SPEF=$(subst CORNER,$(1),$(SESSION_TOP_SPEF)) FLAT_PART_SPEF=$(subst CORNER,$(1),$(SESSION_PART_SPEF)) \
@@ -107,7 +133,7 @@ endef
 
 define flat_verdict
 	@if ls $(SESSION_RESULTS)/*.failed > /dev/null 2>&1; then \
-	  echo "flat: FAIL: $$(cd $(SESSION_RESULTS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
+	  echo "flat: FAIL: failed sessions $$(cd $(SESSION_RESULTS) && ls *.failed | sed 's/.failed//' | paste -sd ' ')"; exit 1; fi
 	@echo "flat: PASS: every corner"
 endef
 
@@ -146,9 +172,14 @@ define floorplan_session
 	    echo "floorplan: FAIL: the $(1) session ended with code $$status, see $(4)"; exit 1; fi
 endef
 
-check-floorplan:
+check-floorplan: check-utilization check-channels
+
+check-utilization:
 	@mkdir -p $(CHECK_DIR)
 	$(call floorplan_session,utilization,$(CHECK_PART_DEF),,$(CHECK_DIR)/floorplan.utilization.log)
+
+check-channels:
+	@mkdir -p $(CHECK_DIR)
 	$(call floorplan_session,channels,$(CHECK_TOP_DEF),$(CHECK_SRAM_LEFS) $(CHECK_PART_LEF),$(CHECK_DIR)/floorplan.channels.log)
 
 # ----------------------------------------------------------------------------
@@ -190,12 +221,11 @@ check-cases:
 	  CASE_PART_SPEF=tests/cases/flat_slow/missing.spef,flat: FAIL: missing input)
 	$(call expect_failure,clock_offset,python3 scripts/clock_levels.py --levels "$(CLOCK_LEVELS)" \
 	  --limit-ns $(CLOCK_OFFSET_NS) tests/cases/clock_offset/clocks.ss_100C_1v60.txt,FAIL: 1 levels absent or off)
-	$(call expect_failure,floorplan_utilization,$(MAKE) --no-print-directory -f scripts/checks.mk check-floorplan \
+	$(call expect_failure,floorplan_utilization,$(MAKE) --no-print-directory -f scripts/checks.mk check-utilization \
 	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_PART_DEF=tests/cases/floorplan_bad/part.def,floorplan: FAIL: xbf_part misses 1 of its utilization)
-	$(call expect_failure,floorplan_channels,$(MAKE) --no-print-directory -f scripts/checks.mk check-floorplan \
-	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_PART_DEF=tests/cases/floorplan_bad/part.def UTILIZATION_PCT=90 \
-	  CHECK_TOP_DEF=tests/cases/floorplan_bad/top.def CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef \
-	  CHECK_SRAM_LEFS=,floorplan: FAIL: xbf_top misses 2 of its channels)
+	$(call expect_failure,floorplan_channels,$(MAKE) --no-print-directory -f scripts/checks.mk check-channels \
+	  CHECK_DIR=$(CHECK_DIR)/cases/floorplan CHECK_TOP_DEF=tests/cases/floorplan_bad/top.def \
+	  CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef CHECK_SRAM_LEFS=,floorplan: FAIL: xbf_top misses 2 of its channels)
 	$(call expect_failure,power_idle_busy,$(CHECK_ENV) POWER_LIBS=$(LIB_TYPICAL) POWER_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	  POWER_NETLISTS=tests/cases/flat_slow/netlist.v POWER_TOP=xbf_case POWER_SDC= \
 	  POWER_TOP_SPEF=tests/cases/flat_slow/top.spef POWER_PART_SPEF=tests/cases/flat_slow/part.spef \
