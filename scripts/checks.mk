@@ -42,7 +42,8 @@ PART_INSTANCES      = u_part0 u_part1 u_part2 u_part3
 CLOCK_LEVELS        = top:axi_clk $(PART_INSTANCES:%=%:clk)
 TOP_MODES           = func constraints/xbf_top.func.sdc shift constraints/xbf_top.shift.sdc
 
-# limits
+# limits and estimates
+CELL_ESTIMATE       = 83000
 UTILIZATION_PCT     = 50
 CHANNEL_UM          = 30
 CLOCK_OFFSET_NS     = 0.30
@@ -54,7 +55,8 @@ CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_
 # ----------------------------------------------------------------------------
 # all checks
 # ----------------------------------------------------------------------------
-# one line for each check and level: name, level and target
+# One line for each check and level, as name, level and target. The cell
+# count has no bound in the requirements, so its line is not counted.
 CHECK_LINES = \
   scan_shift:xbf_part:check-scan-part \
   scan_shift:xbf_top:check-scan-top \
@@ -67,14 +69,15 @@ CHECK_LINES = \
   utilization:xbf_part:check-utilization \
   channels:xbf_top:check-channels \
   idle_power:design:check-idle-power
+INFO_LINES = cell_count:design:cell-count
 
 .PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-rtl-part check-reset-rtl-top \
   check-reset-gates check-reset-gates-part check-reset-gates-top check-timing-flat check-clock-levels \
-  check-floorplan check-utilization check-channels check-idle-power
+  check-floorplan check-utilization check-channels check-idle-power cell-count
 
 checks:
 	@STEPS_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/run_steps.sh --lines $(CHECK_DIR)/lines \
-	  $(CHECK_LINES)
+	  --info "$(INFO_LINES)" $(CHECK_LINES)
 
 # ----------------------------------------------------------------------------
 # scan shift
@@ -197,6 +200,17 @@ check-idle-power: $(CHECK_SRAM_LIBS)
 	  $(SRAM_MODELS) $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST) $(BENCH_SOURCES)
 
 # ----------------------------------------------------------------------------
+# placed cells
+# ----------------------------------------------------------------------------
+# Fill, decap and tap cells are left out, and the partition counts once for
+# each of its instances in the top.
+CELL_COUNT_OPTIONS = --copies $(words $(PART_INSTANCES)) --estimate $(CELL_ESTIMATE)
+
+cell-count:
+	@python3 scripts/cell_count.py --partition $(CHECK_PART_DEF) --top $(CHECK_TOP_DEF) $(CELL_COUNT_OPTIONS) \
+	  $(TECH_LEF) $(CELL_LEF) $(CHECK_SRAM_LEFS) $(CHECK_PART_LEF)
+
+# ----------------------------------------------------------------------------
 # failing cases
 # ----------------------------------------------------------------------------
 # Each check runs on its bad input and must fail with the line given.
@@ -232,7 +246,13 @@ check-cases:
 	  python3 scripts/idle_power.py --bench power_case_tb --dut power_case_tb.dut --instances u_part0 \
 	  --limit-pct $(IDLE_POWER_PCT) --work $(CHECK_DIR)/cases/power_idle_busy \
 	  tests/cases/flat_slow/netlist.v tests/cases/power_idle_busy/power_case_tb.sv,FAIL: idle cell power is)
-	@echo "cases: 8 passed, 0 failed"
+	$(call expect_failure,cell_count_unplaced,$(MAKE) --no-print-directory -f scripts/checks.mk cell-count \
+	  CHECK_PART_DEF=tests/cases/cell_count_bad/part.def CHECK_TOP_DEF=tests/cases/floorplan_bad/top.def \
+	  CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef CHECK_SRAM_LEFS=,cell_count: FAIL: buffer is not placed)
+	$(call expect_failure,cell_count_copies,$(MAKE) --no-print-directory -f scripts/checks.mk cell-count \
+	  CHECK_PART_DEF=tests/cases/floorplan_bad/part.def CHECK_TOP_DEF=tests/cases/cell_count_bad/top.def \
+	  CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef CHECK_SRAM_LEFS=,cell_count: FAIL: xbf_top holds 3 instances of xbf_part)
+	@echo "cases: 10 passed, 0 failed"
 
 CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
 
