@@ -59,7 +59,7 @@ set sram_edge_low       0.8
 set sram_edge_high      1.5
 
 set bank_orient         R270
-set weight_orient       MX
+set weight_orient       R0
 
 set tap_cell            sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance        14
