@@ -772,22 +772,40 @@ band                       0.82            16%
 8.1.1 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit eaac03c. The outlines derived from the frozen
-cell area are listed below, and they are the values to lock as goals. The
-partition's placed cell area is 195,963 um2 (run 003), so 50% utilization
-needs a core of at least 391,926 um2. The flow rounds the side up to whole
-rows and sites with 5.44 um between core and die, which gives a core of
-655.5 x 655.5 um at 47.3% and the die below. The top's width is four
-partition sides, three 30 um channels and two margins of about 40 um, and its
-height is two thirds of the width, rounded to whole rows.
+The RTL was frozen at commit eaac03c. The partition's outline follows from
+its scan netlist, whose cells (each flip-flop as its scan twin) take 185,484
+um2. In run 009 placement, repair and the clock tree grew that area by 6.0%
+to 196,671 um2, and the taps took 1.66% of the core. The core must hold the
+grown cells at 49.5%, so that the placed cells stay between 49% and 50%. Its
+side is
 
-===========  =================================  =================  ============
-Level        Arithmetic                         Die (um)           Area (um2)
-===========  =================================  =================  ============
-xbf_part     655.5 core + 2 x 5.52 margin       666.54 x 666.54    444,276
-xbf_top      4 x 666.54 + 3 x 30 + 2 x 40.1     2,836.36 x         5,361,856
-             wide, 2/3 of that high             1,890.40
-===========  =================================  =================  ============
+    sqrt(185,484 x 1.060 / (0.495 - 0.0166)) = 641.1 um,
+
+which the flow rounds up to 236 rows of 2.72 um (641.92 um). With 5.44 um
+between core and die, rounded up to whole sites of 0.46 um, the die is 653.20
+um square. The locked goal allows 427,000 um2, which is 235 rows at 50.0% and
+one row more for repair growth. Run 010 placed 204,429 um2 of cells, taps
+included, in a core of 642.2 x 641.9 um, which is 49.6%.
+
+The top's width is four partition sides, three channels of 30 um and two
+margins of 40.02 um, each rounded to whole sites. Its height is two thirds of
+the width, less the two margins of 40.80 um rounded down to whole rows. The
+outlines before and after the locked goals are listed below.
+
+===========  ===================================  ====================  ==========  ==========
+Level        Arithmetic                           Die (um)              Area (um2)  Goal (um2)
+===========  ===================================  ====================  ==========  ==========
+xbf_part     236 rows + 2 x 5.44, whole sites     653.20 x 653.20       426,670     427,000
+xbf_top      4 x 653.20 + 3 x 30 + 2 x 40.02      2,783.00 x 1,855.04   5,162,576   5,170,000
+             wide, 652 rows + 2 x 40.80 high
+xbf_part     run 009, 241 rows                    666.54 x 666.54       444,276     none
+xbf_top      run 009                              2,836.36 x 1,890.40   5,361,856   none
+===========  ===================================  ====================  ==========  ==========
+
+In the top's core (40.80 to 1,814.24 um) the partitions end at 694.00 um. The
+macro row stands from 973.76 to 1,656.86 um, where the SRAM edge rule of
+section 8.3 places it, so the band is 279.76 um high and the north strip
+157.38 um.
 
 8.2 Band
 --------
@@ -821,7 +839,9 @@ total                                                               515
 
 A 300 um band gives 441 met3 tracks and 882 met1 tracks in the horizontal
 direction. The band's cells fill about a sixth of its area, so most of met1
-stays free, and the 515 nets take about 40% of the horizontal tracks. A band of
+stays free, and the 515 nets take about 40% of the horizontal tracks. At the
+locked outline the SRAM edge rule leaves 279.76 um (411 met3 tracks), where
+the nets take about 43%. A band of
 130 um would give 191 met3 tracks and would hold neither the west pins nor
 these nets. The top's global routing must end without overflow, and its figure
 is in the run table.
@@ -832,7 +852,8 @@ is in the run table.
 The banks are turned by 90 degrees (R270), which makes them 416.54 um wide and
 683.1 um high. Their port 1 address pins then face the band, their port 1 read
 data lies on their east sides and their port 0 data on their west sides. The
-weight store stays unturned (R0) in the centre of the row. Each bank sits over
+weight store stays unturned (R0) in the centre of the row, so that its port 0,
+which the updater reads and writes, faces the band where the snoops arrive. Each bank sits over
 its own partition as far as the weight store allows, with 100 um between
 macros. The row's width is derived below.
 
@@ -1184,6 +1205,21 @@ register block and the core would rest on a skew that no check covers. The
 constraints therefore add 0.10 ns of uncertainty to all paths between the two
 clocks in both modes (hold 0.15 ns, setup 0.45 ns), and the chip must keep its
 clock controller's outputs within that skew.
+
+Inside the block the ``axi_clk`` registers are balanced against the mean
+arrival at the ``clk`` registers, so that the ports' allowance is all that
+lies between the two clocks. The tree stage sets a chain of buffers at the
+``axi_clk`` root on placement estimates, and a stage after detailed routing
+reads both corners on extracted parasitics and takes out whole buffers of the
+chain. The offsets of run 010 are listed below.
+
+=============  ==============================  ==============================
+Corner         Routed, before the trim (ns)    After the trim (ns)
+=============  ==============================  ==============================
+ss_100C_1v60   +0.250                          +0.074
+tt_025C_1v80   not measured                    +0.034
+ff_n40C_1v95   +0.086                          +0.024
+=============  ==============================  ==============================
 
 10.2 Other requirements
 -----------------------
