@@ -258,6 +258,8 @@ part-checks:       $(PART_DIR)/2_place.checked
 part-equiv:        $(PART_DIR)/2_place.equiv
 part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layout_checked
 
+-include flow/xbf_part/eco.mk
+
 # ----------------------------------------------------------------------------
 # top
 # ----------------------------------------------------------------------------
