@@ -1,0 +1,89 @@
+{
+  "top": "xbf_part",
+  "files": [
+    "build/eco/src/rtl/xbf_clock_gate.sv",
+    "build/eco/src/rtl/xbf_beam_output.sv",
+    "build/eco/src/rtl/xbf_beam_products.sv",
+    "build/eco/src/rtl/xbf_beam_tree.sv",
+    "build/eco/src/rtl/xbf_mac.sv",
+    "build/eco/src/rtl/xbf_part.sv",
+    "build/eco/src/rtl/xbf_part_broadcast.sv",
+    "build/eco/src/rtl/xbf_part_dump.sv",
+    "build/eco/src/rtl/xbf_part_input.sv",
+    "build/eco/src/rtl/xbf_part_weights.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "xbf_tb",
+    "files": [
+      "build/eco/src/rtl/xbf_bank.sv",
+      "build/eco/src/rtl/xbf_bank_ram.sv",
+      "build/eco/src/rtl/xbf_dump.sv",
+      "build/eco/src/rtl/xbf_fifo.sv",
+      "build/eco/src/rtl/xbf_merger.sv",
+      "build/eco/src/rtl/xbf_regs.sv",
+      "build/eco/src/rtl/xbf_reset.sv",
+      "build/eco/src/rtl/xbf_reset_sync.sv",
+      "build/eco/src/rtl/xbf_skid.sv",
+      "build/eco/src/rtl/xbf_slice.sv",
+      "build/eco/src/rtl/xbf_sync.sv",
+      "build/eco/src/rtl/xbf_top.sv",
+      "build/eco/src/rtl/xbf_updater.sv",
+      "build/eco/src/rtl/xbf_weight_ram.sv",
+      "build/eco/src/rtl/xbf_weights.sv",
+      "build/eco/src/rtl/xbf_west.sv",
+      "build/eco/src/model/xbf_model_pkg.sv",
+      "build/eco/src/tb/xbf_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=dump_stall",
+      "+test=update_off",
+      "+test=beam_stall",
+      "+test=malformed",
+      "+test=random +seed=3",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=registers",
+      "+test=weights",
+      "+test=restart",
+      "+test=rounding"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/xbf_model_pkg.sv",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/xbf_part/setup.tcl",
+    "sdc": [
+      "constraints/xbf_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,129 @@
+# ============================================================================
+# xbf_part_eco.toml : sign-off configuration of the ECO partition
+# ============================================================================
+include = "signoff/xbf_part.limits.toml"
+design  = "designs/xbf_part_eco.json"
+
+# ----------------------------------------------------------------------------
+# modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xbf_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xbf_part.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# macros used by the bench
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ----------------------------------------------------------------------------
+# port budgets, the same at all four placements
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "vec_*"
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name     = "wgt_*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "sum_*"
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name      = "beam_*"
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name     = "cfg_*"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "test_mode"
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "scan_*"
+modes    = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 25.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 6.0]
+
+# ----------------------------------------------------------------------------
+# scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added in layout"
+
+# ----------------------------------------------------------------------------
+# frozen run beyond the twelve of the design
+# ----------------------------------------------------------------------------
+# The design lists at most twelve runs, and the ECO's rounding run takes the
+# place of reset_sweep, which changes no beam sample and runs here.
+[[extra_bench]]
+top      = "xbf_tb"
+files    = ["build/eco/src/rtl/xbf_bank.sv",
+            "build/eco/src/rtl/xbf_bank_ram.sv",
+            "build/eco/src/rtl/xbf_dump.sv",
+            "build/eco/src/rtl/xbf_fifo.sv",
+            "build/eco/src/rtl/xbf_merger.sv",
+            "build/eco/src/rtl/xbf_regs.sv",
+            "build/eco/src/rtl/xbf_reset.sv",
+            "build/eco/src/rtl/xbf_reset_sync.sv",
+            "build/eco/src/rtl/xbf_skid.sv",
+            "build/eco/src/rtl/xbf_slice.sv",
+            "build/eco/src/rtl/xbf_sync.sv",
+            "build/eco/src/rtl/xbf_top.sv",
+            "build/eco/src/rtl/xbf_updater.sv",
+            "build/eco/src/rtl/xbf_weight_ram.sv",
+            "build/eco/src/rtl/xbf_weights.sv",
+            "build/eco/src/rtl/xbf_west.sv",
+            "build/eco/src/model/xbf_model_pkg.sv",
+            "build/eco/src/tb/xbf_tb.sv"]
+inc      = ["build/eco/src/tb"]
+plusargs = ["+test=reset_sweep"]
+
+# ============================================================================
+# layout of the ECO database
+# ============================================================================
+# The ECO database's files and its frozen table against the routed frozen
+# partition follow here.

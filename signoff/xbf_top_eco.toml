@@ -1,0 +1,157 @@
+# ============================================================================
+# xbf_top_eco.toml : sign-off configuration of the top with the ECO partition
+# ============================================================================
+include = "signoff/xbf_top.limits.toml"
+design  = "designs/xbf_top_eco.json"
+patience = 3
+
+# The partition's own sign-off run, whose pass on the same GDS and RTL the
+# top's level and deck checks read; another folder is given with -D.
+[vars]
+part_signoff = "build/signoff/xbf_part_eco"
+
+# ----------------------------------------------------------------------------
+# modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xbf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xbf_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# macros
+# ----------------------------------------------------------------------------
+# The layout was made with copies of the SRAM LEFs that give each input pin
+# a gate area, so that nets into the SRAMs are held to the antenna rules.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ----------------------------------------------------------------------------
+# SRAM pins
+# ----------------------------------------------------------------------------
+# The macros' views set 0.04 ns on address and mask pins, which no cell
+# meets. The constraints bound these pins with set_max_transition instead.
+[[timing.macro_pin]]
+name   = ["u_bank*.u_ram.u_macro/addr0*", "u_bank*.u_ram.u_macro/addr1*", "u_bank*.u_ram.u_macro/wmask0*",
+          "u_weights.u_ram.u_macro/addr0*", "u_weights.u_ram.u_macro/addr1*", "u_weights.u_ram.u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the constraints bound these pins"
+
+# ----------------------------------------------------------------------------
+# hardened partition, placed four times
+# ----------------------------------------------------------------------------
+# The top reads a copy of the partition's abstract with a gate area on each
+# input pin, for the same reason as the SRAMs.
+[[macro]]
+name   = "xbf_part"
+lef    = "build/xbf_top_eco/views/xbf_part.lef"
+gds    = "build/xbf_part_eco/final.gds"
+report = "$part_signoff/report.json"
+lib    = { slow = "build/xbf_part_eco/xbf_part.slow.lib", fast = "build/xbf_part_eco/xbf_part.fast.lib", typical = "build/xbf_part_eco/xbf_part.typical.lib" }
+
+# ----------------------------------------------------------------------------
+# port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+# scan, test and the rest of the north edge; drivers and loads everywhere
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# shift mode keeps the functional budgets of the data ports
+[[timing.port]]
+name      = "vec*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "beam_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name      = "dump_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_arprot", "s_axi_awprot"]
+reason = "AXI4-Lite protection bits are accepted and ignored, as the interface specification states"
+
+# ----------------------------------------------------------------------------
+# crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.stages"]
+modes  = ["func"]
+reason = "core reset port, asserted and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_reset.u_axi_sync.stages"]
+modes  = ["func"]
+reason = "register reset port, asserted and released through its two-stage synchronizer"
+
+# ----------------------------------------------------------------------------
+# scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added in layout"
+
+# ----------------------------------------------------------------------------
+# frozen run beyond the twelve of the design
+# ----------------------------------------------------------------------------
+# The design lists at most twelve runs, and the ECO's rounding run takes the
+# place of reset_sweep, which changes no beam sample and runs here.
+[[extra_bench]]
+top      = "xbf_tb"
+files    = ["build/eco/src/model/xbf_model_pkg.sv",
+            "build/eco/src/tb/xbf_tb.sv"]
+inc      = ["build/eco/src/tb"]
+plusargs = ["+test=reset_sweep"]
+
+# ============================================================================
+# layout of the ECO database
+# ============================================================================
+# The ECO top's files, its power feed points and its frozen table against the
+# routed frozen top follow here.
