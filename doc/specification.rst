@@ -1395,11 +1395,14 @@ of its level (outline, pin shapes, pin order, and the placement of every cell
 outside the output stage). The bench of
 the ECO configurations is the top-level testbench on the patched sources: the
 frozen runs, whose beam samples are checked against the patched model, and
-the ``rounding`` run. It drives ties of both signs at every shift from 0 to 8,
-sums one step either side of a tie, both limits of both parts, and the
-sustained workload. An exhaustive test of the patched output stage alone
-(``make eco-unit``) checks every sum of each part at every shift against the
-model. The flat timing across the hierarchy is closed again with the ECO
+the ``rounding`` run. It drives ties of both signs at every shift from 1 to 8
+(a shift of 0 has none), sums one step either side of a tie, both limits of
+both parts, two switches of BEAM_SHIFT in traffic at the cycle of section
+11.3, and sustained ordered traffic. A design lists at most twelve runs, so
+``reset_sweep``, which changes no beam sample, runs as an extra bench of the
+same testbench. An exhaustive test of the patched output stage alone
+(``make eco-unit``) checks every sum of each part at every 4-bit shift against
+the model. The flat timing across the hierarchy is closed again with the ECO
 partition at the same limits. The interface specification's description of
 the beam sample gains the ECO's outcome.
 
