@@ -1313,15 +1313,34 @@ slack before wires                 8.56 ns         5.40 ns
 
 The longest path runs from ``shift[3]`` through the masks of the half and
 sticky bits, the increment and the limit into ``beam_data[5]``. The stage has
-12.5 - 0.35 = 12.15 ns less the setup time, so the 5.40 ns of slack are left
-for wires and for the placement of the new cells among the existing ones.
+12.5 - 0.35 = 12.15 ns less the setup time. The output registers become scan
+flip-flops in layout (``sky130_fd_sc_hd__sdfrtp_1``), whose setup time of
+0.70 ns at the slow corner leaves 12.15 - 0.70 - 6.43 = 5.02 ns for wires and
+for the placement of the new cells among the existing ones.
 Synthesis, with its own estimate of wires, clock tree and buffers, gives a
 worst slack of 3.02 ns. These are estimates before layout, and the routed
 ECO database is timed by sign-off.
 
-The ECO adds 150 logic cells net (238 in place of 88). Of the partition's 58
-spare cells, 32 have a type that the new stage uses (NAND2, NOR2, inverter,
-AOI21, OAI21, AND2, OR2 and XOR2). The 12 spare flip-flops are not needed.
+The ECO adds 150 logic cells net (238 in place of 88). The partition carries
+58 spare cells. The spares of the types that the new stage uses, and how many
+of each the stage can take, are listed below.
+
+========  ======  =====
+Type      Spares  Taken
+========  ======  =====
+NAND2     6       6
+NOR2      6       6
+inverter  6       6
+AOI21     4       4
+OAI21     4       4
+AND2      4       4
+OR2       4       1
+XOR2      4       1
+total     38      32
+========  ======  =====
+
+The other 206 logic cells of the stage need free sites. The 4 multiplexers,
+4 buffers and 12 flip-flops among the spares are not needed.
 
 11.3 BEAM_SHIFT timing
 ----------------------
@@ -1329,8 +1348,11 @@ AOI21, OAI21, AND2, OR2 and XOR2). The 12 spare flip-flops are not needed.
 The timing of BEAM_SHIFT at the ports is that of the frozen design. Let e be
 the rising edge of ``clk``, at an edge of ``axi_clk``, at which a write of
 BEAM_SHIFT raises ``s_axi_bvalid``. The register takes the new value at edge
-e, ``beam_shift_q`` at e + 1, and the output stage computes with it from then
-on. The stages are listed below.
+e, and ``beam_shift_q`` at the first edge of the partition's gated clock
+after e. That edge is e + 1 whenever a vector or weight word is in the
+partition, and never later than the edge at which the next vector enters the
+boundary register, two edges before the output stage reads the shift. The
+stages in traffic are listed below.
 
 =================================================  ==================
 Point                                              New value from
@@ -1345,8 +1367,9 @@ The write therefore takes effect within the two cycles of the interface
 specification, section 6.2. A vector that leaves its skid buffer in the
 cycle after its transfer gives its sample with the new value if it was
 transferred in the cycle that begins at edge e - 3 or later, and with the old
-value otherwise. The interface specification leaves the value open for
-samples in the beam path around the write.
+value otherwise. This holds for a vector sent to an idle partition too. The
+interface specification leaves the value open for samples in the beam path
+around the write.
 
 11.4 Unchanged behaviour
 ------------------------
@@ -1398,7 +1421,8 @@ frozen runs, whose beam samples are checked against the patched model, and
 the ``rounding`` run. It drives ties of both signs at every shift from 1 to 8
 (a shift of 0 has none), sums one step either side of a tie, both limits of
 both parts, two switches of BEAM_SHIFT in traffic at the cycle of section
-11.3, and sustained ordered traffic. A design lists at most twelve runs, so
+11.3, a switch while every partition is idle followed at once by a burst,
+and sustained ordered traffic. A design lists at most twelve runs, so
 ``reset_sweep``, which changes no beam sample, runs as an extra bench of the
 same testbench. An exhaustive test of the patched output stage alone
 (``make eco-unit``) checks every sum of each part at every 4-bit shift against
