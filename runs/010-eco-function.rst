@@ -90,15 +90,23 @@ unit test, every sum and shift          frozen output stage         BENCH FAIL, 
                                         into the output stage
 ``rounding`` run, tie and limit counts  ties moved to whole         BENCH FAIL at shifts 7 and 8, imaginary
                                         quotients                   part
+``rounding`` run, switch while idle     ``beam_shift_q`` loaded     BENCH FAIL, first samples of the burst
+                                        only while ``tree_valid``   with the old shift
 ======================================  ==========================  ==========================================
 
-The first two are repeated by ``make eco-test-checks``. The last two were
-made on copies of the patched sources outside the repository. Some lines of
+The first two are repeated by ``make eco-test-checks``. The others were made
+on copies of the patched sources outside the repository, the last with the
+run's earlier steps taken out, since the sample checks of those steps stop
+the run first. The idle switch was added after the review of the plan; the
+design and bench groups of both levels passed again with it (bench 27 s for
+the partition and 26 s for the top), while coverage and mutants were not run
+again. Some lines of
 their logs follow::
 
     ERROR at 24625.0 ns, cycle 1970: lane 0: sample 0x8080 channel 0 first 0, expected 0x807f channel 0 first 0 (vector of cycle 1962)
     ERROR at 123225.0 ns, cycle 9858: BEAM_SHIFT 1 to 4, response in cycle 9827: sample 0x2818 in cycle 9829, expected 0x7f7f
     ERROR at 102531.3 ns, cycle 8203: shift 7: imaginary part without a tie of each sign
+    ERROR at 23925.0 ns, cycle 1914: idle switch 0 to 3: lane 0 sample 0x7f7f in cycle 1914, expected 0x4f30
 
 With the ties moved, random vectors of the padding and of the extreme
 channels still give ties and neighbours at shifts 1 to 6, so the counts fail
