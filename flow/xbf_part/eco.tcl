@@ -296,6 +296,7 @@ foreach inst [$block getInsts] {
 
 set new_cells {}
 set spare_cells {}
+set spare_names {}
 foreach entry $cone_cells {
   lassign $entry name master_name pins
   set kind [spare_kind $master_name]
@@ -303,6 +304,11 @@ foreach entry $cone_cells {
     set inst [lindex [dict get $spares $kind] 0]
     dict set spares $kind [lrange [dict get $spares $kind] 1 end]
     $inst setDoNotTouch 0
+
+    # A spare in use takes the name of its cell, since checks drop spares as
+    # cells that drive nothing.
+    lappend spare_names "[$inst getName] [free_name Inst $name]"
+    $inst rename [lindex $spare_names end 1]
     foreach iterm [signal_iterms $inst input] {
       touch [$iterm getNet]
       $iterm disconnect
@@ -591,37 +597,39 @@ proc time_routed_wires {} {
     read_spef -corner $corner $::results/eco_round.$corner.spef
   }
   file delete {*}[glob -nocomplain $::results/eco_round.*.spef]
-  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list [sta::worst_slack -max] [sta::worst_slack -min] $limits]
 }
 
-# The margin covers sign-off's 5% derate on paths of some 10 ns.
+# The setup margin covers sign-off's 5% derate on paths of some 10 ns, and
+# the slew and load margins the wires that routing adds after repair.
 set eco_setup_margin 0.6
+set eco_limit_margin 20
 
-# first round on placement estimates
-estimate_parasitics -placement
-set held [hold_others $frozen_cells $spare_cells]
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
-release_others $held
-settle_changes $frozen_cells $spare_cells
-route_in_detail
-lassign [time_routed_wires] setup hold
-puts [format "eco: round 0 setup %.3f ns, hold %.3f ns on extracted wires" $setup $hold]
-
-# further rounds on extracted wires, while setup repair gains
-set eco_rounds 4
-for {set round 1} {$round <= $eco_rounds && $setup < $eco_setup_margin} {incr round} {
-  global_route -start_incremental
-  set held [hold_others $frozen_cells $spare_cells]
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+proc repair_round {round} {
+  set held [hold_others $::frozen_cells $::spare_cells]
+  repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_cell_moves -skip_placing_again
   release_others $held
-  settle_changes $frozen_cells $spare_cells
+  settle_changes $::frozen_cells $::spare_cells
   route_in_detail
+  set timing [time_routed_wires]
+  puts [format "eco: round %d setup %.3f ns, hold %.3f ns, %d slew and load violations on extracted wires" \
+    $round {*}$timing]
+  return $timing
+}
+
+# first round on placement estimates, further ones on extracted wires while
+# they gain
+estimate_parasitics -placement
+lassign [repair_round 0] setup hold limits
+
+set eco_rounds 5
+for {set round 1} {$round <= $eco_rounds && ($setup < $eco_setup_margin || $limits > 0)} {incr round} {
+  global_route -start_incremental
   set previous $setup
-  lassign [time_routed_wires] setup hold
-  puts [format "eco: round %d setup %.3f ns, hold %.3f ns on extracted wires" $round $setup $hold]
-  if {$setup <= $previous + 0.01} {
+  lassign [repair_round $round] setup hold limits
+  if {$setup <= $previous + 0.01 && $limits == 0} {
     break
   }
 }
@@ -678,8 +686,8 @@ foreach {kind entries} [list removed $removed added $added resized $resized move
     puts $record "$kind $entry"
   }
 }
-foreach inst $spare_cells {
-  puts $record "spare [$inst getName] [[$inst getMaster] getName]"
+foreach entry $spare_names {
+  puts $record "spare $entry"
 }
 close $record
 puts "eco: [llength $removed] cells removed, [llength $added] added, [llength $resized] resized, [llength $moved] moved, [llength $spare_cells] spares used, $rerouted nets routed again"
