@@ -784,7 +784,7 @@ side is
 which the flow rounds up to 236 rows of 2.72 um (641.92 um). With 5.44 um
 between core and die, rounded up to whole sites of 0.46 um, the die is 653.20
 um square. The locked goal allows 427,000 um2, which is 235 rows at 50.0% and
-one row more for repair growth. Run 010 placed 204,429 um2 of cells, taps
+one row more for repair growth. Run 011 placed 204,429 um2 of cells, taps
 included, in a core of 642.2 x 641.9 um, which is 49.6%.
 
 The top's width is four partition sides, three channels of 30 um and two
@@ -1211,7 +1211,7 @@ arrival at the ``clk`` registers, so that the ports' allowance is all that
 lies between the two clocks. The tree stage sets a chain of buffers at the
 ``axi_clk`` root on placement estimates, and a stage after detailed routing
 reads both corners on extracted parasitics and takes out whole buffers of the
-chain. The offsets of run 010 are listed below.
+chain. The offsets of run 011 are listed below.
 
 =============  ==============================  ==============================
 Corner         Routed, before the trim (ns)    After the trim (ns)
