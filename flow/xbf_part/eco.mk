@@ -108,3 +108,9 @@ part-eco-timing: $(PART_CORNERS:%=$(PART_ECO_DIR)/final.timing.%.rpt)
 part-eco-gds:    $(PART_ECO_DIR)/final.gds
 part-eco-views:  $(PART_ECO_DIR)/xbf_part.lef $(PART_CORNERS:%=$(PART_ECO_DIR)/xbf_part.%.lib)
 part-eco-equiv:  $(PART_ECO_DIR)/final.equiv
+
+# removed cells of the run, as the sign-off's frozen exceptions
+part-eco-except: $(PART_ECO_DIR)/final.odb
+	@awk '$$1 == "removed" && $$2 !~ /^spare/ { printf "\"%s\", ", $$2 }' $(PART_ECO_DIR)/eco.changes.txt | fold -s -w 96; echo
+
+.PHONY: part-eco-except
