@@ -86,7 +86,9 @@ set touched_nets {}
 # registers
 # ----------------------------------------------------------------------------
 # The change adds and removes no register, so every register of the new
-# netlist stands in the database under its name, spares aside.
+# netlist stands in the database under its name, spares aside. This stage
+# stops otherwise, because an added register would need a scan flip-flop
+# stitched into a chain.
 set missing {}
 foreach name $synthesis_registers {
   if {[find_instance $name] eq "NULL"} {
