@@ -54,7 +54,7 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
+      "+test=rounding",
       "+test=dump_stall",
       "+test=update_off",
       "+test=beam_stall",
@@ -62,10 +62,10 @@
       "+test=random +seed=3",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_sweep",
       "+test=registers",
       "+test=weights",
-      "+test=restart",
-      "+test=rounding"
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

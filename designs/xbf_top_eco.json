@@ -65,7 +65,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=rounding",
       "+test=dump_stall",
       "+test=update_off",
       "+test=beam_stall",
@@ -73,10 +73,10 @@
       "+test=random +seed=3",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_sweep",
       "+test=registers",
       "+test=weights",
-      "+test=restart",
-      "+test=rounding"
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

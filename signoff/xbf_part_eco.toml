@@ -94,34 +94,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added in layout"
 
-# ----------------------------------------------------------------------------
-# frozen run beyond the twelve of the design
-# ----------------------------------------------------------------------------
-# The design lists at most twelve runs, and the ECO's rounding run takes the
-# place of reset_sweep, which changes no beam sample and runs here.
-[[extra_bench]]
-top      = "xbf_tb"
-files    = ["build/eco/src/rtl/xbf_bank.sv",
-            "build/eco/src/rtl/xbf_bank_ram.sv",
-            "build/eco/src/rtl/xbf_dump.sv",
-            "build/eco/src/rtl/xbf_fifo.sv",
-            "build/eco/src/rtl/xbf_merger.sv",
-            "build/eco/src/rtl/xbf_regs.sv",
-            "build/eco/src/rtl/xbf_reset.sv",
-            "build/eco/src/rtl/xbf_reset_sync.sv",
-            "build/eco/src/rtl/xbf_skid.sv",
-            "build/eco/src/rtl/xbf_slice.sv",
-            "build/eco/src/rtl/xbf_sync.sv",
-            "build/eco/src/rtl/xbf_top.sv",
-            "build/eco/src/rtl/xbf_updater.sv",
-            "build/eco/src/rtl/xbf_weight_ram.sv",
-            "build/eco/src/rtl/xbf_weights.sv",
-            "build/eco/src/rtl/xbf_west.sv",
-            "build/eco/src/model/xbf_model_pkg.sv",
-            "build/eco/src/tb/xbf_tb.sv"]
-inc      = ["build/eco/src/tb"]
-plusargs = ["+test=reset_sweep"]
-
 # ============================================================================
 # layout of the ECO database
 # ============================================================================

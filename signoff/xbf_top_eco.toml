@@ -138,18 +138,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added in layout"
 
-# ----------------------------------------------------------------------------
-# frozen run beyond the twelve of the design
-# ----------------------------------------------------------------------------
-# The design lists at most twelve runs, and the ECO's rounding run takes the
-# place of reset_sweep, which changes no beam sample and runs here.
-[[extra_bench]]
-top      = "xbf_tb"
-files    = ["build/eco/src/model/xbf_model_pkg.sv",
-            "build/eco/src/tb/xbf_tb.sv"]
-inc      = ["build/eco/src/tb"]
-plusargs = ["+test=reset_sweep"]
-
 # ============================================================================
 # layout of the ECO database
 # ============================================================================
