@@ -342,42 +342,70 @@ top-signoff-run: top-signoff
 # hand-off views
 # ----------------------------------------------------------------------------
 # GDS, LEF, Liberty for each corner, netlist, parasitics and constraints of
-# both levels, and the whole design as one flat netlist. The top's timing
-# views are written like the partition's, one corner a session, each with
-# the partition's view of that corner.
-HANDOFF_DIR  = $(BUILD_DIR)/handoff
-TOP_VIEW_SDC = $(TOP_DIR)/views.sdc
+# both levels, and the whole design as one flat netlist, for the frozen and
+# the ECO databases alike. The top's timing views are written like the
+# partition's, one corner a session, each with the partition's view of that
+# corner from the same database.
+HANDOFF_DIR   = $(BUILD_DIR)/handoff
+HANDOFF_MODES = func shift
 
-$(TOP_VIEW_SDC): $(TOP_SDC)
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+# ECO databases, as their own rules name them
+PART_ECO_DIR ?= $(BUILD_DIR)/xbf_part_eco
+TOP_ECO_DIR  ?= $(BUILD_DIR)/xbf_top_eco
 
-$(TOP_DIR)/xbf_top.%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.%.spef $(TOP_VIEW_SDC) $(PART_DIR)/xbf_part.%.lib \
+# files of one level: set, level, database folder
+define handoff_level
+HANDOFF_FILES.$(1) += $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/$(2).v \
+  $(PART_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.lib) $(PART_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.spef) \
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc)
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(3)/final.gds
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).lef: $(3)/$(2).lef
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(3)/final.v
+$(PART_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.lib): $(HANDOFF_DIR)/$(1)/$(2)/$(2).%.lib: $(3)/$(2).%.lib
+$(PART_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.spef): $(HANDOFF_DIR)/$(1)/$(2)/$(2).%.spef: $(3)/final.%.spef
+$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc): $(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: constraints/$(2).%.sdc
+endef
+
+# top views, flat netlist and files of one set: set, partition folder, top
+# folder
+define handoff_set
+$(3)/views.sdc: $(TOP_SDC)
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $$< > $$@
+
+# The views read the copy of the partition's abstract that the layout read.
+$(3)/xbf_top.%.lib: $(3)/final.odb $(3)/final.%.spef $(3)/views.sdc $(2)/xbf_part.%.lib $(3)/views/xbf_part.lef \
   flow/common/block_views.tcl flow/xbf_top/setup.tcl
-	DESIGN=xbf_top STAGE_INPUT=$< RESULTS=$(TOP_DIR) CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) \
-	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(PART_DIR)/xbf_part.$*.lib" \
-	  $(PNR) flow/common/block_views.tcl > $(TOP_DIR)/views.$*.log 2>&1 || (tail -30 $(TOP_DIR)/views.$*.log; false)
+	DESIGN=xbf_top STAGE_INPUT=$$< RESULTS=$(3) CORNER=$$* VIEW_SDC=$(3)/views.sdc TOP_PART_VIEW_DIR=$(2) \
+	  TOP_MACRO_LEFS="$(SRAM_LEFS) $(3)/views/xbf_part.lef" TOP_MACRO_LIBS="$(SRAM_LIBS) $(2)/xbf_part.$$*.lib" \
+	  $(PNR) flow/common/block_views.tcl > $(3)/views.$$*.log 2>&1 || (tail -30 $(3)/views.$$*.log; false)
 
-$(TOP_DIR)/xbf_top.lef: $(TOP_DIR)/xbf_top.slow.lib
+$(3)/xbf_top.lef: $(3)/xbf_top.slow.lib
 
 # The partition's cells are read as black boxes of the kit's library, so
 # that the flat netlist holds kit cells and SRAMs only.
-$(HANDOFF_DIR)/xbf_top_flat.v: $(TOP_DIR)/final.v $(PART_DIR)/final.v
+$(HANDOFF_DIR)/$(1)/xbf_top_flat.v: $(3)/final.v $(2)/final.v
+	@mkdir -p $$(@D)
+	yosys -q -p "read_liberty -lib $(LIB_SLOW) $(SRAM_LIBS); read_verilog $(3)/final.v $(2)/final.v; \
+	  hierarchy -top xbf_top; flatten; write_verilog -noattr $$@" > $(HANDOFF_DIR)/$(1)/flat.log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/$(1)/flat.log; false)
+
+$(call handoff_level,$(1),xbf_part,$(2))
+$(call handoff_level,$(1),xbf_top,$(3))
+
+handoff-$(1): $$(HANDOFF_FILES.$(1)) $(HANDOFF_DIR)/$(1)/xbf_top_flat.v
+	@find $(HANDOFF_DIR)/$(1) -type f ! -name '*.log' | sort
+endef
+
+$(eval $(call handoff_set,frozen,$(PART_DIR),$(TOP_DIR)))
+$(eval $(call handoff_set,eco,$(PART_ECO_DIR),$(TOP_ECO_DIR)))
+
+# Every file of a level is a copy of its one prerequisite.
+$(HANDOFF_FILES.frozen) $(HANDOFF_FILES.eco):
 	@mkdir -p $(@D)
-	yosys -q -p "read_liberty -lib $(LIB_SLOW) $(SRAM_LIBS); read_verilog $(TOP_DIR)/final.v $(PART_DIR)/final.v; \
-	  hierarchy -top xbf_top; flatten; write_verilog -noattr $@" > $(HANDOFF_DIR)/flat.log 2>&1 \
-	  || (tail -20 $(HANDOFF_DIR)/flat.log; false)
+	cp $< $@
 
-handoff: part-views $(TOP_DIR)/xbf_top.lef $(PART_CORNERS:%=$(TOP_DIR)/xbf_top.%.lib) part-gds top-gds \
-  $(HANDOFF_DIR)/xbf_top_flat.v
-	@for level in xbf_part xbf_top; do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-	  cp $(BUILD_DIR)/$$level/$$level.lef $(BUILD_DIR)/$$level/$$level.*.lib $(HANDOFF_DIR)/$$level/; \
-	  cp $(BUILD_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	  for corner in $(PART_CORNERS); do cp $(BUILD_DIR)/$$level/final.$$corner.spef $(HANDOFF_DIR)/$$level/$$level.$$corner.spef; done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	@ls $(HANDOFF_DIR)/*
+handoff: handoff-frozen handoff-eco
 
-.PHONY: handoff
+.PHONY: handoff handoff-frozen handoff-eco
