@@ -1,0 +1,662 @@
+.. ============================================================================
+.. integration.rst : integration notes of xbf_top for the chip
+.. ============================================================================
+
+=================================
+cowbridge-xbf integration notes
+=================================
+
+1. Design
+=========
+
+``xbf_top`` is the tied-array beamformer and cross-correlator of the
+8-station correlator chip, in sky130hd at 80 MHz. It is delivered as one hard
+block with its own power grid, which holds four placements of the hardened
+partition ``xbf_part``, five SRAMs and the top's own logic. The chip sees only
+``xbf_top``. The partition's views are delivered as well, because the top's
+timing views and the flat netlist are built from them.
+
+The two levels are listed below with the figures of the locked outline, as
+laid out in run 011.
+
+=============  ======================  ============================  =================  =========
+Level          Die (um)                Placement                     Routing layers     Pins
+=============  ======================  ============================  =================  =========
+``xbf_top``    2,783.00 x 1,855.04     placed by the chip            met1 to met5       428
+``xbf_part``   653.20 x 653.20         four times inside the top,    met1 to met4       176
+                                       R0
+=============  ======================  ============================  =================  =========
+
+The top's abstract obstructs every layer from li1 to met5 over the whole
+outline, so no chip wire may cross the block. The top's supply pins are not
+counted among its pins (section 6).
+
+The macros inside the top are listed below with their lower left corners in
+the top's coordinates. The partitions stand in a row along the south edge,
+with 29.90 um channels between them.
+
+==========================  ======================================  ======================  ===========
+Instance                    Master                                  Origin (um)             Orientation
+==========================  ======================================  ======================  ===========
+``u_part0``                 ``xbf_part``                            40.02, 40.80            R0
+``u_part1``                 ``xbf_part``                            723.12, 40.80           R0
+``u_part2``                 ``xbf_part``                            1,406.22, 40.80         R0
+``u_part3``                 ``xbf_part``                            2,089.32, 40.80         R0
+``u_bank0`` to ``u_bank3``  ``sky130_sram_2kbyte_1rw1r_32x512_8``   x 118.68, 635.26,       R270
+                                                                    1,731.90, 2,248.48,
+                                                                    y 973.76
+``u_weights``               ``sky130_sram_1kbyte_1rw1r_32x256_8``   1,151.84, 1,259.36      R0
+==========================  ======================================  ======================  ===========
+
+2. Pins
+=======
+
+2.1 Top pins
+------------
+
+The top's pins are placed by the flow's pin stage within fixed edges and
+spans. The streams enter on the west edge and the beam and dump ports leave on
+the east edge, both at the height of the band between the partitions and the
+SRAM row. Every other port is on the north edge. Within a span the pin
+stage orders the pins for the shortest wires to the logic inside, not by name
+or bit, so the LEF and DEF of the hand-off give the exact place of each pin.
+The edges are listed below, as read from the final DEF of run 011. Positions
+on the west and east edges count from the south edge, and those on the north
+edge from the west edge.
+
+=======  ===================================  =====  =====  =============  =====================  ==============
+Edge     Ports                                Pins   Layer  Shape (um)     Span (um)              Least spacing
+=======  ===================================  =====  =====  =============  =====================  ==============
+west     ``vec0_*``, ``vec1_*``               144    met3   0.80 x 0.30    695.30 to 889.78       1.36 um
+east     ``beam_*``                           48     met3   0.80 x 0.30    738.82 to 804.10       1.36 um
+east     ``dump_*``                           78     met3   0.80 x 0.30    868.02 to 972.74       1.36 um
+north    AXI4-Lite, clocks, resets, test,     158    met2   0.14 x 0.485   1.61 to 2,780.93       0.92 um
+         scan
+south    none                                 0
+=======  ===================================  =====  =====  =============  =====================  ==============
+
+The west pins of both streams are interleaved along one span at a pitch of
+1.36 um (two met3 tracks). The pin stage reports these counts and spacings in
+its log. The north edge holds the groups listed below.
+
+=====================================  =====  ==================================================
+Ports on the north edge                Pins   Position (um from the west edge)
+=====================================  =====  ==================================================
+``s_axi_*`` except the ``prot`` bits   106    1,497.53 to 1,760.65
+``s_axi_awprot``, ``s_axi_arprot``     6      2,772.65 to 2,780.93 (inputs that are not read)
+``clk``                                1      1,646.57
+``axi_clk``                            1      1,607.01
+``rst_n``, ``axi_rst_n``               2      1,424.85 and 1,650.25
+``test_mode``, ``scan_en``             2      1,385.29 and 1,527.89
+chains 4 to 7 (partition 0)            8      403.65 to 416.53
+chains 8 to 11 (partition 1)           8      1,086.29 to 1,099.17
+chains 12 to 15 (partition 2)          8      1,769.85 to 1,782.73
+chains 16 to 19 (partition 3)          8      2,452.49 to 2,465.37
+chains 0 to 3 (top), ``scan_in``       4      1.61, 2.53, 2,770.81 and 2,771.73
+chains 0 to 3 (top), ``scan_out``      4      1,340.21 to 1,457.05
+=====================================  =====  ==================================================
+
+2.2 Partition pins
+------------------
+
+A partition has its 176 pins on its north edge only, on met2 (0.14 x 0.49 um)
+at four tracks (1.84 um). They stand in six groups, 20 um apart, and within a
+group in the order of the group's names in the partition's layout settings,
+each bus from bit 0 upwards. The order is the same at all four placements and
+in the ECO database. The groups are listed below from west to east, as read
+from the partition's final DEF of run 011.
+
+=================================================================  =====  ===================
+Group                                                              Pins   Span (um)
+=================================================================  =====  ===================
+``vec_valid``, ``vec_ready``, ``vec_first``, ``vec_tag``,          72     115.69 to 246.33
+``vec_channel``, ``vec_data``
+``wgt_valid``, ``wgt_index``, ``wgt_channel``, ``wgt_data``        38     267.95 to 336.03
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,  12     358.11 to 378.35
+``clk``
+``cfg_beam_shift``                                                 4      399.97 to 405.49
+``sum_valid``, ``sum_ready``, ``sum_tag``, ``sum_channel``,        29     427.57 to 479.09
+``sum_word``, ``sum_data``
+``beam_valid``, ``beam_first``, ``beam_channel``, ``beam_data``    21     500.71 to 537.51
+=================================================================  =====  ===================
+
+3. Clocks
+=========
+
+3.1 Clock ports
+---------------
+
+``clk`` is the core clock and ``axi_clk`` the register clock of the AXI4-Lite
+port. The chip's clock controller divides ``axi_clk`` from ``clk``, so that
+every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``. The
+periods of both modes are listed below.
+
+=============  ============  =============  ====================================
+Clock          ``func``      ``shift``      Loads
+=============  ============  =============  ====================================
+``clk``        12.5 ns       50.0 ns        top registers, partitions, SRAMs
+``axi_clk``    25.0 ns       50.0 ns        register block only
+=============  ============  =============  ====================================
+
+In ``shift`` both clocks run at 20 MHz in phase. The constraints declare
+``axi_clk`` at its own port as a clock generated from ``clk``, divided by 2 in
+``func`` and by 1 in ``shift``. Both clocks carry 0.35 ns of setup and
+0.05 ns of hold uncertainty, and cells and nets are derated by 5% each way.
+
+3.2 Alignment of clk and axi_clk
+--------------------------------
+
+The two clocks form one timing domain, and the signals between them have no
+synchronizers. The chip must therefore deliver ``clk`` and ``axi_clk`` to the
+block's ports within 0.10 ns of each other, at every corner and in both modes.
+The constraints see no skew between the ports, because ``axi_clk`` is derived
+from ``clk`` at its own port. They add the 0.10 ns instead as uncertainty on
+every path between the two clocks, which gives 0.45 ns for setup and 0.15 ns
+for hold. A larger skew at the ports is covered by no check of the block.
+
+Inside the block the ``axi_clk`` registers are balanced against the mean
+arrival of ``clk`` at the top's registers, so that the ports' 0.10 ns is all
+that lies between the two clocks. The mean offsets of the ``axi_clk``
+registers measured on the routed top of run 011 are listed below (the
+specification, section 10.1).
+
+=============  ==============================  ==============================
+Corner         Routed, before the trim (ns)    After the trim (ns)
+=============  ==============================  ==============================
+ss_100C_1v60   +0.250                          +0.074
+tt_025C_1v80   not measured                    +0.034
+ff_n40C_1v95   +0.086                          +0.024
+=============  ==============================  ==============================
+
+The project's clock-level check bounds these offsets, and those of the four
+partitions, at 0.30 ns.
+
+3.3 Partition clock
+-------------------
+
+Each partition has its own tree behind its root clock gate. The top's tree
+reaches the partition's ``clk`` pin early by the partition's insertion delay,
+so that the registers of both levels see the same mean arrival. The
+partition's mean arrival from its ``clk`` pin, as measured by the partition's
+sign-off in run 011, is listed below. That run gave a clock skew of 0.119 ns
+within the partition.
+
+=============  =================
+Corner         Mean arrival (ns)
+=============  =================
+ss_100C_1v60   1.94
+tt_025C_1v80   1.06
+ff_n40C_1v95   0.71
+=============  =================
+
+4. Resets
+=========
+
+``rst_n`` is the core reset and ``axi_rst_n`` the reset of the register block.
+Both are asynchronous and active low at the ports, and each passes a
+two-stage synchronizer in its own clock domain. Both clocks must run while
+either reset is low. The minimum lengths and the effect of each reset alone
+are those of the interface specification, section 7.2, and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Resets the core: streams, partitions, banks, dump unit, weight store
+       control and updater. Open bursts, sums, pending dumps and due swaps are
+       lost, and the register values are kept. The beam and dump ports and
+       ``vec0_ready`` and ``vec1_ready`` go low two to three cycles after the
+       port falls. After release the weight store clears both weight sets in
+       192 cycles, and INT_LENGTH_ACTIVE returns to 16.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - Resets the register block. Every register returns to its reset value,
+       which the core uses from then on, so the update stops and BEAM_SHIFT
+       returns to 0. The core keeps its state and INT_LENGTH_ACTIVE. An access
+       in flight is handled as in the interface specification, section 6.5.
+
+The lengths are twice the needs derived in the specification, section 6.3.
+After a core reset with ``test_mode`` low, ``vec0_ready`` and ``vec1_ready``
+first rise in the third cycle after release, and the first vector's sample
+leaves 7 cycles after its transfer. The constraints bound the path from each
+reset port to its synchronizer's first stage at 10.0 ns, without a hold
+check. With ``test_mode`` high both ports bypass the synchronizers and reach
+the reset pins directly.
+
+5. Port budgets
+===============
+
+5.1 Top ports
+-------------
+
+The budgets of the top's ports are listed below for both modes. An input
+budget is the latest arrival at the port, and an output budget is the time
+that the chip's logic needs after the port. Each counts from the mean arrival
+of the port's clock at the block's registers, and the block keeps the rest of
+the cycle. Every minimum delay is 0.0 ns. The values are those of the
+constraints of each mode and of the top's sign-off configuration, which holds
+every other port to 3.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 9 9 9 9 18
+
+   * - Ports
+     - Clock
+     - ``func`` in (ns)
+     - ``func`` out (ns)
+     - ``shift`` in (ns)
+     - ``shift`` out (ns)
+     - Inside
+   * - ``vec0_*``, ``vec1_*`` (valid, data, channel, first)
+     - ``clk``
+     - 5.0
+     -
+     - 5.0
+     -
+     - skid buffer registers
+   * - ``vec0_ready``, ``vec1_ready``
+     - ``clk``
+     -
+     - 5.0
+     -
+     - 5.0
+     - skid buffer register
+   * - ``beam_*`` outputs
+     - ``clk``
+     -
+     - 5.6
+     -
+     - 5.6
+     - merger output register
+   * - ``beam_ready``
+     - ``clk``
+     - 5.6
+     -
+     - 5.6
+     -
+     - merger
+   * - ``dump_*`` outputs
+     - ``clk``
+     -
+     - 5.6
+     -
+     - 5.6
+     - dump output register
+   * - ``dump_ready``
+     - ``clk``
+     - 5.6
+     -
+     - 5.6
+     -
+     - dump unit
+   * - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - 12.5
+     -
+     - 12.5
+     -
+     - register block
+   * - ``s_axi_*`` outputs
+     - ``axi_clk``
+     -
+     - 12.5
+     -
+     - 12.5
+     - register block
+   * - ``test_mode``, ``scan_en``
+     - ``clk``
+     - 3.0
+     -
+     - 3.0
+     -
+     - held by case analysis
+   * - ``scan_in``
+     - ``clk``
+     - 3.0
+     -
+     - 20.0
+     -
+     - first flip-flop of each chain
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 3.0
+     -
+     - 20.0
+     - last flip-flop of each chain
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - 10.0 max
+     -
+     - 10.0 max
+     -
+     - synchronizer first stage
+
+The inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and the outputs drive
+10 fF. The whole top, its ports included, is held to a transition of 0.5 ns.
+
+5.2 Partition ports
+-------------------
+
+The partition's budgets are listed below. They hold at all four placements,
+and the flat timing of both levels checks them against the real wires of the
+top. The values are those of the partition's constraints and of its sign-off
+configuration. Every minimum delay is 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 10 10 16
+
+   * - Ports
+     - ``func`` in (ns)
+     - ``func`` out (ns)
+     - ``shift`` in (ns)
+     - ``shift`` out (ns)
+     - From or to
+   * - ``vec_valid``, ``vec_data``, ``vec_channel``, ``vec_first``,
+       ``vec_tag``
+     - 6.0
+     -
+     - 6.0
+     -
+     - slice
+   * - ``vec_ready``
+     -
+     - 8.0
+     -
+     - 8.0
+     - slice
+   * - ``wgt_*``
+     - 6.0
+     -
+     - 6.0
+     -
+     - weight store
+   * - ``cfg_beam_shift``
+     - 6.0
+     -
+     - 6.0
+     -
+     - register block
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - 6.0
+     -
+     - 6.0
+     -
+     - north of the top
+   * - ``scan_in``
+     - 6.0
+     -
+     - 25.0
+     -
+     - north of the top
+   * - ``scan_out``
+     -
+     - 6.0
+     -
+     - 25.0
+     - north of the top
+   * - ``sum_ready``
+     - 4.0
+     -
+     - 4.0
+     -
+     - bank controller
+   * - ``sum_*`` outputs
+     -
+     - 7.0
+     -
+     - 7.0
+     - bank controller
+   * - ``beam_*``
+     -
+     - 7.0
+     -
+     - 7.0
+     - merger
+
+The partition's inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and its
+outputs drive 10 fF.
+
+5.3 Traffic at the ports
+------------------------
+
+A partition takes one vector every two cycles, so the full rate of
+160 M vectors/s is reached only when the corner-turn block interleaves each
+stream, beat by beat, between one burst of the stream's even partition and one
+of its odd partition (interface specification, section 4.2). Any other order
+is served correctly at a lower rate. The packetizer must hold ``dump_ready``
+high in normal operation, because the dump deadlines of a close round assume
+it (specification, section 9.4). While ``dump_ready`` is low the inputs stop
+once a partition can hold no more sums.
+
+6. Power
+========
+
+6.1 Supply pins and feed points
+-------------------------------
+
+The block has one supply, ``VPWR`` at 1.80 V typical, with ground ``VGND``.
+The top's grid has met1 rails, met4 straps over its own rows and met5 strap
+pairs over the whole block, the partitions and SRAMs included. It is fed at
+the ends of the met5 straps on the west and east die edges, where the grid
+stage puts the supply pins listed below. The chip must connect its supply to
+these pins on both edges.
+
+=========  ============================  ==============  ====================================
+Net        Pins                          Layer, shape    Position (um from the south edge)
+=========  ============================  ==============  ====================================
+``VPWR``   66 on the west edge, 66 on    met5,           61.05 to 1,813.29
+           the east edge                 2.00 x 1.74
+``VGND``   65 on the west edge, 65 on    met5,           57.65 to 1,786.29
+           the east edge                 2.00 x 1.74
+=========  ============================  ==============  ====================================
+
+The met5 straps are 1.74 um wide, in pairs 1.66 um apart, two pairs in each
+period of 54.02 um, as the grid stage of run 011 reports. Within the top each
+partition is joined through its supply pins, which are 13 met4 straps of each
+net, 1.60 um wide, in pairs 1.60 um apart every 50 um, over the partition's
+full height. Each bank is joined through the met4 ring bars that lie under
+the met5 pairs, and the weight store by vias where its bars cross met5.
+
+6.2 Static IR drop
+------------------
+
+The static drop may reach 3% of the supply, 54 mV of 1.80 V at the typical
+corner. The drops of the two levels add, so the limit is shared between them
+as listed below, with the drops measured by sign-off. Each SRAM is taken at
+5 mW for this analysis, so the top's figures are estimates (section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 28 22 22
+
+   * - Level
+     - Share
+     - Drop
+     - Measured from
+     - Old outline, runs 005 and 008
+     - Locked outline, run 011
+   * - partition
+     - 1.0%
+     - 18 mV
+     - its met4 supply pins to its cells
+     - 0.005%
+     - 0.006% (0.10 mV)
+   * - top
+     - 2.0%
+     - 36 mV
+     - the met5 strap ends to the top's cells and the partition and SRAM
+       pins
+     - 0.35% (6.3 mV), estimate
+     - not yet measured
+
+The old outline's figures were repeated by run 009. The partition's current
+is that of its own workload run.
+
+7. Scan and test
+================
+
+7.1 Chains
+----------
+
+Scan is full, with muxed scan flip-flops, and has 20 chains. Their lengths,
+traced through the final netlists of run 011, are listed below.
+
+=============  =============  =============================  ========================
+Chains         Level          Ports                          Flip-flops a chain
+=============  =============  =============================  ========================
+0 to 3         top            ``scan_in[3:0]``,              1,022, 1,023, 1,022,
+                              ``scan_out[3:0]``              1,023 (4,090 in all)
+4p+4 to 4p+7   partition p    ``scan_in[4p+7:4p+4]``,        962, 963, 963, 963
+                              ``scan_out[4p+7:4p+4]``        (3,851 a partition)
+=============  =============  =============================  ========================
+
+A chain's output repeats its input after the chain's length in shift cycles,
+without inversion. At 20 MHz the longest chain takes 1,023 x 50 ns =
+51.15 us to load.
+
+7.2 Modes
+---------
+
+The block is constrained and signed off in the two modes listed below. The
+chip holds ``test_mode`` and ``scan_en`` static in each.
+
+==========  =============  ===========  ===========================================
+Mode        ``test_mode``  ``scan_en``  Use
+==========  =============  ===========  ===========================================
+``func``    0              0            operation, ``clk`` 80 MHz, ``axi_clk`` 40 MHz
+``shift``   1              1            scan shift, both clocks 20 MHz in phase
+==========  =============  ===========  ===========================================
+
+In ``shift`` every clock gate is open through its test enable, and
+``test_mode`` takes both reset ports past their synchronizers and the
+partitions' reset registers to the reset pins. The chip must hold ``rst_n``
+and ``axi_rst_n`` high while the chains shift. The scan ports have 20.0 ns
+each way of the 50 ns shift cycle (section 5.1).
+
+8. ECO database
+===============
+
+The ECO changes the value of the beam sample only. Each part of a sample
+(real and imaginary) is the 16-bit sum divided by 2^n, with n the value of
+BEAM_SHIFT, rounded to the nearest integer with ties to the even one, and
+limited to -128 to 127, where the frozen database truncates and wraps. The
+rule and its examples are given in the interface specification, section
+3.2.1, and the arithmetic in the specification, section 11.1. The two
+databases are compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Frozen database
+     - ECO database
+   * - Beam sample part, BEAM_SHIFT = n
+     - bits n + 7 to n of the sum, lower bits truncated, wraps on overflow
+     - sum / 2^n rounded to nearest, ties to even, limited to -128 to 127
+   * - Beam sample part, BEAM_SHIFT = 0
+     - bits 7 to 0 of the sum
+     - the sum limited to -128 to 127
+   * - ``beam_valid``, ``beam_lane_valid``, ``beam_channel``,
+       ``beam_first``, zero fields of a lane without a sample
+     - as specified
+     - unchanged
+   * - Beam latency
+     - 6 cycles
+     - unchanged
+   * - Registers, reset values, BEAM_SHIFT clamp to 8, ID
+     - as specified
+     - unchanged
+   * - BEAM_SHIFT write to first sample with the new value
+     - within two cycles
+     - unchanged
+   * - Ports, pin shapes, pin order, outline, supply pins
+     - as in section 2
+     - unchanged
+   * - Port budgets and constraints
+     - section 5
+     - unchanged, same files
+
+The ECO adds no register and no register stage, and the registers keep their
+names. Only the combinational logic of the partition's beam output stage
+changes, in all four placements, and the top takes the ECO partition's views.
+The ID register reads the same value in both databases, so software cannot
+tell them apart by it.
+
+9. Estimates
+============
+
+The SRAMs have a typical timing view only, at 1.80 V and 25 C, which every
+corner of the analysis uses with a derate of 10% in place of 5%. The SRAMs'
+power is an assumed 5 mW each. The figures that rest on these views are
+estimates wherever they are given, and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Why it is an estimate
+   * - SRAM read-data capture slack, about 5 ns (specification, section 4.1)
+     - read data timing of the typical view at every corner
+   * - the top's setup and hold slack on paths through the SRAMs, and the
+       top's worst setup slack where an SRAM path sets it
+     - SRAM timing of the typical view at the slow and fast corners
+   * - arcs of the top's Liberty views that pass an SRAM
+     - the views are written with the SRAMs' typical view at each corner
+   * - the top's static IR drop (section 6.2) and power
+     - SRAM currents from the assumed 5 mW
+
+The partition contains no SRAM, so its figures are not estimates on this
+account.
+
+10. Hand-off files
+==================
+
+``make handoff`` writes the views of the frozen and of the ECO databases,
+``make handoff-frozen`` and ``make handoff-eco`` one set each. The files of a
+set are listed below, with the set's name (``frozen`` or ``eco``) in place of
+SET.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - File in ``build/handoff/SET/``
+     - Contents
+   * - ``xbf_top/xbf_top.gds``
+     - layout of the top, with the kit's cells, the five SRAMs and the four
+       partitions merged in
+   * - ``xbf_top/xbf_top.lef``
+     - abstract of the top, pins and obstructions
+   * - ``xbf_top/xbf_top.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - timing view of the top at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, each written with the partition's view of that corner
+   * - ``xbf_top/xbf_top.v``
+     - netlist of the top, the partitions as instances of ``xbf_part``
+   * - ``xbf_top/xbf_top.slow.spef``, ``.typical.spef``, ``.fast.spef``
+     - parasitics of the top's wires at the three corners
+   * - ``xbf_top/xbf_top.func.sdc``, ``xbf_top.shift.sdc``
+     - constraints of the two modes
+   * - ``xbf_part/xbf_part.gds``, ``.lef``, ``.slow.lib``, ``.typical.lib``,
+       ``.fast.lib``, ``.v``, ``.slow.spef``, ``.typical.spef``,
+       ``.fast.spef``, ``.func.sdc``, ``.shift.sdc``
+     - the same views of the partition
+   * - ``xbf_top_flat.v``
+     - the whole design as one flat netlist of kit cells and SRAM instances
+
+The timing views are written from the routed database with its extracted
+parasitics, one corner in each session, from the constraints of ``func``
+without their driving cells, so they hold the functional mode only. The
+constraints read the sign-off command's
+helper for the mean clock arrival (``at_mean_arrival``), so they are read
+where that command is installed. The ECO set is built from the ECO databases
+of both levels, and its files have the same names.
