@@ -11,9 +11,9 @@ cowbridge-xbf integration notes
 
 ``xbf_top`` is the tied-array beamformer and cross-correlator of the
 8-station correlator chip, in sky130hd at 80 MHz. It is delivered as one hard
-block with its own power grid, which holds four placements of the hardened
-partition ``xbf_part``, five SRAMs and the top's own logic. The chip sees only
-``xbf_top``. The partition's views are delivered as well, because the top's
+block with a power grid of its own. The block holds four placements of the
+hardened partition ``xbf_part``, five SRAMs and the top's logic, and the chip
+sees only ``xbf_top``. The partition's views are delivered as well, because the top's
 timing views and the flat netlist are built from them.
 
 The two levels are listed below with the figures of the locked outline, as
@@ -28,7 +28,7 @@ Level          Die (um)                Placement                     Routing lay
 =============  ======================  ============================  =================  =========
 
 The top's abstract obstructs every layer from li1 to met5 over the whole
-outline, so no chip wire may cross the block. The top's supply pins are not
+outline, and no chip wire may cross the block. The top's supply pins are not
 counted among its pins (section 6).
 
 The macros inside the top are listed below with their lower left corners in
@@ -59,7 +59,7 @@ spans. The streams enter on the west edge and the beam and dump ports leave on
 the east edge, both at the height of the band between the partitions and the
 SRAM row. Every other port is on the north edge. Within a span the pin
 stage orders the pins for the shortest wires to the logic inside, not by name
-or bit, so the LEF and DEF of the hand-off give the exact place of each pin.
+or bit. The LEF and DEF of the hand-off give the place of each pin.
 The edges are listed below, as read from the final DEF of run 011. Positions
 on the west and east edges count from the south edge, and those on the north
 edge from the west edge.
@@ -139,7 +139,7 @@ Clock          ``func``      ``shift``      Loads
 =============  ============  =============  ====================================
 
 In ``shift`` both clocks run at 20 MHz in phase. The constraints declare
-``axi_clk`` at its own port as a clock generated from ``clk``, divided by 2 in
+``axi_clk`` at its port as a clock generated from ``clk``, divided by 2 in
 ``func`` and by 1 in ``shift``. Both clocks carry 0.35 ns of setup and
 0.05 ns of hold uncertainty, and cells and nets are derated by 5% each way.
 
@@ -150,7 +150,7 @@ The two clocks form one timing domain, and the signals between them have no
 synchronizers. The chip must therefore deliver ``clk`` and ``axi_clk`` to the
 block's ports within 0.10 ns of each other, at every corner and in both modes.
 The constraints see no skew between the ports, because ``axi_clk`` is derived
-from ``clk`` at its own port. They add the 0.10 ns instead as uncertainty on
+from ``clk`` at the ``axi_clk`` port. They add the 0.10 ns instead as uncertainty on
 every path between the two clocks, which gives 0.45 ns for setup and 0.15 ns
 for hold. A larger skew at the ports is covered by no check of the block.
 
@@ -174,7 +174,7 @@ partitions, at 0.30 ns.
 3.3 Partition clock
 -------------------
 
-Each partition has its own tree behind its root clock gate. The top's tree
+Each partition has a clock tree behind its root clock gate. The top's tree
 reaches the partition's ``clk`` pin early by the partition's insertion delay,
 so that the registers of both levels see the same mean arrival. The
 partition's mean arrival from its ``clk`` pin, as measured by the partition's
@@ -216,7 +216,7 @@ are those of the interface specification, section 7.2, and are listed below.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - Resets the register block. Every register returns to its reset value,
-       which the core uses from then on, so the update stops and BEAM_SHIFT
+       which the core uses from then on. The update stops and BEAM_SHIFT
        returns to 0. The core keeps its state and INT_LENGTH_ACTIVE. An access
        in flight is handled as in the interface specification, section 6.5.
 
@@ -427,8 +427,8 @@ outputs drive 10 fF.
 5.3 Traffic at the ports
 ------------------------
 
-A partition takes one vector every two cycles, so the full rate of
-160 M vectors/s is reached only when the corner-turn block interleaves each
+A partition takes one vector every two cycles. The full rate of
+160 M vectors/s is therefore reached only when the corner-turn block interleaves each
 stream, beat by beat, between one burst of the stream's even partition and one
 of its odd partition (interface specification, section 4.2). Any other order
 is served correctly at a lower rate. The packetizer must hold ``dump_ready``
@@ -443,7 +443,7 @@ once a partition can hold no more sums.
 -------------------------------
 
 The block has one supply, ``VPWR`` at 1.80 V typical, with ground ``VGND``.
-The top's grid has met1 rails, met4 straps over its own rows and met5 strap
+The top's grid has met1 rails, met4 straps over the top's rows and met5 strap
 pairs over the whole block, the partitions and SRAMs included. It is fed at
 the ends of the met5 straps on the west and east die edges, where the grid
 stage puts the supply pins listed below. The chip must connect its supply to
@@ -471,7 +471,7 @@ the met5 pairs, and the weight store by vias where its bars cross met5.
 The static drop may reach 3% of the supply, 54 mV of 1.80 V at the typical
 corner. The drops of the two levels add, so the limit is shared between them
 as listed below, with the drops measured by sign-off. Each SRAM is taken at
-5 mW for this analysis, so the top's figures are estimates (section 9).
+5 mW for this analysis, and the top's figures are estimates (section 9).
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +498,7 @@ as listed below, with the drops measured by sign-off. Each SRAM is taken at
      - not yet measured
 
 The old outline's figures were repeated by run 009. The partition's current
-is that of its own workload run.
+is that of the partition's workload run.
 
 7. Scan and test
 ================
@@ -588,7 +588,7 @@ databases are compared below.
 The ECO adds no register and no register stage, and the registers keep their
 names. Only the combinational logic of the partition's beam output stage
 changes, in all four placements, and the top takes the ECO partition's views.
-The ID register reads the same value in both databases, so software cannot
+The ID register reads the same value in both databases, and software cannot
 tell them apart by it.
 
 9. Estimates
@@ -615,8 +615,7 @@ estimates wherever they are given, and are listed below.
    * - the top's static IR drop (section 6.2) and power
      - SRAM currents from the assumed 5 mW
 
-The partition contains no SRAM, so its figures are not estimates on this
-account.
+The partition contains no SRAM, and its figures do not rest on these views.
 
 10. Hand-off files
 ==================
@@ -655,7 +654,7 @@ SET.
 
 The timing views are written from the routed database with its extracted
 parasitics, one corner in each session, from the constraints of ``func``
-without their driving cells, so they hold the functional mode only. The
+without their driving cells. They hold the functional mode only. The
 constraints read the sign-off command's
 helper for the mean clock arrival (``at_mean_arrival``), so they are read
 where that command is installed. The ECO set is built from the ECO databases
