@@ -6,6 +6,9 @@ ECO_SOURCE_DIR      ?= $(BUILD_DIR)/eco/src
 PART_ECO_DIR         = $(BUILD_DIR)/xbf_part_eco
 PART_ECO_THREADS    ?= 4
 PART_ECO_REGISTERS  ?= u_output.beam_data[*]
+
+# A spare serves a cell of its own master, or with type a cell of its own
+# function at any drive strength.
 PART_ECO_SPARES     ?= master
 
 # Scripts that set their own thread count run on this many cores.
