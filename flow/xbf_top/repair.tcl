@@ -1,5 +1,5 @@
 # ============================================================================
-# balance.tcl : register clock trimmed to the clk mean on routed wires
+# repair.tcl : register clock trim and slew repair on routed wires
 # ============================================================================
 set ::clock_tree_built 1
 source flow/xbf_top/open.tcl
@@ -88,10 +88,23 @@ for {set count 1} {$count < [llength $chain]} {incr count} {
 puts [format "register clock: chain of %d buffers, %.3f ns each at slow and %.3f at fast, %d to take out" \
   [llength $chain] $slow_step $fast_step $remove]
 
-# A buffer is taken out by moving its loads to its input net. The net's
-# wires are then routed again.
-if {$remove > 0} {
+# ----------------------------------------------------------------------------
+# edits
+# ----------------------------------------------------------------------------
+# Nets that cross an SRAM are routed round it, and their extracted slews came
+# out up to 0.12 ns over the limit where the global-route estimate had them
+# half under it. They are repaired here on the extracted parasitics. Every
+# cell that was there before is locked while the new ones are legalized.
+proc repair_round {round chain remove} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
   global_route -start_incremental
+
+  # A buffer is taken out by moving its loads to its input net.
   set root [[$block findBTerm axi_clk] getNet]
   foreach inst [lrange $chain 0 [expr {$remove - 1}]] {
     set output [[$inst findITerm X] getNet]
@@ -104,17 +117,64 @@ if {$remove > 0} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
-  if {[$root getWire] ne "NULL"} {
-    odb::dbWire_destroy [$root getWire]
+
+  repair_design -slew_margin $::post_route_slew_margin -cap_margin $::route_cap_margin
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net on a new or resized cell, and of the clock root,
+  # are routed again.
+  set touched [dict create]
+  if {$remove > 0} {
+    dict set touched [$root getName] $root
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "slew: round $round, [expr {[llength [$block getInsts]] - [dict size $masters] + $remove}] cells added, [dict size $touched] nets routed again"
+
   global_route -end_incremental
   detailed_route \
-    -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer    $route_top_layer \
-    -output_drc           $results/$stage.drc.rpt \
+    -bottom_routing_layer $::route_bottom_layer \
+    -top_routing_layer    $::route_top_layer \
+    -output_drc           $::results/$::stage.drc.rpt \
     -droute_end_iter      64 \
     -verbose              1
-  extracted_offsets "trimmed"
+}
+
+# Each round's new routes can detour round another crowded spot, so the
+# rounds go on while pins stay over their limit.
+set violations [sta::max_slew_violation_count]
+puts "slew: $violations pins over their limit before the repair"
+for {set round 1} {$round <= $post_route_rounds && ($round == 1 || $violations > 0)} {incr round} {
+  repair_round $round $chain [expr {$round == 1 ? $remove : 0}]
+  extracted_offsets "round $round"
+  set violations [sta::max_slew_violation_count]
+  puts "slew: $violations pins over their limit after round $round"
 }
 
 source flow/common/close.tcl

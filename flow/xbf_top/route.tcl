@@ -29,6 +29,11 @@ set route_hold_margin   0.10
 set route_slew_margin   30
 set route_cap_margin    10
 
+# After routing, the repair reads extracted parasitics, so a small margin
+# serves.
+set post_route_slew_margin 10
+set post_route_rounds       4
+
 # ----------------------------------------------------------------------------
 # antennas
 # ----------------------------------------------------------------------------

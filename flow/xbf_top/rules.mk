@@ -51,8 +51,8 @@ $(eval $(call layout_stage,xbf_top,6_detail,$(TOP_DIR)/5_resize.odb,flow/common/
 $(eval $(call layout_stage,xbf_top,7_clock,$(TOP_DIR)/6_detail.odb,flow/xbf_top/clock.tcl,$(TOP_LATE)))
 $(eval $(call layout_stage,xbf_top,8_global,$(TOP_DIR)/7_clock.odb,flow/xbf_top/global.tcl,$(TOP_LATE) $(TOP_ROUTE)))
 $(eval $(call layout_stage,xbf_top,9_route,$(TOP_DIR)/8_global.odb,flow/common/route.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
-$(eval $(call layout_stage,xbf_top,10_balance,$(TOP_DIR)/9_route.odb,flow/xbf_top/balance.tcl,$(TOP_LATE) $(TOP_ROUTE)))
-$(eval $(call layout_stage,xbf_top,11_fill,$(TOP_DIR)/10_balance.odb,flow/common/fill.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
+$(eval $(call layout_stage,xbf_top,10_repair,$(TOP_DIR)/9_route.odb,flow/xbf_top/repair.tcl,$(TOP_LATE) $(TOP_ROUTE)))
+$(eval $(call layout_stage,xbf_top,11_fill,$(TOP_DIR)/10_repair.odb,flow/common/fill.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
 $(eval $(call layout_stage,xbf_top,final,$(TOP_DIR)/11_fill.odb,flow/common/finish.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
 $(eval $(call stage_checks,xbf_top,6_detail,))
 
@@ -130,7 +130,7 @@ doc/pictures/xbf_top.png: $(TOP_DIR)/final.gds flow/xbf_top/picture.py
 	  -rd out=$@ > $(TOP_DIR)/picture.log 2>&1 || (tail -20 $(TOP_DIR)/picture.log; false)
 
 .PHONY: top-synth top-floorplan top-grid top-pins top-place top-resize top-detail top-checks top-report top-pictures clean-top
-.PHONY: top-clock top-global top-route top-balance top-fill top-final top-final-check top-timing top-gds top-picture top-signoff
+.PHONY: top-clock top-global top-route top-repair top-fill top-final top-final-check top-timing top-gds top-picture top-signoff
 top-synth:       $(TOP_DIR)/synth.v
 top-floorplan:   $(TOP_DIR)/1_floorplan.odb
 top-grid:        $(TOP_DIR)/2_grid.odb
@@ -144,7 +144,7 @@ top-pictures:    $(TOP_PICTURES)
 top-clock:       $(TOP_DIR)/7_clock.odb
 top-global:      $(TOP_DIR)/8_global.odb
 top-route:       $(TOP_DIR)/9_route.odb
-top-balance:     $(TOP_DIR)/10_balance.odb
+top-repair:     $(TOP_DIR)/10_repair.odb
 top-fill:        $(TOP_DIR)/11_fill.odb
 top-final:       $(TOP_DIR)/final.odb
 top-final-check: $(TOP_DIR)/final.checked
@@ -153,7 +153,11 @@ top-gds:         $(TOP_DIR)/final.gds
 top-picture:     doc/pictures/xbf_top.png
 
 # everything that the top's sign-off reads
-top-signoff: top-final-check top-timing top-gds
+# supply feed points of the sign-off configuration, from the final DEF
+signoff/xbf_top.power.toml: $(TOP_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def $< --out $@
+
+top-signoff: top-final-check top-timing top-gds signoff/xbf_top.power.toml
 
 clean-top:
 	rm -rf $(TOP_DIR)
