@@ -648,9 +648,14 @@ Chains      Level        Ports                      Flip-flops a chain
 The RTL declares the scan ports and drives ``scan_out`` low. The flow swaps the
 flip-flops after the floorplan and stitches the chains by location after a
 first global placement, balancing the chains of each level. No chain ends on a
-synchronizer's first stage. A top chain that passes from ``clk`` to ``axi_clk``
-flip-flops does so once, through a lockup latch. The measured chain lengths are
-in the run table.
+synchronizer's first stage. The chains are stitched by location only, so a
+top chain passes between ``clk`` and ``axi_clk`` flip-flops wherever the
+register block's flip-flops lie on its route, and it has no lockup latch. In
+``shift`` both clocks come from the same 20 MHz source in phase, the
+``axi_clk`` registers are balanced to the ``clk`` mean (section 10.1), and
+hold between the two clocks is timed in ``shift`` with 0.15 ns of
+uncertainty, so each such link rests on that timed hold margin. The measured
+chain lengths are in the run table.
 
 In ``shift`` both clocks run at 20 MHz in phase, ``test_mode`` bypasses the
 reset synchronizers and the partitions' reset registers, and each clock gate is
