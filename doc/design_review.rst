@@ -195,7 +195,9 @@ the same kind of the interface specification and the internal interfaces.
      - ``restart``, ``reset_axi``
 
 The review of the ECO plan (Specification 11, with the patches of the output
-stage and the model) gave the findings below, whose fixes are open.
+stage and the model) gave the findings below, each fixed in the plan and
+covered by the test or run listed beside it. What a fix still waits for is
+stated with it.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +217,10 @@ stage and the model) gave the findings below, whose fixes are open.
        ``sky130_fd_sc_hd__sdfrtp_1`` in place of its flip-flops has a setup
        time of 0.695 ns and 5.02 ns of slack before wires, not 5.40 ns.
      - minor
-     - Open. The budget is stated with the scan flip-flop's setup time
-       (12.15 - 0.70 - 6.43 = 5.02 ns), or the stage alone is timed with the
-       partition's scan flip-flops. The margin stays large.
+     - Fixed. Specification 11.2 states the budget with the scan flip-flop's
+       setup time (12.15 - 0.70 - 6.43 = 5.02 ns). The margin stays large.
+       The timing of the routed ECO partition and of the ECO database is not
+       yet in a run record.
      - slow-corner timing of the routed ECO partition, flat timing of the ECO
        database
    * - 21
@@ -227,9 +230,12 @@ stage and the model) gave the findings below, whose fixes are open.
        only one OR2 and one XOR2, so 32 spares can take a new cell and 206 of
        its 238 logic cells need free sites.
      - minor
-     - Open. The plan gives 38 spares of a type the stage uses, 32 of them
-       taken, with the count for each type.
-     - the ECO layout stage's count of spares taken for each type, against 32
+     - Fixed. Specification 11.2 gives 38 spares of the types that the stage
+       uses and 32 of them taken, with the count for each type, and the 206
+       logic cells that need free sites. The count of the ECO layout stage is
+       not yet in a run record.
+     - the ECO layout stage's count of spares taken for each type, whose
+       change record lists each spare in use, against 32
    * - 22
      - ``beam_shift_q`` is clocked by the partition's gated clock, whose
        enable is ``vec_valid``, ``wgt_valid``, reset or the partition's own
@@ -237,13 +243,15 @@ stage and the model) gave the findings below, whose fixes are open.
        e leaves ``beam_shift_q`` at the old value at e + 1, against the table
        of Specification 11.3. It loads at the next edge that the gate passes.
      - minor
-     - Open. The table says that ``beam_shift_q`` takes the value at the first
-       edge of the partition clock after e. That edge is e + 1 in traffic and
-       never later than the edge at which the next vector enters the boundary
-       register, so the rule for samples (new value for a transfer at e - 3
-       or later) stands.
-     - a bench run that writes BEAM_SHIFT while every partition is idle and
-       sends a vector in the next cycle, each sample checked against the rule
+     - Fixed. Specification 11.3 says that ``beam_shift_q`` takes the value at
+       the first edge of the partition clock after e. That edge is e + 1 in
+       traffic and never later than the edge at which the next vector enters
+       the boundary register, so the rule for samples (new value for a
+       transfer at e - 3 or later) stands. The ``rounding`` run writes
+       BEAM_SHIFT while every partition is idle and sends a burst from the
+       cycle after the write response. It failed on a shift register that
+       loads only while the tree is valid (run record 010, section 4).
+     - ``rounding``, switch while idle
    * - 23
      - The ``rounding`` run of Specification 11.6 asks for ties of both signs
        and both limits, and shift 0 has no tie. A stage that rounds every tie
@@ -253,13 +261,20 @@ stage and the model) gave the findings below, whose fixes are open.
        0, and fails for rounded values from 128 to 255 and from -129 to -256.
        A run with only such cases passes both stages.
      - minor
-     - Open. At each shift from 1 to 8 the run drives ties of each sign with
-       k even and with k odd (2.5, 3.5, -2.5 and -3.5 times 2^n), and for
-       each part the rounded values 127, 128, -128 and -129 where the sums
-       reach them (128 up to shift 7, -129 up to shift 6). The exhaustive
-       test of the stage alone already covers both on the RTL, but only this
-       run checks the ECO netlists and carries the mutants of sign-off.
-     - ``rounding`` on RTL and netlists, mutants of the ECO sign-off
+     - Fixed. At each shift from 1 to 8 the run counts the ties of each part
+       by sign and by k even or odd, and at every shift the rounded values
+       127, 128, -128 and -129 of each part wherever the sums can round to
+       them (127 and 128 up to shift 7, -128 up to shift 7 in the real part
+       and 6 in the imaginary part, -129 up to shift 6). A class that is not
+       reached fails the run. A channel with larger weights drives sums of
+       up to 10,001 in each part, which reach the four values at shift 6, and
+       vectors with every sample at -8 or one sample changed reach them at
+       shift 7. A half-up stage fails at ties with k even at every shift from
+       1 to 8, and a stage whose limit tests bits 14 to 8 fails at 128 up to
+       shift 7 and at -129 up to shift 6 (run record 010, section 4). The run
+       has not yet been made on the ECO netlists.
+     - ``rounding`` on RTL, mutants of the ECO sign-off; on the ECO netlists
+       in gate simulation, not yet run
 
 The cases below were worked through the ECO plan without a fault.
 
