@@ -9,7 +9,7 @@ PART_ECO_REGISTERS  ?= u_output.beam_data[*]
 
 # A spare serves a cell of its own master, or with type a cell of its own
 # function at any drive strength.
-PART_ECO_SPARES     ?= master
+PART_ECO_SPARES     ?= type
 
 # Scripts that set their own thread count run on this many cores.
 PART_ECO_CORES      ?= taskset -c 0-$(shell echo $$(($(PART_ECO_THREADS) - 1)))
@@ -99,7 +99,7 @@ $(PART_ECO_DIR)/final.equiv: $(PART_ECO_DIR)/final.v $(PART_ECO_DIR)/synth.v too
 # ----------------------------------------------------------------------------
 PART_ECO_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_part_eco
 
-part-eco-signoff: part-eco-views $(PART_ECO_DIR)/final.gds
+part-eco-signoff: part-eco-views $(PART_ECO_DIR)/final.gds signoff/xbf_part_eco.frozen.toml
 	$(SIGNOFF) run signoff/xbf_part_eco.toml -D build=$(BUILD_DIR) -D frozen=$(FROZEN_PART_DIR) \
 	  $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(PART_ECO_SIGNOFF_OUT) -j $(PART_ECO_THREADS)
 
@@ -112,8 +112,6 @@ part-eco-gds:    $(PART_ECO_DIR)/final.gds
 part-eco-views:  $(PART_ECO_DIR)/xbf_part.lef $(PART_CORNERS:%=$(PART_ECO_DIR)/xbf_part.%.lib)
 part-eco-equiv:  $(PART_ECO_DIR)/final.equiv
 
-# removed cells of the run, as the sign-off's frozen exceptions
-part-eco-except: $(PART_ECO_DIR)/final.odb
-	@awk '$$1 == "removed" && $$2 !~ /^spare/ { printf "\"%s\", ", $$2 }' $(PART_ECO_DIR)/eco.changes.txt | fold -s -w 96; echo
-
-.PHONY: part-eco-except
+# frozen table of the sign-off, from the stage's change list
+signoff/xbf_part_eco.frozen.toml: $(PART_ECO_DIR)/final.odb flow/xbf_part/eco_frozen.py
+	python3 flow/xbf_part/eco_frozen.py --changes $(PART_ECO_DIR)/eco.changes.txt --out $@
