@@ -1397,9 +1397,12 @@ copy. The model's beam sample follows section 11.1 in its own arithmetic (a
 remainder compared with half the step), not in the RTL's bit masks.
 
 The layout change is a scripted stage on the routed frozen partition
-database, with its make rules beside the partition's scripts. It replaces the
-output stage's combinational cells with those of the patched stage synthesized
-alone, connected to the same registers by name. A new cell takes a spare cell
+database, with its make rules beside the partition's scripts. The whole
+partition is synthesized again from the patched sources by the same script,
+so that its registers carry the frozen netlist's names, and the stage takes
+the fan-in cones of the beam data registers from that netlist. It replaces
+the output stage's combinational cells with those cones, connected to the
+same registers by name. A new cell takes a spare cell
 where the spare's type fits (names containing ``spare``, placed beside the
 output registers), and the other new cells are placed in the free sites near
 the output registers, which the 50% utilization leaves open. Placement is
@@ -1427,9 +1430,10 @@ the ``rounding`` run. It drives ties of both signs at every shift from 1 to 8
 (a shift of 0 has none), sums one step either side of a tie, both limits of
 both parts, two switches of BEAM_SHIFT in traffic at the cycle of section
 11.3, a switch while every partition is idle followed at once by a burst,
-and sustained ordered traffic. A design lists at most twelve runs, so
-``reset_sweep``, which changes no beam sample, runs as an extra bench of the
-same testbench. An exhaustive test of the patched output stage alone
+and then every step of the ``workload`` run with its checks and figures. A
+design lists at most twelve runs, so ``rounding`` takes the place of
+``workload`` in the ECO configurations, and the other eleven frozen runs
+stay. An exhaustive test of the patched output stage alone
 (``make eco-unit``) checks every sum of each part at every 4-bit shift against
 the model. The flat timing across the hierarchy is closed again with the ECO
 partition at the same limits. The interface specification's description of
