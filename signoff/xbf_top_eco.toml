@@ -1,7 +1,7 @@
 # ============================================================================
 # xbf_top_eco.toml : sign-off configuration of the top with the ECO partition
 # ============================================================================
-include = "signoff/xbf_top.limits.toml"
+include = ["signoff/xbf_top.limits.toml", "signoff/xbf_top.power.toml"]
 design  = "designs/xbf_top_eco.json"
 patience = 3
 
@@ -138,8 +138,23 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added in layout"
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # layout of the ECO database
-# ============================================================================
-# The ECO top's files, its power feed points and its frozen table against the
-# routed frozen top follow here.
+# ----------------------------------------------------------------------------
+# The top's synthesized netlist is the frozen one, since only the partition
+# changed. Its layout is the frozen top's, read with the ECO partition.
+[files]
+synth = "build/xbf_top/synth.v"
+def   = "build/xbf_top_eco/final.def"
+gds   = "build/xbf_top_eco/final.gds"
+
+# Each SRAM is taken at 5 mW, and the feed points are the frozen top's.
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+
+# The top keeps every cell, wire, pin and place of the routed frozen top.
+[frozen]
+start  = "build/xbf_top/final.def"
+keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO changes the partition only, and the top takes its views in all four placements"
