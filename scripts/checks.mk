@@ -267,3 +267,23 @@ flat-case: SESSION_RESULTS   = $(CHECK_DIR)
 flat-case:
 	$(call flat_session,ss_100C_1v60,$(LIB_SLOW),func,tests/cases/flat_slow/case.sdc)
 	$(call flat_verdict)
+
+# ----------------------------------------------------------------------------
+# the same checks on the ECO databases
+# ----------------------------------------------------------------------------
+# The checks read the ECO partition's netlists, parasitics, layout and
+# patched sources, and the top as it stands with the ECO partition. The
+# bench of the idle-power check is the patched one, whose model rounds.
+ECO_CHECK_SOURCES = $(BUILD_DIR)/eco/src
+
+checks-eco:
+	@$(MAKE) --no-print-directory checks CHECK_DIR=$(BUILD_DIR)/checks-eco \
+	  FINAL_PART_NETLIST=$(SIGNOFF_DIR)/xbf_part_eco/layout/final.v FINAL_TOP_NETLIST=$(SIGNOFF_DIR)/xbf_top_eco/layout/final.v \
+	  PART_SPEF_DIR=$(SIGNOFF_DIR)/xbf_part_eco/parasitics TOP_SPEF_DIR=$(SIGNOFF_DIR)/xbf_top_eco/parasitics \
+	  CHECK_RTL="$(sort $(wildcard $(ECO_CHECK_SOURCES)/rtl/*.sv))" CHECK_PART_SYNTH=$(BUILD_DIR)/xbf_part_eco/synth.v \
+	  CHECK_PART_DEF=$(BUILD_DIR)/xbf_part_eco/final.def CHECK_TOP_DEF=$(BUILD_DIR)/xbf_top_eco/final.def \
+	  CHECK_PART_LEF=$(BUILD_DIR)/xbf_part_eco/xbf_part.lef \
+	  BENCH_SOURCES="$(ECO_CHECK_SOURCES)/model/xbf_model_pkg.sv $(ECO_CHECK_SOURCES)/tb/xbf_tb.sv" \
+	  BENCH_OPTIONS="-I $(ECO_CHECK_SOURCES)/tb"
+
+.PHONY: checks-eco
