@@ -6,18 +6,18 @@ xbf_part,bench_cycles,20393
 xbf_part,bench_idle_end_ns,249331
 xbf_part,bench_idle_start_ns,224331
 xbf_part,bench_mvectors_per_s,160
-xbf_part,cell_area_um2,196671
-xbf_part,core_area_um2,429693
-xbf_part,die_area_um2,444276
+xbf_part,cell_area_um2,197579
+xbf_part,core_area_um2,412215
+xbf_part,die_area_um2,426670
 xbf_part,excepted_endpoints,0
 xbf_part,exceptions,4
-xbf_part,hold_slack_ns,0.11271
+xbf_part,hold_slack_ns,0.11801
 xbf_part,period_ns,12.5
-xbf_part,power_mw,9.01971
-xbf_part,setup_slack_ns,0.759906
+xbf_part,power_mw,8.99495
+xbf_part,setup_slack_ns,0.99193
 xbf_part,synth_cells,12823
 xbf_part,timed_endpoints,17616
-xbf_part,wire_length_um,573628
+xbf_part,wire_length_um,578159
 xbf_top,bench_beam_latency_cycles,6
 xbf_top,bench_busy_end_ns,145519
 xbf_top,bench_busy_start_ns,49518.8
@@ -25,16 +25,16 @@ xbf_top,bench_cycles,20393
 xbf_top,bench_idle_end_ns,249331
 xbf_top,bench_idle_start_ns,224331
 xbf_top,bench_mvectors_per_s,160
-xbf_top,cell_area_um2,282540
-xbf_top,core_area_um2,3.13383e+06
-xbf_top,die_area_um2,5.36185e+06
+xbf_top,cell_area_um2,279607
+xbf_top,core_area_um2,3.01434e+06
+xbf_top,die_area_um2,5.16258e+06
 xbf_top,excepted_endpoints,3162
 xbf_top,exceptions,8
-xbf_top,hold_slack_ns,0.072325
+xbf_top,hold_slack_ns,0.089291
 xbf_top,max_delays_ns,10
 xbf_top,period_ns,12.5
-xbf_top,power_mw,92.7482
-xbf_top,setup_slack_ns,0.392118
+xbf_top,power_mw,92.4023
+xbf_top,setup_slack_ns,1.49709
 xbf_top,synth_cells,13969
 xbf_top,timed_endpoints,21024
-xbf_top,wire_length_um,2.14827e+06
+xbf_top,wire_length_um,2.08714e+06
