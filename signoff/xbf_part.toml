@@ -98,3 +98,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added in layout"
+
+# ----------------------------------------------------------------------------
+# idle clocks
+# ----------------------------------------------------------------------------
+# The workload run again with probes on every clock gate cell, which fail it
+# when a gated clock runs through a stretch of idle ports. The design's own
+# bench may not reach inside the design, so these probes run here.
+[[extra_bench]]
+top      = "xbf_tb"
+files    = ["rtl/xbf_bank.sv",
+            "rtl/xbf_bank_ram.sv",
+            "rtl/xbf_dump.sv",
+            "rtl/xbf_fifo.sv",
+            "rtl/xbf_merger.sv",
+            "rtl/xbf_regs.sv",
+            "rtl/xbf_reset.sv",
+            "rtl/xbf_reset_sync.sv",
+            "rtl/xbf_skid.sv",
+            "rtl/xbf_slice.sv",
+            "rtl/xbf_sync.sv",
+            "rtl/xbf_top.sv",
+            "rtl/xbf_updater.sv",
+            "rtl/xbf_weight_ram.sv",
+            "rtl/xbf_weights.sv",
+            "rtl/xbf_west.sv",
+            "model/xbf_model_pkg.sv",
+            "tb/xbf_tb.sv",
+            "tests/xbf_idle_clock_check.sv"]
+inc      = ["tb"]
+plusargs = ["+test=workload"]

@@ -121,6 +121,20 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 
 # ----------------------------------------------------------------------------
+# idle clocks
+# ----------------------------------------------------------------------------
+# The workload run again with probes on every clock gate cell, which fail it
+# when a gated clock runs through a stretch of idle ports. The design's own
+# bench may not reach inside the design, so these probes run here.
+[[extra_bench]]
+top      = "xbf_tb"
+files    = ["model/xbf_model_pkg.sv",
+            "tb/xbf_tb.sv",
+            "tests/xbf_idle_clock_check.sv"]
+inc      = ["tb"]
+plusargs = ["+test=workload"]
+
+# ----------------------------------------------------------------------------
 # structure
 # ----------------------------------------------------------------------------
 [[allow]]
