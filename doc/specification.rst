@@ -1216,15 +1216,18 @@ arrival at the ``clk`` registers, so that the ports' allowance is all that
 lies between the two clocks. The tree stage sets a chain of buffers at the
 ``axi_clk`` root on placement estimates, and a stage after detailed routing
 reads both corners on extracted parasitics and takes out whole buffers of the
-chain. The offsets of run 011 are listed below.
+chain. The offsets of run 011 are listed below, on the flow's extraction
+before and after the trim and on sign-off's extraction of the final layout,
+which the clock-level check reads.
 
-=============  ==============================  ==============================
-Corner         Routed, before the trim (ns)    After the trim (ns)
-=============  ==============================  ==============================
-ss_100C_1v60   +0.250                          +0.074
-tt_025C_1v80   not measured                    +0.034
-ff_n40C_1v95   +0.086                          +0.024
-=============  ==============================  ==============================
+=============  ================  ================  ====================
+Corner         Before the trim   After the trim    Sign-off parasitics
+               (ns)              (ns)              (ns)
+=============  ================  ================  ====================
+ss_100C_1v60   +0.250            +0.074            -0.046
+tt_025C_1v80   not measured      +0.034            not measured
+ff_n40C_1v95   +0.086            +0.024            -0.028
+=============  ================  ================  ====================
 
 10.2 Other requirements
 -----------------------
