@@ -41,4 +41,13 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 009    both       make signoff from a   +0.392    0.000     +0.072    0           0        as runs 005 and 008
                   clean checkout,                                                 (decks)
                   passed
+010    both       ECO sources, bench,   n/a       n/a       n/a       n/a         n/a      not laid out
+                  coverage and mutants
+                  passed
+011    partition  GDS at the locked     +0.992    0.000     +0.118    0           0        die 0.427 mm2, cells 0.198 mm2,
+                  outline, whole                                                  (decks)  49.6% used
+                  sign-off passed
+011    top        GDS at the locked     +1.497    0.000     +0.089    0           0        die 5.16 mm2, cells 0.280 mm2
+                  outline, whole                                                  (decks)
+                  sign-off passed
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
