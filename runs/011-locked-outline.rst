@@ -197,7 +197,7 @@ registers. No SRAM path is among them: the worst path out of an SRAM is the
 cache loads' read at +2.93 ns and the worst into one is +9.76 ns.
 
 4. Cause of the 1 ns lost in run 008
-===============================
+====================================
 
 In runs 008 and 009 the top's worst path ran from the weight store's port 0 read
 register (``u_weights.port0_data_q``) through the updater's adders to the
