@@ -18,6 +18,25 @@ xbf_part,setup_slack_ns,0.99193
 xbf_part,synth_cells,12823
 xbf_part,timed_endpoints,17616
 xbf_part,wire_length_um,578159
+xbf_part_eco,bench_beam_latency_cycles,6
+xbf_part_eco,bench_busy_end_ns,372569
+xbf_part_eco,bench_busy_start_ns,276569
+xbf_part_eco,bench_cycles,38557
+xbf_part_eco,bench_idle_end_ns,476381
+xbf_part_eco,bench_idle_start_ns,451381
+xbf_part_eco,bench_mvectors_per_s,160
+xbf_part_eco,cell_area_um2,199251
+xbf_part_eco,core_area_um2,412215
+xbf_part_eco,die_area_um2,426670
+xbf_part_eco,excepted_endpoints,0
+xbf_part_eco,exceptions,4
+xbf_part_eco,hold_slack_ns,0.118468
+xbf_part_eco,period_ns,12.5
+xbf_part_eco,power_mw,9.35044
+xbf_part_eco,setup_slack_ns,0.87898
+xbf_part_eco,synth_cells,13025
+xbf_part_eco,timed_endpoints,17616
+xbf_part_eco,wire_length_um,616846
 xbf_top,bench_beam_latency_cycles,6
 xbf_top,bench_busy_end_ns,145519
 xbf_top,bench_busy_start_ns,49518.8
