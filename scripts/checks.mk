@@ -224,6 +224,8 @@ define expect_failure
 endef
 
 check-cases:
+	$(call expect_failure,def_changed,python3 scripts/def_unchanged.py tests/cases/def_changed/start.def \
+	  tests/cases/def_changed/final.def,FAIL: .* in 1 of 3 parts)
 	$(call expect_failure,scan_broken,$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_part --chains 4 \
 	  --work $(CHECK_DIR)/cases/scan_broken tests/cases/scan_broken/xbf_part.v,FAIL: 2 of 4 chains)
 	$(call expect_failure,reset_lost,$(CHECK_ENV) python3 scripts/reset_check.py --top xbf_top \

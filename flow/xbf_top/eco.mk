@@ -56,6 +56,13 @@ $(TOP_ECO_DIR)/final.checked: $(TOP_ECO_DIR)/final.odb flow/common/final_checks.
 	@grep -E '^(PASS|final checks)' $(TOP_ECO_DIR)/final.checks.log
 	@touch $@
 
+# Sign-off's frozen check refuses a start that equals the final layout, as
+# the top's DEF does here, so its netlist is compared there and its outline,
+# pins and placement here.
+$(TOP_ECO_DIR)/unchanged.checked: $(FROZEN_TOP_DIR)/final.def $(TOP_ECO_DIR)/final.def scripts/def_unchanged.py
+	python3 scripts/def_unchanged.py $(FROZEN_TOP_DIR)/final.def $(TOP_ECO_DIR)/final.def
+	@touch $@
+
 # ----------------------------------------------------------------------------
 # GDS with the ECO partition
 # ----------------------------------------------------------------------------
@@ -81,7 +88,7 @@ TOP_ECO_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top_eco
 top-eco:         $(TOP_ECO_DIR)/final.odb
 top-eco-timing:  $(TOP_CORNERS:%=$(TOP_ECO_DIR)/final.timing.%.rpt)
 top-eco-gds:     $(TOP_ECO_DIR)/final.gds
-top-eco-signoff: $(TOP_ECO_DIR)/final.checked top-eco-timing top-eco-gds
+top-eco-signoff: $(TOP_ECO_DIR)/final.checked $(TOP_ECO_DIR)/unchanged.checked top-eco-timing top-eco-gds
 
 top-eco-signoff-run: top-eco-signoff
 	$(SIGNOFF) run signoff/xbf_top_eco.toml --out $(TOP_ECO_SIGNOFF_OUT) -j 8
