@@ -94,6 +94,37 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added in layout"
 
+# ----------------------------------------------------------------------------
+# idle clocks
+# ----------------------------------------------------------------------------
+# The rounding run, which ends with the workload's steps, again with probes on
+# every clock gate cell, which fail it when a gated clock runs through a
+# stretch of idle ports. The design's own bench may not reach inside the
+# design, so these probes run here.
+[[extra_bench]]
+top      = "xbf_tb"
+files    = ["build/eco/src/rtl/xbf_bank.sv",
+            "build/eco/src/rtl/xbf_bank_ram.sv",
+            "build/eco/src/rtl/xbf_dump.sv",
+            "build/eco/src/rtl/xbf_fifo.sv",
+            "build/eco/src/rtl/xbf_merger.sv",
+            "build/eco/src/rtl/xbf_regs.sv",
+            "build/eco/src/rtl/xbf_reset.sv",
+            "build/eco/src/rtl/xbf_reset_sync.sv",
+            "build/eco/src/rtl/xbf_skid.sv",
+            "build/eco/src/rtl/xbf_slice.sv",
+            "build/eco/src/rtl/xbf_sync.sv",
+            "build/eco/src/rtl/xbf_top.sv",
+            "build/eco/src/rtl/xbf_updater.sv",
+            "build/eco/src/rtl/xbf_weight_ram.sv",
+            "build/eco/src/rtl/xbf_weights.sv",
+            "build/eco/src/rtl/xbf_west.sv",
+            "build/eco/src/model/xbf_model_pkg.sv",
+            "build/eco/src/tb/xbf_tb.sv",
+            "tests/xbf_idle_clock_check.sv"]
+inc      = ["build/eco/src/tb"]
+plusargs = ["+test=rounding"]
+
 # ============================================================================
 # layout of the ECO database
 # ============================================================================

@@ -139,6 +139,21 @@ stage  = "layout"
 reason = "scan flip-flops and chains are added in layout"
 
 # ----------------------------------------------------------------------------
+# idle clocks
+# ----------------------------------------------------------------------------
+# The rounding run, which ends with the workload's steps, again with probes on
+# every clock gate cell, which fail it when a gated clock runs through a
+# stretch of idle ports. The design's own bench may not reach inside the
+# design, so these probes run here.
+[[extra_bench]]
+top      = "xbf_tb"
+files    = ["build/eco/src/model/xbf_model_pkg.sv",
+            "build/eco/src/tb/xbf_tb.sv",
+            "tests/xbf_idle_clock_check.sv"]
+inc      = ["build/eco/src/tb"]
+plusargs = ["+test=rounding"]
+
+# ----------------------------------------------------------------------------
 # layout of the ECO database
 # ----------------------------------------------------------------------------
 # The top's synthesized netlist is the frozen one, since only the partition
