@@ -324,14 +324,17 @@ clean-part:
 # ----------------------------------------------------------------------------
 # sign-off of every level from a clean build
 # ----------------------------------------------------------------------------
-# The partition is signed off first, because the top's level check reads its
-# passing run. The project's own checks follow the sign-off runs, whose final
-# netlists and parasitics they read.
+# The frozen database is built and signed off first, partition before top,
+# because the top's level check reads the partition's passing run. The ECO
+# databases follow from the frozen ones. The project's own checks follow the
+# sign-off runs of each database, whose final netlists and parasitics they
+# read, and the hand-off views of both databases come last.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
 
 signoff:
-	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/kit $(BUILD_DIR)/signoff $(BUILD_DIR)/checks
-	scripts/run_steps.sh part-signoff top-signoff-run checks
+	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/xbf_part_eco $(BUILD_DIR)/xbf_top_eco $(BUILD_DIR)/eco \
+	  $(BUILD_DIR)/kit $(BUILD_DIR)/signoff $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/handoff
+	scripts/run_steps.sh part-signoff top-signoff-run part-eco-signoff top-eco-signoff-run checks checks-eco handoff
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
