@@ -277,7 +277,7 @@ include scripts/checks.mk
 # The flow's part: the partition through global placement with its
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
-CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top
+CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top ci-source-eco
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)
@@ -300,7 +300,16 @@ ci-source-top:
 top-early: $(TOP_DIR)/synth.v part-views
 	$(SIGNOFF) run signoff/xbf_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top.early
 
-.PHONY: ci-source-part ci-source-top top-early
+# The ECO's patched sources: the exhaustive test of the output stage, the
+# tests that must fail on the frozen stage, and the lock, design and bench
+# groups of both ECO levels.
+ECO_SOURCE_GROUPS ?= lock,design,bench
+
+ci-source-eco: eco-unit eco-test-checks
+	$(SIGNOFF) run signoff/xbf_part_eco.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_eco
+	$(SIGNOFF) run signoff/xbf_top_eco.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_eco
+
+.PHONY: ci-source-part ci-source-top ci-source-eco top-early
 
 # The partition at 12 units, which the sign-off bench cannot set.
 PART12_DIR = $(BUILD_DIR)/tests/xbf_part12
