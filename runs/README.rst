@@ -50,4 +50,10 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 011    top        GDS at the locked     +1.497    0.000     +0.089    0           0        die 5.16 mm2, cells 0.280 mm2
                   outline, whole                                                  (decks)
                   sign-off passed
+012    partition  ECO stage on run      +0.879    0.000     +0.118    0           0        die 0.427 mm2, 50.0% used
+                  011, whole sign-off                                             (decks)
+                  passed
+012    top        frozen top with the   +1.497    0.000     +0.089    0           0        die 5.16 mm2, unchanged
+                  ECO partition, whole                                            (decks)
+                  sign-off passed
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
