@@ -157,16 +157,18 @@ for hold. A larger skew at the ports is covered by no check of the block.
 Inside the block the ``axi_clk`` registers are balanced against the mean
 arrival of ``clk`` at the top's registers, so that the ports' 0.10 ns is all
 that lies between the two clocks. The mean offsets of the ``axi_clk``
-registers measured on the routed top of run 011 are listed below (the
-specification, section 10.1).
+registers measured on the routed top of run 011 are listed below, on the
+flow's extraction before and after the trim and on sign-off's extraction of
+the final layout (the specification, section 10.1).
 
-=============  ==============================  ==============================
-Corner         Routed, before the trim (ns)    After the trim (ns)
-=============  ==============================  ==============================
-ss_100C_1v60   +0.250                          +0.074
-tt_025C_1v80   not measured                    +0.034
-ff_n40C_1v95   +0.086                          +0.024
-=============  ==============================  ==============================
+=============  ================  ================  ====================
+Corner         Before the trim   After the trim    Sign-off parasitics
+               (ns)              (ns)              (ns)
+=============  ================  ================  ====================
+ss_100C_1v60   +0.250            +0.074            -0.046
+tt_025C_1v80   not measured      +0.034            not measured
+ff_n40C_1v95   +0.086            +0.024            -0.028
+=============  ================  ================  ====================
 
 The project's clock-level check bounds these offsets, and those of the four
 partitions, at 0.30 ns.
@@ -495,7 +497,7 @@ as listed below, with the drops measured by sign-off. Each SRAM is taken at
      - the met5 strap ends to the top's cells and the partition and SRAM
        pins
      - 0.35% (6.3 mV), estimate
-     - not yet measured
+     - 0.35% (6.3 mV), estimate; 0.34% with the ECO partition (run 012)
 
 The old outline's figures were repeated by run 009. The partition's current
 is that of the partition's workload run.
