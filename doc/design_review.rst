@@ -196,8 +196,7 @@ the same kind of the interface specification and the internal interfaces.
 
 The review of the ECO plan (Specification 11, with the patches of the output
 stage and the model) gave the findings below, each fixed in the plan and
-covered by the test or run listed beside it. What a fix still waits for is
-stated with it.
+covered by the test or run listed beside it.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +218,9 @@ stated with it.
      - minor
      - Fixed. Specification 11.2 states the budget with the scan flip-flop's
        setup time (12.15 - 0.70 - 6.43 = 5.02 ns). The margin stays large.
-       The timing of the routed ECO partition and of the ECO database is not
-       yet in a run record.
+       The routed ECO partition has +0.879 ns of setup at the slow corner in
+       sign-off, and flat timing of the ECO database +0.877 ns, in the new
+       stage of ``u_part3`` (run 012).
      - slow-corner timing of the routed ECO partition, flat timing of the ECO
        database
    * - 21
@@ -232,8 +232,8 @@ stated with it.
      - minor
      - Fixed. Specification 11.2 gives 38 spares of the types that the stage
        uses and 32 of them taken, with the count for each type, and the 206
-       logic cells that need free sites. The count of the ECO layout stage is
-       not yet in a run record.
+       logic cells that need free sites. The ECO layout stage took 30 spares
+       of their type and placed 255 new cells in free sites (run 012).
      - the ECO layout stage's count of spares taken for each type, whose
        change record lists each spare in use, against 32
    * - 22
@@ -271,10 +271,10 @@ stated with it.
        vectors with every sample at -8 or one sample changed reach them at
        shift 7. A half-up stage fails at ties with k even at every shift from
        1 to 8, and a stage whose limit tests bits 14 to 8 fails at 128 up to
-       shift 7 and at -129 up to shift 6 (run record 010, section 4). The run
-       has not yet been made on the ECO netlists.
-     - ``rounding`` on RTL, mutants of the ECO sign-off; on the ECO netlists
-       in gate simulation, not yet run
+       shift 7 and at -129 up to shift 6 (run record 010, section 4). Gate
+       simulation of the ECO sign-off ran it on the ECO partition's synthesized
+       and final netlists, and passed (run 012).
+     - ``rounding`` on RTL, mutants and gate simulation of the ECO sign-off
 
 The cases below were worked through the ECO plan without a fault.
 
