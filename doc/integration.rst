@@ -166,7 +166,7 @@ Corner         Before the trim   After the trim    Sign-off parasitics
                (ns)              (ns)              (ns)
 =============  ================  ================  ====================
 ss_100C_1v60   +0.250            +0.074            -0.046
-tt_025C_1v80   not measured      +0.034            not measured
+tt_025C_1v80   +0.118            +0.034            not measured
 ff_n40C_1v95   +0.086            +0.024            -0.028
 =============  ================  ================  ====================
 

@@ -242,8 +242,10 @@ corner in run 009. The tree stage sets a chain at the ``axi_clk`` root on
 placement estimates, and on this layout the routed wires left the registers
 +0.250 ns (slow) and +0.086 ns (fast) behind. A stage after detailed routing
 now reads both corners on extracted parasitics and takes out whole chain
-buffers (one here). The offsets on the flow's extraction went to +0.074 ns
-and +0.024 ns, and the clock-level check, on sign-off's extraction, reads::
+buffers (one here). The offsets on the flow's extraction went from +0.250,
++0.118 and +0.086 ns to +0.074, +0.034 and +0.024 ns at the slow, typical
+and fast corners, and the clock-level check, on sign-off's extraction,
+reads::
 
     ss_100C_1v60   top:axi_clk            203    3.205    3.553    3.563   0.358  -0.046  pass
     ff_n40C_1v95   top:axi_clk            203    1.185    1.316    1.320   0.134  -0.028  pass
@@ -281,4 +283,4 @@ inside ``u_part0``) and +0.089 ns of hold (func, fast, at the top).
 The sign-off decks' density rules were not run. SRAM timing and power rest
 on the typical-only views, so the SRAM paths and the IR figures are
 estimates. The register clock's offset at the typical corner was read on the
-flow's extraction only.
+flow's extraction only, by a session outside the flow.
