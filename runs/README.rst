@@ -56,4 +56,7 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 012    top        frozen top with the   +1.497    0.000     +0.089    0           0        die 5.16 mm2, unchanged
                   ECO partition, whole                                            (decks)
                   sign-off passed
+013    all four   make signoff from a   +0.879    0.000     +0.089    0           0        as runs 011 and 012
+                  clean checkout of                                               (decks)
+                  28e7102, passed
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
