@@ -47,6 +47,7 @@ CELL_ESTIMATE       = 83000
 UTILIZATION_PCT     = 50
 CHANNEL_UM          = 30
 CLOCK_OFFSET_NS     = 0.30
+SCAN_OFFSET_NS      = 2.0
 IDLE_POWER_PCT      = 15
 
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_NETLIST="$(CHECK_SIM_NETLIST)" \
@@ -60,6 +61,8 @@ CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_
 CHECK_LINES = \
   scan_shift:xbf_part:check-scan-part \
   scan_shift:xbf_top:check-scan-top \
+  scan_axi_late:xbf_top:check-scan-top-late \
+  scan_axi_early:xbf_top:check-scan-top-early \
   reset_RTL:xbf_part:check-reset-rtl-part \
   reset_RTL:xbf_top:check-reset-rtl-top \
   reset_netlist:xbf_part:check-reset-gates-part \
@@ -68,12 +71,13 @@ CHECK_LINES = \
   clock_levels:design:check-clock-levels \
   utilization:xbf_part:check-utilization \
   channels:xbf_top:check-channels \
-  idle_power:design:check-idle-power
+  idle_power:design:check-idle-power \
+  part_release:xbf_part:check-part-release
 INFO_LINES = cell_count:design:cell-count
 
-.PHONY: checks check-cases check-scan-part check-scan-top check-reset-rtl check-reset-rtl-part check-reset-rtl-top \
+.PHONY: checks check-cases check-scan-part check-scan-top check-scan-top-late check-scan-top-early check-reset-rtl check-reset-rtl-part check-reset-rtl-top \
   check-reset-gates check-reset-gates-part check-reset-gates-top check-timing-flat check-clock-levels \
-  check-floorplan check-utilization check-channels check-idle-power cell-count
+  check-floorplan check-utilization check-channels check-idle-power check-part-release cell-count
 
 checks:
 	@STEPS_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/run_steps.sh --lines $(CHECK_DIR)/lines \
@@ -89,6 +93,17 @@ check-scan-part:
 check-scan-top:
 	@$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_top --chains 20 --work $(CHECK_DIR)/scan_top \
 	  $(addprefix --model ,$(SRAM_MODELS)) $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)
+
+# Both shift clocks come from one source, but their trees differ. The top's
+# chains must still flush with the register clock moved either way against
+# the core clock, which the lockup latches at each change of clock provide.
+check-scan-top-late:
+	@$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_top --chains 20 --work $(CHECK_DIR)/scan_top_late \
+	  --axi-offset $(SCAN_OFFSET_NS) $(addprefix --model ,$(SRAM_MODELS)) $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)
+
+check-scan-top-early:
+	@$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_top --chains 20 --work $(CHECK_DIR)/scan_top_early \
+	  --axi-offset -$(SCAN_OFFSET_NS) $(addprefix --model ,$(SRAM_MODELS)) $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)
 
 # ----------------------------------------------------------------------------
 # four-state reset
@@ -200,6 +215,19 @@ check-idle-power: $(CHECK_SRAM_LIBS)
 	  $(SRAM_MODELS) $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST) $(BENCH_SOURCES)
 
 # ----------------------------------------------------------------------------
+# partition files against release 1.0
+# ----------------------------------------------------------------------------
+# The partition's layout, netlist, views and parasitics, frozen and ECO, must
+# equal those of release 1.0. GDS files are compared without their dates.
+PART_RELEASE_DIGESTS ?= flow/xbf_part/release-1.0.digests
+PART_RELEASE_FROZEN  ?= $(BUILD_DIR)/xbf_part
+PART_RELEASE_ECO     ?= $(BUILD_DIR)/xbf_part_eco
+
+check-part-release:
+	@python3 scripts/layout_digest.py --expect $(PART_RELEASE_DIGESTS) \
+	  --set frozen=$(PART_RELEASE_FROZEN) --set eco=$(PART_RELEASE_ECO)
+
+# ----------------------------------------------------------------------------
 # placed cells
 # ----------------------------------------------------------------------------
 # Fill, decap and tap cells are left out, and the partition counts once for
@@ -224,6 +252,10 @@ define expect_failure
 endef
 
 check-cases:
+	$(call expect_failure,scan_offset,$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_top --chains 1 \
+	  --work $(CHECK_DIR)/cases/scan_offset --axi-offset $(SCAN_OFFSET_NS) tests/cases/scan_offset/xbf_top.v,FAIL: 1 of 1 chains)
+	$(call expect_failure,layout_changed,python3 scripts/layout_digest.py \
+	  --expect tests/cases/layout_changed/expected.digests --set frozen=tests/cases/layout_changed,FAIL: 1 of 1 files differ)
 	$(call expect_failure,def_changed,python3 scripts/def_unchanged.py tests/cases/def_changed/start.def \
 	  tests/cases/def_changed/final.def,FAIL: .* in 1 of 3 parts)
 	$(call expect_failure,scan_broken,$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_part --chains 4 \
@@ -254,7 +286,7 @@ check-cases:
 	$(call expect_failure,cell_count_copies,$(MAKE) --no-print-directory -f scripts/checks.mk cell-count \
 	  CHECK_PART_DEF=tests/cases/floorplan_bad/part.def CHECK_TOP_DEF=tests/cases/cell_count_bad/top.def \
 	  CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef CHECK_SRAM_LEFS=,cell_count: FAIL: xbf_top holds 3 instances of xbf_part)
-	@echo "cases: 10 passed, 0 failed"
+	@echo "cases: 12 passed, 0 failed"
 
 CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
 

@@ -13,6 +13,7 @@ import netlist
 
 PASS_THROUGH = re.compile(r"__(buf|bufbuf|clkbuf|inv|bufinv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 LATCH        = re.compile(r"__dlx\w+_\d+$")
+PERIOD_NS    = 50
 DRIVERS      = {}
 
 
@@ -65,9 +66,9 @@ def trace(modules, module, net, scan_in):
 # ----------------------------------------------------------------------------
 # bench
 # ----------------------------------------------------------------------------
-def bench(top, chains, cycles, seed):
+def bench(top, chains, cycles, seed, axi_offset):
     inputs = [port for port, kind in top.ports.items() if kind == "input"]
-    fixed  = {"clk": "clk", "axi_clk": "clk", "rst_n": "1'b1", "axi_rst_n": "1'b1",
+    fixed  = {"clk": "clk", "axi_clk": "axi_clk", "rst_n": "1'b1", "axi_rst_n": "1'b1",
               "test_mode": "1'b1", "scan_en": "1'b1", "scan_in": "scan_in"}
     rng    = random.Random(seed)
     words  = [rng.getrandbits(chains) for _ in range(cycles)]
@@ -78,9 +79,20 @@ def bench(top, chains, cycles, seed):
         f"  logic [{chains - 1}:0] scan_in = '0;",
         f"  wire  [{chains - 1}:0] scan_out;",
         f"  logic [{chains - 1}:0] pattern [0:{cycles - 1}];",
-        "  always #25 clk = ~clk;",
-        f"  {top.name} dut (",
+        f"  always #{PERIOD_NS // 2} clk = ~clk;",
     ]
+
+    # register clock
+    # A negative offset becomes a delay of nearly a whole period. The delayed
+    # nonblocking assignment keeps every edge, where a delayed continuous
+    # assignment would swallow pulses shorter than its delay.
+    delay = round(axi_offset, 3) % PERIOD_NS
+    if delay:
+        lines += ["  logic axi_clk = 1'b0;", f"  always @(clk) axi_clk <= #{delay:g} clk;"]
+    else:
+        lines.append("  wire  axi_clk = clk;")
+
+    lines.append(f"  {top.name} dut (")
     connections = [f"    .{port}({fixed.get(port, chr(39) + '0')})" for port in inputs]
     connections.append("    .scan_out(scan_out)")
     lines.append(",\n".join(connections))
@@ -127,6 +139,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--axi-offset", type=float, default=0.0, metavar="NS")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -146,6 +159,11 @@ def main():
     top = modules[args.top]
     if netlist.port_bits(top, "scan_in") != [f"scan_in[{index}]" for index in range(args.chains - 1, -1, -1)]:
         fail(f"{args.top} has no scan_in[{args.chains - 1}:0]")
+    clocking = ""
+    if top.ports.get("axi_clk") == "input":
+        clocking = f" with axi_clk at {args.axi_offset:+g} ns"
+    elif args.axi_offset:
+        fail(f"{args.top} has no axi_clk input to offset")
 
     # structure
     lengths  = {}
@@ -170,7 +188,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     bench_file = os.path.join(args.work, "scan_shift_bench.sv")
     with open(bench_file, "w") as out:
-        out.write(bench(top, args.chains, cycles, 1))
+        out.write(bench(top, args.chains, cycles, 1, args.axi_offset))
     command = simulator + shlex.split(os.environ.get("CHECK_SIM_NETLIST", ""))
     command += shlex.split(os.environ.get("CELL_DEFINES", ""))
     command += shlex.split(os.environ.get("CHECK_SIM_TOP", "--top")) + ["scan_shift_bench"]
@@ -199,8 +217,8 @@ def main():
         print(f"chain {chain:2}: {expected if expected is not None else '-':>5} flip-flops, {shown:>22}  {'pass' if good else 'FAIL'}")
         failures += not good
     if failures:
-        fail(f"{failures} of {args.chains} chains do not flush at their length")
-    print(f"scan_shift: PASS: {args.chains} chains of {args.top} flush at their lengths")
+        fail(f"{failures} of {args.chains} chains do not flush at their length{clocking}")
+    print(f"scan_shift: PASS: {args.chains} chains of {args.top} flush at their lengths{clocking}")
 
 
 if __name__ == "__main__":
