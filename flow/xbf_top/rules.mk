@@ -162,3 +162,5 @@ top-signoff: top-final-check top-timing top-gds signoff/xbf_top.power.toml
 clean-top:
 	rm -rf $(TOP_DIR)
 -include flow/xbf_top/eco.mk
+
+include flow/xbf_top/scan_report.mk
