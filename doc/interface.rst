@@ -337,6 +337,11 @@ Offset  Name               Access  Reset        Fields
 0x04C   RESTART            WO      none         any write restarts the integrations (section 6.4)
 ======  =================  ======  ===========  ===================================================
 
+The ID register's version field is 0x01 in this release. It is set by tie
+cells that a metal-only change can turn, so a later revision of the metal
+layers may read a higher version with the same base layers (cowbridge-xbf
+specification, section 8.7).
+
 STATUS.CORE_RESET is high while the core reset is active, as seen two
 ``axi_clk`` cycles late through a synchronizer. CLEAR_BUSY is high while the
 weight store is cleared after a core reset. RESTART_BUSY is high from a

@@ -648,16 +648,29 @@ Chains      Level        Ports                      Flip-flops a chain
 The RTL declares the scan ports and drives ``scan_out`` low. The flow swaps the
 flip-flops after the floorplan and stitches the chains by location after a
 first global placement, balancing the chains of each level. No chain ends on a
-synchronizer's first stage. The chains are stitched by location only, so a
-top chain passes between ``clk`` and ``axi_clk`` flip-flops wherever the
-register block's flip-flops lie on its route, and it has no lockup latch. In
-``shift`` both clocks come from the same 20 MHz source in phase, the
-``axi_clk`` registers are balanced to the ``clk`` mean (section 10.1), and
-hold between the two clocks is timed in ``shift`` with 0.15 ns of
-uncertainty, so each such link rests on that timed hold margin. The measured
-chain lengths are in the run table.
+synchronizer's first stage. A partition's chains hold ``clk`` registers only.
 
-In ``shift`` both clocks run at 20 MHz in phase, ``test_mode`` bypasses the
+At the top, the stitching stage sorts the flip-flops by the clock port that
+reaches them. The ``clk`` flip-flops are shared out into four strips by x, and
+each chain runs down and up two columns of its strip. The ``axi_clk``
+flip-flops (the register block and its reset synchronizer) are stitched as one
+segment, in two columns of their own, at the end of the chain whose strip lies
+nearest the register block. That chain takes fewer ``clk`` flip-flops, so the
+four chains stay within one flip-flop of each other, and the top's chains
+change clock domain once in all.
+
+A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) sits at each change of domain.
+Its enable is the clock net of the last register before the change, so it is
+transparent while the launching clock is low. The value launched at a rising
+edge of ``clk`` reaches the first ``axi_clk`` register half a shift cycle
+later, and is held until half a cycle after the next rising edge. The capturing
+register therefore has 25 ns of hold less the path delays, and the link works
+for any offset between the two clock ports well inside a half cycle. Release
+1.0 had no lockup latch, and its chains changed domain wherever the register
+block's flip-flops lay on their route. The run table gives the changes, the
+latches and the shift-mode hold at each crossing, before and after.
+
+In ``shift`` both clocks run at 20 MHz from one source, ``test_mode`` bypasses the
 reset synchronizers and the partitions' reset registers, and each clock gate is
 opened by its test enable on ``scan_en``. The constraints give the scan ports
 20.0 ns of input and output delay at the top and 25.0 ns at the partition
@@ -914,6 +927,76 @@ and SRAMs included. A turned bank's four met4 ring bars run parallel to met5,
 so the met5 straps are laid in pairs on the bars, which joins each bank to the
 grid. The weight store's bars cross met5 and are joined by vias. The top is fed
 at the ends of its met5 straps on the west and east die edges.
+
+8.6 Spare cells
+---------------
+
+Each partition holds 58 spare cells beside its beam output stage (section
+11.2). The partitions' utilization leaves no room for more, so the spares for
+the rest of the subsystem are placed at the top, in eight clusters beside the
+units that a later metal-only change is most likely to touch. Together they
+hold 240 cells, about 1% of the top's own 24,091 placed cells in release 1.0.
+The clusters are listed below.
+
+==========  ====================================  =====  =================================================
+Cluster     Placed beside                         Cells  Changes it can serve
+==========  ====================================  =====  =================================================
+regs        register block (``u_regs``)           40     address decode, read mux, a new control or status
+                                                         bit and its register
+weights     weight updater and store              40     updater rounding and enables, swap and hold
+            (``u_weights``)                              conditions, commit hand-over
+merger      beam merger (``u_merger``)            40     lane pairing, credit count, output valid
+dump        dump unit (``u_dump``)                24     dump sequencing, ``dump_*`` framing and flags
+slice0-3    each distributor slice                24     burst tracking, drop rules and error counts of
+            (``u_slice0`` to ``u_slice3``)               one partition
+==========  ====================================  =====  =================================================
+
+A cluster of 40 and one of 24 contain the cells below. Every cluster row of up
+to eight cells has its own tie cell, which is counted among the spares.
+
+==========================  ==========  ==========
+Cell                        Cluster 40  Cluster 24
+==========================  ==========  ==========
+``nand2_2``                 4           3
+``nor2_2``                  4           3
+``inv_2``                   4           2
+``a21oi_2``                 3           2
+``o21ai_2``                 3           2
+``mux2_2``                  4           2
+``xor2_2``                  3           1
+``buf_4``                   3           2
+``dfrtp_2``                 4           2
+``dfxtp_2``                 3           2
+``conb_1`` (row ties)       5           3
+==========================  ==========  ==========
+
+The clusters are placed by a scripted step after the first global placement
+and the scan stitching. Each is a block of rows of eight cells, 8 um apart,
+centred on the mean location of its unit's placed cells, and the legalizer
+moves them into free sites. Every input is tied low to its row's tie cell,
+clock and reset pins of the flip-flops included. The spare flip-flops are
+therefore no scan cells, stand in no chain and are no sinks of the clock tree.
+A change that uses one moves its ``CLK`` pin onto a nearby leaf of the tree.
+Spares other than flip-flops are kept from repair and resizing. The flip-flops
+are left free, because a kept flip-flop stops the tree builder.
+
+8.7 Revision cells
+------------------
+
+The version field of the ID register (bits 7:0, 0x01 in this release) is set
+by eight tie cells, one a bit, and not by a constant that synthesis could fold
+into the read logic. Each bit is an instance of the ``xbf_metal_tie`` wrapper,
+which holds one ``sky130_fd_sc_hd__conb_1`` and takes its value from the
+``HI`` or the ``LO`` pin. Synthesis keeps the instantiated cells, and the flow
+keeps them from repair, so each bit net runs from one tie pin straight to the
+read logic. The cells are ``u_regs.g_version[0].u_tie.u_cell`` to
+``u_regs.g_version[7].u_tie.u_cell``.
+
+The eight cells are placed as one row of cells 4 um apart, beside the regs
+spare cluster, by the same scripted step. A metal-only change sets a bit by
+moving its net from one tie pin of the cell to the other, which touches the
+local interconnect, contact and met1 masks over the cell only. The register
+map, the reference model and the testbench keep the value 0x01.
 
 9. Budgets
 ==========
