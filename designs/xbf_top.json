@@ -11,6 +11,7 @@
     "rtl/xbf_fifo.sv",
     "rtl/xbf_mac.sv",
     "rtl/xbf_merger.sv",
+    "rtl/xbf_metal_tie.sv",
     "rtl/xbf_part.sv",
     "rtl/xbf_part_broadcast.sv",
     "rtl/xbf_part_dump.sv",

@@ -11,6 +11,7 @@
     "build/eco/src/rtl/xbf_fifo.sv",
     "build/eco/src/rtl/xbf_mac.sv",
     "build/eco/src/rtl/xbf_merger.sv",
+    "build/eco/src/rtl/xbf_metal_tie.sv",
     "build/eco/src/rtl/xbf_part.sv",
     "build/eco/src/rtl/xbf_part_broadcast.sv",
     "build/eco/src/rtl/xbf_part_dump.sv",

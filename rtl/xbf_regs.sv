@@ -81,6 +81,16 @@ module xbf_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h1808_1201;
 
+  // The version field comes from tie cells, so that a metal change can
+  // set it without new base layers.
+  logic [7:0] version;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_version
+    xbf_metal_tie #(.VALUE(ID_VALUE[bit_index])) u_tie (
+      .value (version[bit_index])
+    );
+  end
+
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -319,7 +329,7 @@ module xbf_regs (
   always_comb begin
     read_value = '0;
     unique case (read_index)
-      INDEX_ID                : read_value = ID_VALUE;
+      INDEX_ID                : read_value = {ID_VALUE[31:8], version};
       INDEX_CTRL              : read_value = {31'd0, cfg_update_en};
       INDEX_STATUS            : read_value = {29'd0, restart_busy, clear_busy, core_in_reset};
       INDEX_INT_LENGTH        : read_value = {16'd0, cfg_int_length};
