@@ -142,6 +142,11 @@ what   = "unread_input"
 names  = ["s_axi_arprot", "s_axi_awprot"]
 reason = "AXI4-Lite protection bits are accepted and ignored, as the interface specification states"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at each change of clock along a top scan chain; each loads only the scan input of the next flip-flop"
+
 # ----------------------------------------------------------------------------
 # crossings
 # ----------------------------------------------------------------------------

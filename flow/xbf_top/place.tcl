@@ -1,8 +1,10 @@
 # ============================================================================
-# place.tcl : global placement of the top logic and scan stitching
+# place.tcl : top global placement, scan chains and spares
 # ============================================================================
 source flow/common/open.tcl
 source flow/common/scan.tcl
+source flow/xbf_top/scan_domains.tcl
+source flow/xbf_top/spares.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -38,9 +40,36 @@ for {set i 1} {$i < [llength $walls]} {incr i} {
 
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
-puts "scan: chains of [stitch_scan_chains $scan_chains $scan_input $scan_output $scan_tail_exclude $scan_columns] flip-flops"
+# ----------------------------------------------------------------------------
+# scan chains
+# ----------------------------------------------------------------------------
+lassign [stitch_scan_chains_by_clock $scan_chains $scan_input $scan_output $scan_tail_exclude $scan_columns \
+  $scan_main_clock $scan_lockup_latch] lengths changes
+puts "scan: chains of $lengths flip-flops, $changes lockup latches"
 
-# the scan output buffers join the supply nets
+# ----------------------------------------------------------------------------
+# spare and revision cells
+# ----------------------------------------------------------------------------
+set record [open $::env(RESULTS)/spares.txt w]
+puts $record "# cluster, instance, master, location before legalization (um)"
+set spares 0
+foreach {name pattern clock cells} $spare_clusters {
+  lassign [place_spare_cluster $name [cells_center $pattern] $cells $clock $spare_tie [dbu $spare_pitch] \
+    [dbu $spare_halo] $record] count origin_x origin_y
+  puts "spares: $name $count cells from ([um $origin_x], [um $origin_y])"
+  incr spares $count
+}
+puts "spares: $spares cells"
+
+set revision [place_revision_cells $revision_cells [cells_center $revision_anchor] [dbu $revision_pitch] \
+  [dbu $spare_halo] $record]
+close $record
+if {$revision != 8} {
+  error "revision: $revision tie cells found, 8 expected"
+}
+puts "revision: $revision tie cells"
+
+# new cells join the supply nets
 global_connect
 
 source flow/common/close.tcl

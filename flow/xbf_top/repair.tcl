@@ -8,6 +8,7 @@ source flow/$design/route.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+set_placement_padding -masters $tie_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # extracted offsets

@@ -93,7 +93,9 @@ set scan_enable         scan_en
 set scan_input          scan_in
 set scan_output         scan_out
 set scan_columns        2
-set scan_tail_exclude   {*stages\[0\]*}
+set scan_tail_exclude   [list {*stages\[0\]*}]
+set scan_main_clock     clk
+set scan_lockup_latch   sky130_fd_sc_hd__dlxtn_1
 
 # At 0.60 the cells crowded the gaps beside the weight store, where global
 # routing ran 1,243 tracks over its adjusted capacity; 0.45 spreads them.
@@ -106,6 +108,53 @@ set clock_layers        met3-met5
 # Long nets of the top run mostly on met3 and above.
 set signal_wire_layer   met3
 set clock_wire_layer    met4
+
+# ----------------------------------------------------------------------------
+# spare and revision cells
+# ----------------------------------------------------------------------------
+set spare_tie           sky130_fd_sc_hd__conb_1
+set spare_pitch         8.0
+set spare_halo          10.0
+set revision_cells      {u_regs.g_version*.u_tie.u_cell}
+set revision_anchor     {u_regs.s_axi_rdata\\\[[0-7]\\\]*}
+set revision_pitch      4.0
+
+set spare_cells_40 {
+  sky130_fd_sc_hd__nand2_2    4
+  sky130_fd_sc_hd__nor2_2     4
+  sky130_fd_sc_hd__inv_2      4
+  sky130_fd_sc_hd__a21oi_2    3
+  sky130_fd_sc_hd__o21ai_2    3
+  sky130_fd_sc_hd__mux2_2     4
+  sky130_fd_sc_hd__xor2_2     3
+  sky130_fd_sc_hd__buf_4      3
+  sky130_fd_sc_hd__dfrtp_2    4
+  sky130_fd_sc_hd__dfxtp_2    3
+}
+set spare_cells_24 {
+  sky130_fd_sc_hd__nand2_2    3
+  sky130_fd_sc_hd__nor2_2     3
+  sky130_fd_sc_hd__inv_2      2
+  sky130_fd_sc_hd__a21oi_2    2
+  sky130_fd_sc_hd__o21ai_2    2
+  sky130_fd_sc_hd__mux2_2     2
+  sky130_fd_sc_hd__xor2_2     1
+  sky130_fd_sc_hd__buf_4      2
+  sky130_fd_sc_hd__dfrtp_2    2
+  sky130_fd_sc_hd__dfxtp_2    2
+}
+
+# cluster, registers it stands beside, their clock, mix
+set spare_clusters [list \
+  regs    {u_regs.*}              axi_clk $spare_cells_40 \
+  weights {u_weights.u_updater.*} clk     $spare_cells_40 \
+  merger  {u_merger.*}            clk     $spare_cells_40 \
+  dump    {u_dump.*}              clk     $spare_cells_24 \
+  slice0  {u_slice0.*}            clk     $spare_cells_24 \
+  slice1  {u_slice1.*}            clk     $spare_cells_24 \
+  slice2  {u_slice2.*}            clk     $spare_cells_24 \
+  slice3  {u_slice3.*}            clk     $spare_cells_24 \
+]
 
 # ----------------------------------------------------------------------------
 # clock trees
