@@ -24,6 +24,7 @@ TOP_SPEF_DIR       ?= $(SIGNOFF_DIR)/xbf_top/parasitics
 # final layouts
 CHECK_PART_DEF     ?= $(BUILD_DIR)/xbf_part/final.def
 CHECK_TOP_DEF      ?= $(BUILD_DIR)/xbf_top/final.def
+CHECK_TOP_SPARES   ?= $(BUILD_DIR)/xbf_top/spares.txt
 CHECK_PART_LEF     ?= $(BUILD_DIR)/xbf_part/xbf_part.lef
 
 # models and views
@@ -31,7 +32,7 @@ CELL_VERILOG        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS         = $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
 CELL_DEFINES        = -DFUNCTIONAL -DUNIT_DELAY=
 SRAM_MODELS         = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-RTL_MODELS          = $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+RTL_MODELS          = $(SRAM_MODELS) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_fd_sc_hd__conb_1.v
 CHECK_SRAM_LIBS    ?= $(SRAM_LIBS)
 CHECK_SRAM_LEFS    ?= $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
 BENCH_SOURCES       = model/xbf_model_pkg.sv tb/xbf_tb.sv
@@ -41,6 +42,8 @@ BENCH_OPTIONS       = -I tb
 PART_INSTANCES      = u_part0 u_part1 u_part2 u_part3
 CLOCK_LEVELS        = top:axi_clk $(PART_INSTANCES:%=%:clk)
 TOP_MODES           = func constraints/xbf_top.func.sdc shift constraints/xbf_top.shift.sdc
+SPARE_CLUSTERS      = regs=40 weights=40 merger=40 dump=24 slice0=24 slice1=24 slice2=24 slice3=24
+VERSION_FIELD       = 0x01
 
 # limits and estimates
 CELL_ESTIMATE       = 83000
@@ -49,6 +52,7 @@ CHANNEL_UM          = 30
 CLOCK_OFFSET_NS     = 0.30
 SCAN_OFFSET_NS      = 2.0
 IDLE_POWER_PCT      = 15
+SPARE_MOVE_UM       = 20
 
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_SIM_NETLIST="$(CHECK_SIM_NETLIST)" \
   CHECK_STA="$(CHECK_STA)" CELL_MODELS="$(CELL_MODELS)" CELL_DEFINES="$(CELL_DEFINES)" BENCH_OPTIONS="$(BENCH_OPTIONS)"
@@ -71,13 +75,14 @@ CHECK_LINES = \
   clock_levels:design:check-clock-levels \
   utilization:xbf_part:check-utilization \
   channels:xbf_top:check-channels \
+  spares:xbf_top:check-spares \
   idle_power:design:check-idle-power \
   part_release:xbf_part:check-part-release
 INFO_LINES = cell_count:design:cell-count
 
 .PHONY: checks check-cases check-scan-part check-scan-top check-scan-top-late check-scan-top-early check-reset-rtl check-reset-rtl-part check-reset-rtl-top \
   check-reset-gates check-reset-gates-part check-reset-gates-top check-timing-flat check-clock-levels \
-  check-floorplan check-utilization check-channels check-idle-power check-part-release cell-count
+  check-floorplan check-utilization check-channels check-spares check-idle-power check-part-release cell-count
 
 checks:
 	@STEPS_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/run_steps.sh --lines $(CHECK_DIR)/lines \
@@ -201,6 +206,17 @@ check-channels:
 	$(call floorplan_session,channels,$(CHECK_TOP_DEF),$(CHECK_SRAM_LEFS) $(CHECK_PART_LEF),$(CHECK_DIR)/floorplan.channels.log)
 
 # ----------------------------------------------------------------------------
+# spare and revision cells
+# ----------------------------------------------------------------------------
+# The placement stage records where it put each cell, and the final layout
+# must hold them there within the legalizer's reach, still tied off.
+SPARE_OPTIONS = --max-move-um $(SPARE_MOVE_UM) --version $(VERSION_FIELD) $(SPARE_CLUSTERS:%=--cluster %)
+
+check-spares:
+	@python3 scripts/spare_check.py --record $(CHECK_TOP_SPARES) --def $(CHECK_TOP_DEF) \
+	  --netlist $(FINAL_TOP_NETLIST) $(SPARE_OPTIONS)
+
+# ----------------------------------------------------------------------------
 # idle power
 # ----------------------------------------------------------------------------
 # The workload runs on the final netlists, and its dump times both windows
@@ -254,6 +270,8 @@ endef
 check-cases:
 	$(call expect_failure,scan_offset,$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_top --chains 1 \
 	  --work $(CHECK_DIR)/cases/scan_offset --axi-offset $(SCAN_OFFSET_NS) tests/cases/scan_offset/xbf_top.v,FAIL: 1 of 1 chains)
+	$(call expect_failure,scan_offset_early,$(CHECK_ENV) python3 scripts/scan_shift.py --top xbf_top --chains 1 \
+	  --work $(CHECK_DIR)/cases/scan_offset_early --axi-offset -$(SCAN_OFFSET_NS) tests/cases/scan_offset_early/xbf_top.v,FAIL: 1 of 1 chains)
 	$(call expect_failure,layout_changed,python3 scripts/layout_digest.py \
 	  --expect tests/cases/layout_changed/expected.digests --set frozen=tests/cases/layout_changed,FAIL: 1 of 1 files differ)
 	$(call expect_failure,def_changed,python3 scripts/def_unchanged.py tests/cases/def_changed/start.def \
@@ -286,7 +304,10 @@ check-cases:
 	$(call expect_failure,cell_count_copies,$(MAKE) --no-print-directory -f scripts/checks.mk cell-count \
 	  CHECK_PART_DEF=tests/cases/floorplan_bad/part.def CHECK_TOP_DEF=tests/cases/cell_count_bad/top.def \
 	  CHECK_PART_LEF=tests/cases/floorplan_bad/xbf_part.lef CHECK_SRAM_LEFS=,cell_count: FAIL: xbf_top holds 3 instances of xbf_part)
-	@echo "cases: 12 passed, 0 failed"
+	$(call expect_failure,spares_bad,python3 scripts/spare_check.py --record tests/cases/spares_bad/spares.txt \
+	  --def tests/cases/spares_bad/final.def --netlist tests/cases/spares_bad/final.v \
+	  --max-move-um $(SPARE_MOVE_UM) --version $(VERSION_FIELD) --cluster regs=4,spare_check: FAIL: 3 problems in 2 of 2 groups)
+	@echo "cases: 14 passed, 0 failed"
 
 CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
 
@@ -308,6 +329,8 @@ flat-case:
 # The checks read the ECO partition's netlists, parasitics, layout and
 # patched sources, and the top as it stands with the ECO partition. The
 # bench of the idle-power check is the patched one, whose model rounds.
+# The ECO top keeps the frozen top's placement and has no placement stage of
+# its own, so its spare cells are held against the frozen top's record.
 ECO_CHECK_SOURCES = $(BUILD_DIR)/eco/src
 
 checks-eco:
@@ -316,6 +339,7 @@ checks-eco:
 	  PART_SPEF_DIR=$(SIGNOFF_DIR)/xbf_part_eco/parasitics TOP_SPEF_DIR=$(SIGNOFF_DIR)/xbf_top_eco/parasitics \
 	  CHECK_RTL="$(sort $(wildcard $(ECO_CHECK_SOURCES)/rtl/*.sv))" CHECK_PART_SYNTH=$(BUILD_DIR)/xbf_part_eco/synth.v \
 	  CHECK_PART_DEF=$(BUILD_DIR)/xbf_part_eco/final.def CHECK_TOP_DEF=$(BUILD_DIR)/xbf_top_eco/final.def \
+	  CHECK_TOP_SPARES=$(BUILD_DIR)/xbf_top/spares.txt \
 	  CHECK_PART_LEF=$(BUILD_DIR)/xbf_part_eco/xbf_part.lef \
 	  BENCH_SOURCES="$(ECO_CHECK_SOURCES)/model/xbf_model_pkg.sv $(ECO_CHECK_SOURCES)/tb/xbf_tb.sv" \
 	  BENCH_OPTIONS="-I $(ECO_CHECK_SOURCES)/tb"

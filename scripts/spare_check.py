@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_check.py : top spare and revision cells in the final layout
+# ============================================================================
+import argparse
+import os
+import re
+import sys
+
+import netlist
+
+PREFIX        = "sky130_fd_sc_hd__"
+TIE           = PREFIX + "conb_1"
+FLOPS         = {"dfrtp_2", "dfxtp_2"}
+REVISION      = "revision"
+REVISION_BITS = 8
+PASS_THROUGH  = re.compile(r"__(lpflow_)?(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal|probe|isobufsrc)\w*_\d+$")
+SHOWN         = 12
+
+# kit cells as inputs and outputs
+PINS = {
+    "nand2_2": (("A", "B"), ("Y",)),
+    "nor2_2":  (("A", "B"), ("Y",)),
+    "inv_2":   (("A",), ("Y",)),
+    "a21oi_2": (("A1", "A2", "B1"), ("Y",)),
+    "o21ai_2": (("A1", "A2", "B1"), ("Y",)),
+    "mux2_2":  (("A0", "A1", "S"), ("X",)),
+    "xor2_2":  (("A", "B"), ("X",)),
+    "buf_4":   (("A",), ("X",)),
+    "dfrtp_2": (("CLK", "D", "RESET_B"), ("Q",)),
+    "dfxtp_2": (("CLK", "D"), ("Q",)),
+    "conb_1":  ((), ("HI", "LO")),
+}
+
+
+def fail(text):
+    print(f"spare_check: FAIL: {text}")
+    sys.exit(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def revision_name(bit):
+    return f"u_regs.g_version[{bit}].u_tie.u_cell"
+
+
+# The spare flip-flops are not kept from repair, as a kept flip-flop stops
+# the clock tree builder, so the resizer may change their drive strength.
+def resized(recorded, found):
+    kind = recorded[len(PREFIX):]
+    if not recorded.startswith(PREFIX) or kind not in FLOPS or found == recorded:
+        return False
+    return re.fullmatch(re.escape(PREFIX + kind.rsplit("_", 1)[0]) + r"_\d+", found) is not None
+
+
+# ----------------------------------------------------------------------------
+# inputs
+# ----------------------------------------------------------------------------
+def read_text(path):
+    if not os.path.isfile(path):
+        fail(f"missing input {path}")
+    try:
+        return open(path).read()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"unreadable input {path}: {error}")
+
+
+def read_record(path):
+    cells = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            cluster, name, master = fields[0], plain(fields[1]), fields[2]
+            x_um, y_um = float(fields[3]), float(fields[4])
+        except ValueError:
+            fail(f"unreadable line {number} of {path}: {line.strip()[:80]}")
+        if name in cells:
+            fail(f"{name} recorded twice in {path}")
+        cells[name] = (cluster, master, x_um, y_um)
+    if not cells:
+        fail(f"no cells in {path}")
+    return cells
+
+
+def read_def(path):
+    text  = re.sub(r"^\s*#[^\n]*", "", read_text(path), flags=re.M)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    body  = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    if not units or not body:
+        fail(f"no UNITS or COMPONENTS section in {path}")
+    scale = float(units[1])
+
+    components = {}
+    for entry in body[1].split(";"):
+        tokens = entry.split()
+        if not tokens:
+            continue
+        if tokens[0] != "-" or len(tokens) < 3:
+            fail(f"unreadable component in {path}: {' '.join(tokens)[:80]}")
+        status, location = "UNPLACED", None
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED", "COVER"):
+                try:
+                    if tokens[index + 1] != "(" or tokens[index + 4] != ")":
+                        raise ValueError
+                    location = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale)
+                except (IndexError, ValueError):
+                    fail(f"unreadable location of {tokens[1]} in {path}")
+                status = token
+        components[plain(tokens[1])] = (tokens[2], status, location)
+    if not components:
+        fail(f"no components in {path}")
+    return components
+
+
+class Connections:
+    def __init__(self, module, modules):
+        self.module    = module
+        self.instances = {plain(name): entry for name, entry in module.instances.items()}
+        self.drivers   = {}
+        self.loads     = {}
+        self.touches   = {}
+
+        for net, driver in netlist.drivers(module, modules).items():
+            self.drivers[self.canonical(net)] = driver
+        for port, kind in module.ports.items():
+            for bit in netlist.port_bits(module, port):
+                net = self.canonical(bit)
+                self.touches[net] = self.touches.get(net, 0) + 1
+                if kind == "input":
+                    self.drivers.setdefault(net, ("port", bit))
+                elif kind == "output":
+                    self.loads.setdefault(net, []).append(("port", bit))
+
+        for name, (cell, pins) in self.instances.items():
+            child = modules.get(cell)
+            for pin, nets in pins.items():
+                for net in nets:
+                    net = self.canonical(net)
+                    self.touches[net] = self.touches.get(net, 0) + 1
+                    output = child.ports.get(pin) == "output" if child else pin in netlist.OUTPUTS
+                    if not output:
+                        self.loads.setdefault(net, []).append((name, pin))
+
+    def canonical(self, net):
+        seen = set()
+        while net in self.module.aliases and net not in seen:
+            seen.add(net)
+            net = self.module.aliases[net]
+        return net
+
+    def net_of(self, instance, pin):
+        nets = self.instances[instance][1].get(pin) or []
+        return self.canonical(nets[0]) if nets else None
+
+    def connected(self, instance, pin):
+        """Whether a pin's net reaches anything besides the pin itself."""
+        net = self.net_of(instance, pin)
+        return net is not None and not net.startswith("1'b") and self.touches.get(net, 0) > 1
+
+    def tie_low(self, net):
+        driver = self.drivers.get(net)
+        return driver is not None and driver[0] != "port" and driver[1] == "LO" \
+            and self.instances.get(driver[0], ("",))[0] == TIE
+
+
+# ----------------------------------------------------------------------------
+# checks
+# ----------------------------------------------------------------------------
+def placement_problems(name, master, x_um, y_um, components, max_move_um):
+    """Problems and move of one recorded cell in the final layout."""
+    if name not in components:
+        return [f"{name}: not in the final layout"], None
+    final_master, status, location = components[name]
+    problems = []
+    if final_master != master and not resized(master, final_master):
+        problems.append(f"{name}: master {final_master} in the final layout, {master} recorded")
+    if status not in ("PLACED", "FIXED") or location is None:
+        problems.append(f"{name}: {status} in the final layout")
+        return problems, None
+    move = abs(location[0] - x_um) + abs(location[1] - y_um)
+    if move > max_move_um:
+        problems.append(f"{name}: moved {move:.2f} um from ({x_um:g}, {y_um:g}) to "
+                        f"({location[0]:g}, {location[1]:g}), more than {max_move_um:g} um")
+    return problems, move
+
+
+def spare_problems(name, cluster, master, connections):
+    kind = master[len(PREFIX):] if master.startswith(PREFIX) else master
+    if not name.startswith(f"spare_{cluster}_"):
+        return [f"{name}: named outside cluster {cluster}"]
+    if kind not in PINS:
+        return [f"{name}: {master} is not a kit cell"]
+    if name not in connections.instances:
+        return [f"{name}: missing from the netlist"]
+    cell = connections.instances[name][0]
+    if cell != master and not resized(master, cell):
+        return [f"{name}: {cell} in the netlist, {master} recorded"]
+
+    problems = []
+    inputs, outputs = PINS[kind]
+    for pin in inputs:
+        net = connections.net_of(name, pin)
+        if net is None:
+            problems.append(f"{name}: input {pin} is open")
+        elif pin == "CLK" and kind in FLOPS:
+            if connections.tie_low(net):
+                problems.append(f"{name}: clock pin on tie net {net}")
+            elif net not in connections.drivers:
+                problems.append(f"{name}: clock pin on undriven net {net}")
+        elif net.startswith("1'b"):
+            problems.append(f"{name}: input {pin} on constant {net}, not on a tie cell")
+        elif not connections.tie_low(net):
+            problems.append(f"{name}: input {pin} on net {net}, which no tie cell LO pin drives")
+    if kind != "conb_1":
+        for pin in outputs:
+            if connections.connected(name, pin):
+                problems.append(f"{name}: output {pin} drives net {connections.net_of(name, pin)}")
+    return problems
+
+
+def revision_problems(bit, version, connections):
+    name = revision_name(bit)
+    if name not in connections.instances:
+        return [f"{name}: missing from the netlist"]
+    cell = connections.instances[name][0]
+    if cell != TIE:
+        return [f"{name}: {cell} in the netlist, {TIE} expected"]
+
+    wanted = "HI" if version >> bit & 1 else "LO"
+    net    = connections.net_of(name, wanted)
+    used   = [pin for pin in ("HI", "LO") if connections.connected(name, pin)]
+    if not used and net is not None:
+        return [f"{name}: bit {bit} net {net} drives no load"]
+    if used != [wanted]:
+        return [f"{name}: bit {bit} uses {' and '.join(used) or 'neither pin'}, {wanted} alone expected"]
+
+    loads = [load for load in connections.loads.get(net, []) if load[0] != name]
+    if not loads:
+        return [f"{name}: bit {bit} net {net} drives no load"]
+    problems = []
+    for load, _ in loads:
+        if load == "port":
+            continue
+        cell = connections.instances[load][0]
+        if PASS_THROUGH.search(cell):
+            problems.append(f"{name}: bit {bit} net {net} drives {cell} {load}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
+# main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--record", required=True)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="xbf_top")
+    parser.add_argument("--max-move-um", type=float, default=20.0)
+    parser.add_argument("--version", default="0x01")
+    parser.add_argument("--cluster", action="append", default=[], metavar="NAME=CELLS")
+    args = parser.parse_args()
+
+    expected = {}
+    for item in args.cluster:
+        found = re.fullmatch(r"(\w+)=(\d+)", item)
+        if not found or found[1] == REVISION:
+            fail(f"unreadable cluster {item}, NAME=CELLS expected")
+        expected[found[1]] = int(found[2])
+    if not expected:
+        fail("no clusters given")
+    try:
+        version = int(args.version, 0)
+    except ValueError:
+        fail(f"unreadable version {args.version}")
+    if not 0 <= version < 1 << REVISION_BITS:
+        fail(f"version {args.version} does not fit {REVISION_BITS} bits")
+
+    record     = read_record(args.record)
+    components = read_def(args.layout)
+    if not os.path.isfile(args.netlist):
+        fail(f"missing input {args.netlist}")
+    try:
+        modules = netlist.read([args.netlist])
+    except (ValueError, IndexError, TypeError, UnicodeDecodeError) as error:
+        fail(f"unreadable netlist {args.netlist}: {error}")
+    if args.top not in modules:
+        fail(f"no module {args.top} in {args.netlist}")
+    if not modules[args.top].instances:
+        fail(f"no instances in {args.top} of {args.netlist}")
+    connections = Connections(modules[args.top], modules)
+
+    # cells of each group
+    groups = {cluster: [] for cluster in expected}
+    for name, (cluster, master, x_um, y_um) in sorted(record.items()):
+        groups.setdefault(cluster, []).append((name, master, x_um, y_um))
+    groups.setdefault(REVISION, [])
+    order = [cluster for cluster in groups if cluster != REVISION] + [REVISION]
+
+    failures = {}
+    width    = max(len(cluster) for cluster in order)
+    for cluster in order:
+        cells    = groups[cluster]
+        problems = []
+        moves    = []
+        changed  = sum(resized(master, components.get(name, (master,))[0]) for name, master, _, _ in cells)
+
+        # placement
+        for name, master, x_um, y_um in cells:
+            found, move = placement_problems(name, master, x_um, y_um, components, args.max_move_um)
+            problems += found
+            if move is not None:
+                moves.append(move)
+
+        # count and connections
+        if cluster == REVISION:
+            wanted = REVISION_BITS
+            names  = {cell[0] for cell in cells}
+            for name in sorted(names - {revision_name(bit) for bit in range(REVISION_BITS)}):
+                problems.append(f"{name}: recorded as a revision cell")
+            for bit in range(REVISION_BITS):
+                if revision_name(bit) not in names:
+                    problems.append(f"{revision_name(bit)}: not recorded")
+                problems += revision_problems(bit, version, connections)
+            for name, master, _, _ in cells:
+                if master != TIE:
+                    problems.append(f"{name}: {master} recorded, {TIE} expected")
+        else:
+            wanted = expected.get(cluster)
+            if wanted is None:
+                problems.append(f"cluster {cluster} is not expected")
+            for name, master, _, _ in cells:
+                problems += spare_problems(name, cluster, master, connections)
+        if wanted is not None and len(cells) != wanted:
+            problems.append(f"{len(cells)} cells recorded, {wanted} expected")
+
+        largest = f"{max(moves):6.2f} um" if moves else "     - um"
+        extra   = f", version 0x{version:02x}" if cluster == REVISION else ""
+        extra  += f", {changed} flip-flops resized" if changed else ""
+        verdict = f"{len(problems)} problems" if problems else "pass"
+        print(f"spare_check: {cluster:<{width}} {len(cells):4} of {wanted if wanted is not None else '-':>4} cells, "
+              f"largest move {largest}{extra}, {verdict}")
+        for problem in problems[:SHOWN]:
+            print(f"    {problem}")
+        if len(problems) > SHOWN:
+            print(f"    and {len(problems) - SHOWN} more")
+        if problems:
+            failures[cluster] = len(problems)
+
+    if failures:
+        fail(f"{sum(failures.values())} problems in {len(failures)} of {len(order)} groups ({' '.join(failures)})")
+    spares = sum(len(groups[cluster]) for cluster in order if cluster != REVISION)
+    print(f"spare_check: PASS: {spares} spare cells in {len(order) - 1} clusters and {REVISION_BITS} revision cells "
+          f"for 0x{version:02x}, each moved at most {args.max_move_um:g} um")
+
+
+if __name__ == "__main__":
+    main()
