@@ -335,20 +335,37 @@ clean-part:
 # ----------------------------------------------------------------------------
 # The frozen database is built and signed off first, partition before top,
 # because the top's level check reads the partition's passing run. The ECO
-# databases follow from the frozen ones. The project's own checks follow the
-# sign-off runs of each database, whose final netlists and parasitics they
-# read, and the hand-off views of both databases come last.
+# databases follow from the frozen ones. Each of the four sign-off runs here
+# is a release run, which adds the release bars to every check. The project's
+# own checks follow the sign-off runs of each database, whose final netlists
+# and parasitics they read, and the hand-off views of both databases come
+# last.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
+SIGNOFF_BARS     = --release
 
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/xbf_part_eco $(BUILD_DIR)/xbf_top_eco $(BUILD_DIR)/eco \
 	  $(BUILD_DIR)/kit $(BUILD_DIR)/signoff $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/handoff
-	scripts/run_steps.sh part-signoff top-signoff-run part-eco-signoff top-eco-signoff-run checks checks-eco handoff
+	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release checks checks-eco handoff
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
 
-.PHONY: signoff top-signoff-run
+# release runs of the four configurations
+part-release: $(PART_DIR)/final.checked part-timing part-gds part-views
+	$(SIGNOFF) run signoff/xbf_part.toml $(SIGNOFF_BARS) --out $(PART_SIGNOFF_OUT) -j 8
+
+top-release: top-signoff
+	$(SIGNOFF) run signoff/xbf_top.toml $(SIGNOFF_BARS) --out $(TOP_SIGNOFF_OUT) -j 8
+
+part-eco-release: part-eco-views $(PART_ECO_DIR)/final.gds signoff/xbf_part_eco.frozen.toml
+	$(SIGNOFF) run signoff/xbf_part_eco.toml -D build=$(BUILD_DIR) -D frozen=$(FROZEN_PART_DIR) \
+	  $(SIGNOFF_BARS) --out $(PART_ECO_SIGNOFF_OUT) -j 8
+
+top-eco-release: top-eco-signoff
+	$(SIGNOFF) run signoff/xbf_top_eco.toml $(SIGNOFF_BARS) --out $(TOP_ECO_SIGNOFF_OUT) -j 8
+
+.PHONY: signoff top-signoff-run part-release top-release part-eco-release top-eco-release
 
 # ----------------------------------------------------------------------------
 # hand-off views
