@@ -119,6 +119,10 @@ proc repair_round {round chain remove} {
     odb::dbNet_destroy $output
   }
 
+  foreach {pin x y} $::detours {
+    insert_buffer -buffer_cell $::detour_buffer_cell -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name detour -net_name detour
+  }
   repair_design -slew_margin $::post_route_slew_margin -cap_margin $::route_cap_margin
 
   set locked {}
@@ -167,11 +171,78 @@ proc repair_round {round chain remove} {
     -verbose              1
 }
 
+# ----------------------------------------------------------------------------
+# detours round the SRAMs
+# ----------------------------------------------------------------------------
+# Load pins over their slew limit whose driver lies across a macro, with the
+# place of the buffer that splits the detour, in microns.
+proc macro_detours {} {
+  set block  [ord::get_db_block]
+  set margin [dbu $::detour_halo]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+
+  set report $::results/$::stage.slew.rpt
+  report_check_types -max_slew -violators -digits 3 > $report
+  set detours {}
+  set seen [dict create]
+  foreach line [split [read [set file [open $report]]] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] || [dict exists $seen $pin]} {
+      continue
+    }
+    dict set seen $pin 1
+    set load [$block findITerm $pin]
+    if {$load eq "NULL" || ![$load isInputSignal]} {
+      continue
+    }
+    set driver [net_driver [$load getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [instance_center [$driver getInst]] driver_x driver_y
+    lassign [instance_center [$load getInst]] load_x load_y
+    foreach box $macros {
+      set across [expr {min($driver_x, $load_x) < [$box xMin] && max($driver_x, $load_x) > [$box xMax]}]
+      set beside [expr {max($driver_y, $load_y) > [$box yMin] && min($driver_y, $load_y) < [$box yMax]}]
+      if {!($across && $beside)} {
+        continue
+      }
+      set low  [expr {[$box yMin] - $margin}]
+      set high [expr {[$box yMax] + $margin}]
+      set y    [expr {abs($driver_y - $low) + abs($load_y - $low) <= abs($driver_y - $high) + abs($load_y - $high) ? $low : $high}]
+      lappend detours $pin [um [expr {($driver_x + $load_x) / 2}]] [um $y]
+      break
+    }
+  }
+  close $file
+  return $detours
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Each round's new routes can detour round another crowded spot, so the
 # rounds go on while pins stay over their limit.
 set violations [sta::max_slew_violation_count]
 puts "slew: $violations pins over their limit before the repair"
 for {set round 1} {$round <= $post_route_rounds && ($round == 1 || $violations > 0)} {incr round} {
+  set detours [macro_detours]
+  puts "slew: round $round, [expr {[llength $detours] / 3}] buffers beside macros"
   repair_round $round $chain [expr {$round == 1 ? $remove : 0}]
   extracted_offsets "round $round"
   set violations [sta::max_slew_violation_count]

@@ -34,6 +34,13 @@ set route_cap_margin    10
 set post_route_slew_margin 10
 set post_route_rounds       4
 
+# A net whose pins lie on either side of an SRAM is routed round it, where
+# repair sees a straight wire over the macro and places no buffer. Such a net
+# that still breaks its slew limit takes a buffer beside the macro's nearer
+# end, 10 um off its edge.
+set detour_buffer_cell  sky130_fd_sc_hd__buf_8
+set detour_halo         10.0
+
 # ----------------------------------------------------------------------------
 # antennas
 # ----------------------------------------------------------------------------

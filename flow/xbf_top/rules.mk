@@ -53,8 +53,17 @@ $(eval $(call layout_stage,xbf_top,7_clock,$(TOP_DIR)/6_detail.odb,flow/xbf_top/
 $(eval $(call layout_stage,xbf_top,8_global,$(TOP_DIR)/7_clock.odb,flow/xbf_top/global.tcl,$(TOP_LATE) $(TOP_ROUTE)))
 $(eval $(call layout_stage,xbf_top,9_route,$(TOP_DIR)/8_global.odb,flow/common/route.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
 $(eval $(call layout_stage,xbf_top,10_repair,$(TOP_DIR)/9_route.odb,flow/xbf_top/repair.tcl,$(TOP_LATE) $(TOP_ROUTE)))
-$(eval $(call layout_stage,xbf_top,11_fill,$(TOP_DIR)/10_repair.odb,flow/common/fill.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
-$(eval $(call layout_stage,xbf_top,final,$(TOP_DIR)/11_fill.odb,flow/common/finish.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
+$(eval $(call layout_stage,xbf_top,11_holes,$(TOP_DIR)/10_repair.odb,flow/xbf_top/holes.tcl,$(TOP_DIR)/10_repair.holes $(TOP_VIEWS)))
+$(eval $(call layout_stage,xbf_top,12_fill,$(TOP_DIR)/11_holes.odb,flow/common/fill.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
+$(eval $(call layout_stage,xbf_top,final,$(TOP_DIR)/12_fill.odb,flow/common/finish.tcl,$(TOP_VIEWS) $(TOP_ROUTE)))
+$(TOP_DIR)/11_holes.odb: export HOLES = $(TOP_DIR)/10_repair.holes
+
+# holes in the routed metal that the deck's hole area rules would flag
+$(TOP_DIR)/10_repair.holes: $(TOP_DIR)/10_repair.def flow/xbf_top/holes.py $(PLATFORM_DIR)/sky130hd.lyt $(TOP_MACRO_LEFS)
+	$(KLAYOUT) -zz -r flow/xbf_top/holes.py -rd def_file=$< -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd top=xbf_top -rd out=$@.tmp > $@.log 2>&1 || (tail -20 $@.log; false)
+	@grep '^holes:' $@.log
+	@mv $@.tmp $@
 $(eval $(call stage_checks,xbf_top,6_detail,))
 
 # utilization and a trial route of the placed top
@@ -131,7 +140,7 @@ doc/pictures/xbf_top.png: $(TOP_DIR)/final.gds flow/xbf_top/picture.py
 	  -rd out=$@ > $(TOP_DIR)/picture.log 2>&1 || (tail -20 $(TOP_DIR)/picture.log; false)
 
 .PHONY: top-synth top-floorplan top-grid top-pins top-place top-resize top-detail top-checks top-report top-pictures clean-top
-.PHONY: top-clock top-global top-route top-repair top-fill top-final top-final-check top-timing top-gds top-picture top-signoff
+.PHONY: top-clock top-global top-route top-repair top-holes top-fill top-final top-final-check top-timing top-gds top-picture top-signoff
 top-synth:       $(TOP_DIR)/synth.v
 top-floorplan:   $(TOP_DIR)/1_floorplan.odb
 top-grid:        $(TOP_DIR)/2_grid.odb
@@ -146,7 +155,8 @@ top-clock:       $(TOP_DIR)/7_clock.odb
 top-global:      $(TOP_DIR)/8_global.odb
 top-route:       $(TOP_DIR)/9_route.odb
 top-repair:     $(TOP_DIR)/10_repair.odb
-top-fill:        $(TOP_DIR)/11_fill.odb
+top-holes:       $(TOP_DIR)/11_holes.odb
+top-fill:        $(TOP_DIR)/12_fill.odb
 top-final:       $(TOP_DIR)/final.odb
 top-final-check: $(TOP_DIR)/final.checked
 top-timing:      $(TOP_CORNERS:%=$(TOP_DIR)/final.timing.%.rpt)
