@@ -306,3 +306,140 @@ The cases below were worked through the ECO plan without a fault.
      - Synthesis of each stage alone gives 259 and 109 cells, 1,831 and
        1,111 um2, paths of 6.43 and 3.26 ns and a worst slack of 3.02 ns with
        wires, as stated.
+
+The review of the release 1.1 plan (Specification 7.1, 8.6 and 8.7 and
+Interface specification 6.2, with the drafted placement step) was made before
+the layout work, against the flow, the constraints, the own checks and the
+sign-off configurations. It gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 24
+     - Sign-off's structure check accepts no latch that an allowed-latch
+       entry does not name, and neither top configuration named the planned
+       lockup latches.
+     - serious
+     - The top and top ECO configurations list ``scan_lockup_*`` as allowed
+       latches with their reason. The partition configurations stay as they
+       are (Specification 7.1).
+     - structure check of both tops (run 015)
+   * - 25
+     - Spare flip-flops with their clock pins tied low are registers without
+       a clock, which sign-off's constrained check fails.
+     - serious
+     - Each spare flip-flop takes the clock port net of the unit it stands
+       beside (``axi_clk`` for the regs cluster, ``clk`` for the rest) and
+       becomes a sink of its tree (Specification 8.6).
+     - constrained check of both tops (run 015)
+   * - 26
+     - The top's chain-tail rule never acted. The pattern for a
+       synchronizer's first stage lost its escapes when read as a list and
+       matched no stage name, and the drafted stitching did not refuse a
+       first stage ahead of a lockup latch.
+     - minor
+     - The pattern is kept as a list element, names are compared without
+       the database's escapes, every segment (chain end or segment before a
+       latch) ends on a flip-flop that may end it, and the stage stops if a
+       first stage launches into a latch. The placement log lists the three
+       first stages it found. The partition's own stitching has the same
+       pattern form and stays as released; its chains were checked by the
+       crossings check of its sign-off, which found no chain ending on a
+       first stage.
+     - placement log and crossings check (run 015)
+   * - 27
+     - The scan check with the register clock 2 ns early was never seen to
+       fail, since the only failing case crossed from ``clk`` to ``axi_clk``.
+     - minor
+     - A second case crosses from ``axi_clk`` to ``clk`` without a latch and
+       fails at -2.0 ns. Specification 12.2 gives both offset runs.
+     - ``check-cases``
+   * - 28
+     - The mean of the register block's flip-flops could fall on the weight
+       store, so the regs cluster and the revision cells would be set on the
+       SRAM and scattered by legalization.
+     - minor
+     - Each cluster takes the free window nearest its unit's flip-flops,
+       clear of the macros by 10 um and of the channel mouths, and the
+       revision row that nearest the ``s_axi_rdata[7:0]`` flip-flops. An own
+       check fails a cell moved more than 20 um from where the step put it.
+     - spare check (run 015)
+   * - 29
+     - The post-route repair stage legalized its buffers without the tie
+       cells' padding against npc.2, with three times as many tie cells at
+       the top.
+     - minor
+     - The repair stage sets the same padding.
+     - sign-off decks (run 015)
+   * - 30
+     - Nothing failed if spare or revision cells were lost, moved or left
+       without their ties.
+     - minor
+     - The placement stage stops unless it finds eight revision cells. An own
+       check of the final layout counts each cluster, bounds each move,
+       finds every spare input tied and every output open, and finds each
+       revision bit driven from the pin of 0x01 straight into the read logic.
+       It fails on a case with an open input, a bit on the wrong pin and a
+       moved cell.
+     - spare check, ``check-cases``
+   * - 31
+     - The claim that a revision bit is changed in the masks over its cell
+       alone is not secured, since nothing keeps met1 over the cell free of
+       other nets or makes the bit net leave on met1.
+     - minor
+     - Specification 8.7 now says only that the change needs no base layer,
+       and that it may touch via and met2 or move another net. No trial
+       change was made on the routed database.
+     - none
+   * - 32
+     - The partitions' sign-off records the top's RTL among its inputs, so
+       the release 1.0 partition runs do not serve the top's level check on
+       the new RTL, although the partition layout stays the same.
+     - minor
+     - Both partitions are signed off again on the new sources by
+       ``make signoff``, and an own check compares their files with those of
+       release 1.0.
+     - partition runs and partition file check (run 015)
+
+The cases below were worked through the release 1.1 plan without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Shift timing at the crossing
+     - A timing case of a ``clk`` scan flip-flop, a ``dlxtn_1`` on its clock
+       and an ``axi_clk`` scan flip-flop at the fast corner gives 25.27 ns of
+       hold and 24.70 ns of setup at the capturing scan input, as
+       Specification 7.1 states. The path into the latch is a same-edge hold
+       path of one clock, timed in both modes.
+   * - Latch in ``func``
+     - The latch's only load is a scan input, which ``scan_en`` = 0
+       deselects, and its paths keep 6.52 ns of hold and 5.95 ns of setup.
+   * - Clock gates ahead of the launching flip-flop
+     - Every gate takes ``scan_en`` on its test enable, so in ``shift`` the
+       latch enable runs with its launching flip-flop.
+   * - One change of clock in all
+     - The top holds 203 ``axi_clk`` scan flip-flops of 4,090, and balanced
+       chains hold 1,022 or 1,023, so no chain can hold ``axi_clk``
+       flip-flops alone and one change is the least.
+   * - Tie cells through synthesis and repair
+     - The wrapper keeps its eight ``conb_1`` cells through synthesis, each
+       bit entering the read logic from the HI or LO pin. Tie cells under
+       dont_touch kept their loads through repair in the partition.
+   * - Equivalence, models and mutants
+     - Sign-off's equivalence and RTL checks compare with ``scan_en`` = 0,
+       so the latch and the spares stay out of the proof. The testbench reads
+       ID as 0x1808_1201, so a mutant of the wrapper changes a checked value.
+   * - Counts and area
+     - The two mixes come to 35 spares and 5 ties and to 21 spares and 3
+       ties, 240 cells in all, about 1% of the top's 24,091 placed cells in
+       release 1.0.

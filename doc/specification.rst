@@ -668,7 +668,10 @@ register therefore has 25 ns of hold less the path delays, and the link works
 for any offset between the two clock ports well inside a half cycle. Release
 1.0 had no lockup latch, and its chains changed domain wherever the register
 block's flip-flops lay on their route. The run table gives the changes, the
-latches and the shift-mode hold at each crossing, before and after.
+latches and the shift-mode hold at each crossing, before and after. The
+latches are named ``scan_lockup_<chain>_<index>`` and are listed as allowed
+latches in the top's sign-off configurations. Neither a chain nor the segment
+before a latch ends on a synchronizer's first stage.
 
 In ``shift`` both clocks run at 20 MHz from one source, ``test_mode`` bypasses the
 reset synchronizers and the partitions' reset registers, and each clock gate is
@@ -971,14 +974,19 @@ Cell                        Cluster 40  Cluster 24
 ==========================  ==========  ==========
 
 The clusters are placed by a scripted step after the first global placement
-and the scan stitching. Each is a block of rows of eight cells, 8 um apart,
-centred on the mean location of its unit's placed cells, and the legalizer
-moves them into free sites. Every input is tied low to its row's tie cell,
-clock and reset pins of the flip-flops included. The spare flip-flops are
-therefore no scan cells, stand in no chain and are no sinks of the clock tree.
-A change that uses one moves its ``CLK`` pin onto a nearby leaf of the tree.
+and the scan stitching. Each is a block of rows of eight cells, 8 um apart, in
+the free window nearest the mean location of its unit's flip-flops, clear of
+the macros by 10 um and of the channel mouths, and the legalizer then moves
+them into free sites. Every input is tied low to its row's tie cell, reset
+pins included, but the clock pins of the spare flip-flops, which take the
+unit's clock port net (``axi_clk`` for the regs cluster, ``clk`` for the
+rest) and become sinks of its tree, because sign-off times no register
+without a clock. The spare flip-flops are no scan cells and stand in no chain.
 Spares other than flip-flops are kept from repair and resizing. The flip-flops
-are left free, because a kept flip-flop stops the tree builder.
+are left free, because a kept flip-flop stops the tree builder, so repair
+may resize them. The step
+records where it placed each cell, and an own check holds the final layout to
+that record (section 12.2).
 
 8.7 Revision cells
 ------------------
@@ -992,11 +1000,14 @@ keeps them from repair, so each bit net runs from one tie pin straight to the
 read logic. The cells are ``u_regs.g_version[0].u_tie.u_cell`` to
 ``u_regs.g_version[7].u_tie.u_cell``.
 
-The eight cells are placed as one row of cells 4 um apart, beside the regs
-spare cluster, by the same scripted step. A metal-only change sets a bit by
-moving its net from one tie pin of the cell to the other, which touches the
-local interconnect, contact and met1 masks over the cell only. The register
-map, the reference model and the testbench keep the value 0x01.
+The eight cells are placed as one row of cells 4 um apart, in the free
+window nearest the register block's ``s_axi_rdata[7:0]`` flip-flops, which
+their bits feed, by the same scripted step. A metal-only change sets a bit by
+moving its net from one tie pin of the cell to the other. It needs no base
+layer. Where the router reached the pin from above, or another net crosses
+the cell on met1, the change also touches the via and met2 masks or moves
+that net. The register map, the reference model and the testbench keep the
+value 0x01.
 
 9. Budgets
 ==========
@@ -1610,7 +1621,9 @@ They are listed below.
    * - scan shift simulation
      - Shifts a pattern through each of the 20 chains of the routed netlists
        in ``shift`` and checks it at the chain's output after the chain's
-       length.
+       length. The top runs three times, with ``axi_clk`` in phase with
+       ``clk`` and with every ``axi_clk`` edge moved 2.0 ns late and 2.0 ns
+       early.
      -
    * - four-state reset run
      - The simulator in four states from an unknown start. After both resets
@@ -1638,6 +1651,17 @@ They are listed below.
        scan targets (partition utilization, empty channels, pin sides and
        spacing, macro orientation, chain count, routing layers).
      - 4
+   * - spare and revision cells
+     - Finds every spare of section 8.6 in the final layout, no more than
+       20 um from where the placement step put it, with its inputs tied and
+       its outputs open, and each revision cell of section 8.7 driving its
+       bit from the pin that gives the version in this release.
+     -
+   * - partition files
+     - Compares the frozen and ECO partitions' netlists, DEF, GDS (without
+       its dates), abstracts, timing views and parasitics with the digests
+       of release 1.0.
+     -
 
 A check that cannot run, or that meets a line it cannot read, fails.
 
