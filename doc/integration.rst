@@ -509,7 +509,7 @@ is that of the partition's workload run.
 ----------
 
 Scan is full, with muxed scan flip-flops, and has 20 chains. Their lengths,
-traced through the final netlists of run 011, are listed below.
+traced through the final netlists of run 015, are listed below.
 
 =============  =============  =============================  ========================
 Chains         Level          Ports                          Flip-flops a chain
@@ -523,6 +523,17 @@ Chains         Level          Ports                          Flip-flops a chain
 A chain's output repeats its input after the chain's length in shift cycles,
 without inversion. At 20 MHz the longest chain takes 1,023 x 50 ns =
 51.15 us to load.
+
+Top chain 1 holds 820 ``clk`` flip-flops followed by the 203 ``axi_clk``
+flip-flops (the register block and its reset synchronizer), and the other
+chains hold ``clk`` flip-flops only. The one change of clock has a lockup
+latch, ``scan_lockup_1_0`` (``sky130_fd_sc_hd__dlxtn_1``), enabled by the
+clock of the last ``clk`` flip-flop. The shift-mode hold at the crossing is
+25.29 ns at the fast corner and 26.09 ns at the slow one (run 015), so the
+chains work with the two clock ports anywhere within a few nanoseconds of
+each other. The chip still feeds both from one source in ``shift``. Release
+1.0 had 86 changes of clock in chains 1 and 2, without latches, with a worst
+hold of 0.067 ns.
 
 7.2 Modes
 ---------
@@ -542,6 +553,44 @@ In ``shift`` every clock gate is open through its test enable, and
 partitions' reset registers to the reset pins. The chip must hold ``rst_n``
 and ``axi_rst_n`` high while the chains shift. The scan ports have 20.0 ns
 each way of the 50 ns shift cycle (section 5.1).
+
+7.3 Spare cells
+---------------
+
+The top holds 240 spare cells in eight clusters for a metal-only change, and
+each partition 58 beside its beam output stage. The top's clusters, placed by
+run 015, are listed below with the lower left corner of each block before
+legalization.
+
+==========  ========================  =====  ======================
+Cluster     Beside                    Cells  Corner (um)
+==========  ========================  =====  ======================
+regs        register block            40     1,075.5, 1,384.5
+weights     weight updater and store  40     1,457.7, 1,112.5
+merger      beam merger               40     2,061.5, 794.2
+dump        dump unit                 24     1,615.1, 957.4
+slice0      distributor slice 0       24     1,087.3, 1,022.7
+slice1      distributor slice 1       24     1,090.5, 897.6
+slice2      distributor slice 2       24     1,292.5, 903.0
+slice3      distributor slice 3       24     1,189.2, 897.6
+==========  ========================  =====  ======================
+
+A cluster holds 2-input NAND and NOR gates, inverters, AOI and OAI gates,
+multiplexers, XOR gates, buffers, flip-flops with and without reset, and one
+tie cell a row. Spare inputs are tied low, and spare outputs are open. The
+spare flip-flops are clocked by ``axi_clk`` (regs) or ``clk`` (the rest) and
+are no scan cells. Their instances are named ``spare_<cluster>_*``, and
+``build/xbf_top/spares.txt`` lists every one with its master.
+
+7.4 Revision cells
+------------------
+
+The version field of the ID register (bits 7:0, 0x01) comes from eight tie
+cells, ``u_regs.g_version[0].u_tie.u_cell`` to
+``u_regs.g_version[7].u_tie.u_cell``, placed in one row from (1,131.2,
+1,232.2) um, 4 um apart, beside the register block's read data registers. Bit
+0 is taken from the HI pin and bits 7 to 1 from the LO pin. A metal-only
+change sets a bit by moving its net to the other pin of the same cell.
 
 8. ECO database
 ===============

@@ -44,19 +44,19 @@ xbf_top,bench_cycles,20393
 xbf_top,bench_idle_end_ns,249331
 xbf_top,bench_idle_start_ns,224331
 xbf_top,bench_mvectors_per_s,160
-xbf_top,cell_area_um2,279607
+xbf_top,cell_area_um2,279666
 xbf_top,core_area_um2,3.01434e+06
 xbf_top,die_area_um2,5.16258e+06
 xbf_top,excepted_endpoints,3162
 xbf_top,exceptions,8
-xbf_top,hold_slack_ns,0.089291
+xbf_top,hold_slack_ns,0.086746
 xbf_top,max_delays_ns,10
 xbf_top,period_ns,12.5
-xbf_top,power_mw,92.4023
-xbf_top,setup_slack_ns,1.49709
-xbf_top,synth_cells,13969
-xbf_top,timed_endpoints,21024
-xbf_top,wire_length_um,2.08714e+06
+xbf_top,power_mw,92.8614
+xbf_top,setup_slack_ns,0.488002
+xbf_top,synth_cells,13785
+xbf_top,timed_endpoints,21006
+xbf_top,wire_length_um,2.11866e+06
 xbf_top_eco,bench_beam_latency_cycles,6
 xbf_top_eco,bench_busy_end_ns,372569
 xbf_top_eco,bench_busy_start_ns,276569
@@ -64,16 +64,16 @@ xbf_top_eco,bench_cycles,38557
 xbf_top_eco,bench_idle_end_ns,476381
 xbf_top_eco,bench_idle_start_ns,451381
 xbf_top_eco,bench_mvectors_per_s,160
-xbf_top_eco,cell_area_um2,279607
+xbf_top_eco,cell_area_um2,279666
 xbf_top_eco,core_area_um2,3.01434e+06
 xbf_top_eco,die_area_um2,5.16258e+06
 xbf_top_eco,excepted_endpoints,3162
 xbf_top_eco,exceptions,8
-xbf_top_eco,hold_slack_ns,0.089291
+xbf_top_eco,hold_slack_ns,0.086746
 xbf_top_eco,max_delays_ns,10
 xbf_top_eco,period_ns,12.5
-xbf_top_eco,power_mw,89.9305
-xbf_top_eco,setup_slack_ns,1.49709
-xbf_top_eco,synth_cells,13969
-xbf_top_eco,timed_endpoints,21024
-xbf_top_eco,wire_length_um,2.08714e+06
+xbf_top_eco,power_mw,90.3766
+xbf_top_eco,setup_slack_ns,0.488002
+xbf_top_eco,synth_cells,13785
+xbf_top_eco,timed_endpoints,21006
+xbf_top_eco,wire_length_um,2.11866e+06
