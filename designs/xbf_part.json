@@ -33,7 +33,7 @@
       "rtl/xbf_dump.sv",
       "rtl/xbf_fifo.sv",
       "rtl/xbf_merger.sv",
-      "rtl/xbf_metal_tie.sv",
+      "tb/models/xbf_metal_tie.sv",
       "rtl/xbf_regs.sv",
       "rtl/xbf_reset.sv",
       "rtl/xbf_reset_sync.sv",

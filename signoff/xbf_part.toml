@@ -112,6 +112,7 @@ files    = ["rtl/xbf_bank.sv",
             "rtl/xbf_dump.sv",
             "rtl/xbf_fifo.sv",
             "rtl/xbf_merger.sv",
+            "tb/models/xbf_metal_tie.sv",
             "rtl/xbf_regs.sv",
             "rtl/xbf_reset.sv",
             "rtl/xbf_reset_sync.sv",

@@ -108,6 +108,7 @@ files    = ["build/eco/src/rtl/xbf_bank.sv",
             "build/eco/src/rtl/xbf_dump.sv",
             "build/eco/src/rtl/xbf_fifo.sv",
             "build/eco/src/rtl/xbf_merger.sv",
+            "build/eco/src/tb/models/xbf_metal_tie.sv",
             "build/eco/src/rtl/xbf_regs.sv",
             "build/eco/src/rtl/xbf_reset.sv",
             "build/eco/src/rtl/xbf_reset_sync.sv",
