@@ -1693,10 +1693,11 @@ ECO            one configuration for the ECO partition and one for the top built
 
 The partition runs whole first, then the top, which needs the partition's pass
 on the same GDS and RTL. ``make signoff`` rebuilds every level from a clean
-checkout to GDS, the ECO included, runs the sign-off command on each and runs
-the project's own checks. The design is signed off when one such run gives
-SIGNOFF PASS at every level and the own checks pass. Until then each miss
-stands on the pending list with its figure. The timing checks in both modes at
+checkout to GDS, the ECO included, runs the sign-off command on each as a
+release run, with the release bars, and runs the project's own checks. A
+release is declared only when one such run gives SIGNOFF PASS with the bars at
+every level and every own check passes. Until then each miss stands on the
+pending list with its figure. The timing checks in both modes at
 the slow and fast corners cover items 6, 14 and 17 of the design review record,
 and the macro, grid and IR checks of the top cover item 5.
 

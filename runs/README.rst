@@ -59,4 +59,11 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 013    all four   make signoff from a   +0.879    0.000     +0.089    0           0        as runs 011 and 012
                   clean checkout of                                               (decks)
                   28e7102, passed
+014    all four   release bars on the   +0.879    0.000     +0.089    0           0        as run 013
+                  1.0 databases,                                                  (decks)
+                  passed
+015    top        GDS with lockup       +0.488    0.000     +0.087    0           0        die 5.16 mm2, cells 0.280 mm2,
+                  latch, spares and                                               (decks)  240 spares
+                  revision cells, both
+                  tops passed
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
