@@ -66,4 +66,9 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   latch, spares and                                               (decks)  240 spares
                   revision cells, both
                   tops passed
+016    all four   make signoff with     +0.488    0.000     +0.087    0           0        as runs 011, 012 and 015
+                  the release bars                                                (decks)
+                  from a clean
+                  checkout of 5e3b18b,
+                  passed
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
