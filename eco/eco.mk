@@ -10,7 +10,7 @@
 # whenever a patch, an added file or a frozen source changes.
 ECO_SRC       = $(BUILD_DIR)/eco/src
 ECO_BUILD    ?= $(BUILD_DIR)/eco
-ECO_PATCHES   = $(sort $(shell find eco -name '*.patch'))
+ECO_PATCHES   = $(sort $(shell find eco -name '*.patch' -not -path 'eco/metal/*'))
 ECO_ADDED     = $(sort $(wildcard eco/tb/*.sv eco/tb/*.svh))
 ECO_FROZEN    = $(sort $(shell find rtl model tb -type f))
 
@@ -106,3 +106,8 @@ eco-test-checks: $(ECO_BUILD)/unit_frozen/sim $(ECO_BUILD)/bench_frozen/sim
 	@echo "eco checks: the unit test and the rounding run fail on the frozen output stage"
 
 .PHONY: eco-run eco-test-checks
+
+# ----------------------------------------------------------------------------
+# metal change on top of the ECO
+# ----------------------------------------------------------------------------
+include eco/metal/metal.mk
