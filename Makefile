@@ -270,6 +270,8 @@ part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layou
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
 -include eco/eco.mk
+-include flow/xbf_top_metal/rules.mk
+-include flow/xbf_top_metal/equiv.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -305,9 +307,10 @@ top-early: $(TOP_DIR)/synth.v part-views
 # groups of both ECO levels.
 ECO_SOURCE_GROUPS ?= lock,design,bench
 
-ci-source-eco: eco-unit eco-test-checks
+ci-source-eco: eco-unit eco-test-checks eco-metal-unit eco-metal-test-checks
 	$(SIGNOFF) run signoff/xbf_part_eco.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_eco
 	$(SIGNOFF) run signoff/xbf_top_eco.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_eco
+	$(SIGNOFF) run signoff/xbf_top_metal.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_metal
 
 .PHONY: ci-source-part ci-source-top ci-source-eco top-early
 
@@ -335,18 +338,21 @@ clean-part:
 # ----------------------------------------------------------------------------
 # The frozen database is built and signed off first, partition before top,
 # because the top's level check reads the partition's passing run. The ECO
-# databases follow from the frozen ones. Each of the four sign-off runs here
-# is a release run, which adds the release bars to every check. The project's
-# own checks follow the sign-off runs of each database, whose final netlists
-# and parasitics they read, and the hand-off views of both databases come
-# last.
+# databases follow from the frozen ones, and the metal change from the ECO
+# top. Each of the five sign-off runs here is a release run, which adds the
+# release bars to every check. The project's own checks follow the sign-off
+# runs of each database, whose final netlists and parasitics they read, then
+# the metal change's function checks, and the hand-off views of all three
+# databases come last.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
 SIGNOFF_BARS     = --release
 
 signoff:
-	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/xbf_part_eco $(BUILD_DIR)/xbf_top_eco $(BUILD_DIR)/eco \
-	  $(BUILD_DIR)/kit $(BUILD_DIR)/signoff $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/handoff
-	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release checks checks-eco handoff
+	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/xbf_part_eco $(BUILD_DIR)/xbf_top_eco $(BUILD_DIR)/xbf_top_metal \
+	  $(BUILD_DIR)/eco $(BUILD_DIR)/kit $(BUILD_DIR)/signoff $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco \
+	  $(BUILD_DIR)/checks-metal $(BUILD_DIR)/handoff
+	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release top-metal-release \
+	  checks checks-eco checks-metal metal-function handoff
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
@@ -365,7 +371,10 @@ part-eco-release: part-eco-views $(PART_ECO_DIR)/final.gds signoff/xbf_part_eco.
 top-eco-release: top-eco-signoff
 	$(SIGNOFF) run signoff/xbf_top_eco.toml $(SIGNOFF_BARS) --out $(TOP_ECO_SIGNOFF_OUT) -j 8
 
-.PHONY: signoff top-signoff-run part-release top-release part-eco-release top-eco-release
+# the metal change's tests on its RTL and netlists and its equivalence
+metal-function: eco-metal-unit eco-metal-test-checks eco-metal-netlist-runs top-metal-equiv top-metal-equiv-case
+
+.PHONY: signoff top-signoff-run part-release top-release part-eco-release top-eco-release metal-function
 
 # ----------------------------------------------------------------------------
 # hand-off views
@@ -427,14 +436,22 @@ handoff-$(1): $$(HANDOFF_FILES.$(1)) $(HANDOFF_DIR)/$(1)/xbf_top_flat.v
 	@find $(HANDOFF_DIR)/$(1) -type f ! -name '*.log' | sort
 endef
 
-$(eval $(call handoff_set,frozen,$(PART_DIR),$(TOP_DIR)))
-$(eval $(call handoff_set,eco,$(PART_ECO_DIR),$(TOP_ECO_DIR)))
+# The metal change reads the ECO top's copy of the partition's abstract.
+METAL_DIR ?= $(BUILD_DIR)/xbf_top_metal
 
-# Every file of a level is a copy of its one prerequisite.
-$(HANDOFF_FILES.frozen) $(HANDOFF_FILES.eco):
+$(METAL_DIR)/views/xbf_part.lef: $(TOP_ECO_DIR)/views/xbf_part.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: handoff-frozen handoff-eco
+$(eval $(call handoff_set,frozen,$(PART_DIR),$(TOP_DIR)))
+$(eval $(call handoff_set,eco,$(PART_ECO_DIR),$(TOP_ECO_DIR)))
+$(eval $(call handoff_set,metal,$(PART_ECO_DIR),$(METAL_DIR)))
 
-.PHONY: handoff handoff-frozen handoff-eco
+# Every file of a level is a copy of its one prerequisite.
+$(HANDOFF_FILES.frozen) $(HANDOFF_FILES.eco) $(HANDOFF_FILES.metal):
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: handoff-frozen handoff-eco handoff-metal
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal
