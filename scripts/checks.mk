@@ -79,14 +79,16 @@ CHECK_LINES = \
   idle_power:design:check-idle-power \
   part_release:xbf_part:check-part-release
 INFO_LINES = cell_count:design:cell-count
+CHECK_LINES_EXTRA ?=
 
 .PHONY: checks check-cases check-scan-part check-scan-top check-scan-top-late check-scan-top-early check-reset-rtl check-reset-rtl-part check-reset-rtl-top \
   check-reset-gates check-reset-gates-part check-reset-gates-top check-timing-flat check-clock-levels \
-  check-floorplan check-utilization check-channels check-spares check-idle-power check-part-release cell-count
+  check-floorplan check-utilization check-channels check-spares check-idle-power check-part-release cell-count \
+  check-cells-unchanged check-masks
 
 checks:
 	@STEPS_MAKEFILE=$(firstword $(MAKEFILE_LIST)) scripts/run_steps.sh --lines $(CHECK_DIR)/lines \
-	  --info "$(INFO_LINES)" $(CHECK_LINES)
+	  --info "$(INFO_LINES)" $(CHECK_LINES) $(CHECK_LINES_EXTRA)
 
 # ----------------------------------------------------------------------------
 # scan shift
@@ -209,8 +211,12 @@ check-channels:
 # spare and revision cells
 # ----------------------------------------------------------------------------
 # The placement stage records where it put each cell, and the final layout
-# must hold them there within the legalizer's reach, still tied off.
-SPARE_OPTIONS = --max-move-um $(SPARE_MOVE_UM) --version $(VERSION_FIELD) $(SPARE_CLUSTERS:%=--cluster %)
+# must hold them there within the legalizer's reach, still tied off. A
+# metal change names the spares it connects in a map, and those must be
+# wired exactly as it says.
+SPARE_USE    ?=
+SPARE_OPTIONS = --max-move-um $(SPARE_MOVE_UM) --version $(VERSION_FIELD) $(SPARE_CLUSTERS:%=--cluster %) \
+  $(if $(SPARE_USE),--use $(SPARE_USE))
 
 check-spares:
 	@python3 scripts/spare_check.py --record $(CHECK_TOP_SPARES) --def $(CHECK_TOP_DEF) \
@@ -307,7 +313,12 @@ check-cases:
 	$(call expect_failure,spares_bad,python3 scripts/spare_check.py --record tests/cases/spares_bad/spares.txt \
 	  --def tests/cases/spares_bad/final.def --netlist tests/cases/spares_bad/final.v \
 	  --max-move-um $(SPARE_MOVE_UM) --version $(VERSION_FIELD) --cluster regs=4,spare_check: FAIL: 3 problems in 2 of 2 groups)
-	@echo "cases: 14 passed, 0 failed"
+	$(call expect_failure,spares_used_bad,python3 scripts/spare_check.py --record tests/cases/spares_used_bad/spares.txt \
+	  --def tests/cases/spares_used_bad/final.def --netlist tests/cases/spares_used_bad/final.v \
+	  --use tests/cases/spares_used_bad/map.tcl --max-move-um $(SPARE_MOVE_UM) --version 0x02 \
+	  --cluster merger=5,spare_check: FAIL: 2 problems in 1 of 2 groups \(merger\))
+	$(call expect_failure,masks_bad,python3 scripts/mask_check.py tests/cases/masks_bad/masks.txt,mask_check: FAIL: met3 touched)
+	@echo "cases: 16 passed, 0 failed"
 
 CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
 
@@ -345,3 +356,41 @@ checks-eco:
 	  BENCH_OPTIONS="-I $(ECO_CHECK_SOURCES)/tb"
 
 .PHONY: checks-eco
+
+# ----------------------------------------------------------------------------
+# the same checks on the metal database
+# ----------------------------------------------------------------------------
+# The metal top is the ECO top with spares connected, so it takes the ECO
+# partition, and its spare cells are held against the frozen top's record
+# and the map of the connections. Two more lines hold every cell in place
+# and keep the change to the lower metal and via masks.
+METAL_CHECK_SOURCES = $(BUILD_DIR)/eco/metal/src
+METAL_CHECK_LINES   = cells_unchanged:xbf_top:check-cells-unchanged masks:xbf_top:check-masks
+
+checks-metal:
+	@$(MAKE) --no-print-directory checks CHECK_DIR=$(BUILD_DIR)/checks-metal \
+	  FINAL_PART_NETLIST=$(SIGNOFF_DIR)/xbf_part_eco/layout/final.v FINAL_TOP_NETLIST=$(SIGNOFF_DIR)/xbf_top_metal/layout/final.v \
+	  PART_SPEF_DIR=$(SIGNOFF_DIR)/xbf_part_eco/parasitics TOP_SPEF_DIR=$(SIGNOFF_DIR)/xbf_top_metal/parasitics \
+	  CHECK_RTL="$(sort $(wildcard $(METAL_CHECK_SOURCES)/rtl/*.sv))" CHECK_PART_SYNTH=$(BUILD_DIR)/xbf_part_eco/synth.v \
+	  CHECK_TOP_SYNTH=$(BUILD_DIR)/xbf_top_metal/synth.v \
+	  CHECK_PART_DEF=$(BUILD_DIR)/xbf_part_eco/final.def CHECK_TOP_DEF=$(BUILD_DIR)/xbf_top_metal/final.def \
+	  CHECK_TOP_SPARES=$(BUILD_DIR)/xbf_top/spares.txt \
+	  CHECK_PART_LEF=$(BUILD_DIR)/xbf_part_eco/xbf_part.lef \
+	  BENCH_SOURCES="$(METAL_CHECK_SOURCES)/model/xbf_model_pkg.sv $(METAL_CHECK_SOURCES)/tb/xbf_tb.sv" \
+	  BENCH_OPTIONS="-I $(METAL_CHECK_SOURCES)/tb" \
+	  VERSION_FIELD=0x02 SPARE_USE=flow/xbf_top_metal/map.tcl CHECK_LINES_EXTRA="$(METAL_CHECK_LINES)"
+
+# ----------------------------------------------------------------------------
+# cells and masks of the metal change
+# ----------------------------------------------------------------------------
+CHECK_START_DEF ?= $(BUILD_DIR)/xbf_top_eco/final.def
+CHECK_MASKS     ?= $(BUILD_DIR)/xbf_top_metal/masks.txt
+MASKS_ALLOWED   ?= mcon met1 via met2
+
+check-cells-unchanged:
+	@python3 scripts/def_unchanged.py $(CHECK_START_DEF) $(CHECK_TOP_DEF)
+
+check-masks:
+	@python3 scripts/mask_check.py $(CHECK_MASKS) --allow $(MASKS_ALLOWED)
+
+.PHONY: checks-metal

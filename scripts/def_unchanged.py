@@ -25,6 +25,9 @@ def sections(path):
             print(f"def_unchanged: FAIL: no {name} section in {path}")
             sys.exit(1)
         found[key] = [" ".join(entry.split()) for entry in body.group(1).split(";") if entry.strip()]
+    # A database read back from DEF writes its supply pins with + SPECIAL,
+    # which changes no shape, so the flag is left out of the comparison.
+    found["pins"] = [entry.replace(" + SPECIAL ", " ") for entry in found["pins"]]
     return found
 
 

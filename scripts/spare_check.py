@@ -16,6 +16,10 @@ REVISION      = "revision"
 REVISION_BITS = 8
 PASS_THROUGH  = re.compile(r"__(lpflow_)?(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal|probe|isobufsrc)\w*_\d+$")
 SHOWN         = 12
+BUFFER        = re.compile(r"__(clkbuf|buf|dlygate|dlymetal)\w*_\d+$")
+PART_BITS     = 8
+MAP_LISTS     = ("clamp_connections", "clamp_outputs", "version_connections")
+SYMMETRIC     = {"nand2", "nor2", "xor2", "inv", "buf"}
 
 # kit cells as inputs and outputs
 PINS = {
@@ -119,6 +123,28 @@ def read_def(path):
     return components
 
 
+# The lists are read as text. A Tcl list drops one level of backslashes,
+# and the netlist names carry none, so every backslash is removed.
+def read_map(path):
+    text  = read_text(path)
+    lists = {}
+    for name in MAP_LISTS:
+        found = re.search(rf"^\s*set\s+{name}\s+{{", text, re.M)
+        if not found:
+            fail(f"no list {name} in {path}")
+        depth, end = 1, found.end()
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end   += 1
+        if depth:
+            fail(f"list {name} in {path} is not closed")
+        words = [plain(word) for word in text[found.end():end - 1].split()]
+        if len(words) % 3:
+            fail(f"list {name} in {path} holds {len(words)} words, not rows of three")
+        lists[name] = [tuple(words[index:index + 3]) for index in range(0, len(words), 3)]
+    return lists
+
+
 class Connections:
     def __init__(self, module, modules):
         self.module    = module
@@ -191,7 +217,7 @@ def placement_problems(name, master, x_um, y_um, components, max_move_um):
     return problems, move
 
 
-def spare_problems(name, cluster, master, connections):
+def spare_problems(name, cluster, master, connections, use=None):
     kind = master[len(PREFIX):] if master.startswith(PREFIX) else master
     if not name.startswith(f"spare_{cluster}_"):
         return [f"{name}: named outside cluster {cluster}"]
@@ -205,9 +231,14 @@ def spare_problems(name, cluster, master, connections):
 
     problems = []
     inputs, outputs = PINS[kind]
+    mapped = use.pins.get(name, {}) if use else {}
+    for pin in sorted(set(mapped) - set(inputs)):
+        problems.append(f"{name}: mapped pin {pin} is not an input of {kind}")
     for pin in inputs:
         net = connections.net_of(name, pin)
-        if net is None:
+        if pin in mapped:
+            problems += connection_problems(name, pin, net, *mapped[pin])
+        elif net is None:
             problems.append(f"{name}: input {pin} is open")
         elif pin == "CLK" and kind in FLOPS:
             if connections.tie_low(net):
@@ -220,7 +251,9 @@ def spare_problems(name, cluster, master, connections):
             problems.append(f"{name}: input {pin} on net {net}, which no tie cell LO pin drives")
     if kind != "conb_1":
         for pin in outputs:
-            if connections.connected(name, pin):
+            if mapped:
+                problems += load_problems(name, pin, connections, use.loads.get(name, set()))
+            elif connections.connected(name, pin):
                 problems.append(f"{name}: output {pin} drives net {connections.net_of(name, pin)}")
     return problems
 
@@ -255,6 +288,174 @@ def revision_problems(bit, version, connections):
 
 
 # ----------------------------------------------------------------------------
+# connection map
+# ----------------------------------------------------------------------------
+class Use:
+    """Connections of the map, each source resolved to its net."""
+
+    def __init__(self, lists, record, connections):
+        self.record      = record
+        self.connections = connections
+        self.moves       = lists["version_connections"]
+        self.pins        = {}
+        self.others      = []
+        self.loads       = {}
+
+        seen = set()
+        for instance, pin, source in lists["clamp_connections"] + lists["clamp_outputs"]:
+            if (instance, pin) in seen:
+                fail(f"map connects {instance} {pin} twice")
+            seen.add((instance, pin))
+            if instance not in connections.instances:
+                fail(f"map names {instance}, which is not in the netlist")
+            net = self.resolve(source)
+            kind, _, name = source.partition(":")
+            if self.logic_spare(instance):
+                self.pins.setdefault(instance, {})[pin] = (source, net)
+            elif instance in record:
+                fail(f"map connects {instance}, a tie or revision cell of {record[instance][0]}")
+            elif kind != "spare":
+                fail(f"map connects {instance} {pin} to {source}, and neither is a spare")
+            else:
+                self.others.append((instance, pin, source, net))
+            if kind == "spare":
+                self.loads.setdefault(name, set()).add((instance, pin))
+
+        for name in self.loads:
+            if name not in self.pins:
+                fail(f"map takes the output of {name} but connects none of its inputs")
+        for name in self.pins:
+            if name not in self.loads:
+                fail(f"map connects the inputs of {name} but takes its output nowhere")
+        for instance, old, new in self.moves:
+            if instance not in [revision_name(bit) for bit in range(REVISION_BITS)]:
+                fail(f"map moves the loads of {instance}, which is not a revision cell")
+            if {old, new} != {"HI", "LO"}:
+                fail(f"map moves the loads of {instance} from {old} to {new}, HI and LO expected")
+
+    def kind(self, name):
+        master = self.record[name][1]
+        return master[len(PREFIX):] if master.startswith(PREFIX) else master
+
+    def logic_spare(self, name):
+        return name in self.record and self.record[name][0] != REVISION \
+            and self.kind(name) in PINS and self.kind(name) != "conb_1"
+
+    def resolve(self, source):
+        kind, _, name = source.partition(":")
+        if kind == "tap":
+            instance, _, pin = name.rpartition("/")
+            if instance not in self.connections.instances:
+                fail(f"map source {source} names no instance of the netlist")
+            net = self.connections.net_of(instance, pin)
+            driver = self.connections.drivers.get(net)
+            if net is not None and (driver is None or (plain(driver[0]), driver[1]) != (instance, pin)):
+                fail(f"map source {source} is not an output pin")
+            return net
+        if kind == "spare":
+            if not self.logic_spare(name):
+                fail(f"map source {source} is not a recorded logic spare")
+            return self.connections.net_of(name, PINS[self.kind(name)][1][0])
+        if kind in ("high", "low"):
+            if name not in self.record or self.record[name][0] == REVISION or self.record[name][1] != TIE:
+                fail(f"map source {source} is not a spare tie cell")
+            return self.connections.net_of(name, "HI" if kind == "high" else "LO")
+        fail(f"unreadable map source {source}, tap:, spare:, high: or low: expected")
+
+    # register behind a tap through buffers, as name and bit
+    def register(self, source):
+        instance = source.partition(":")[2].rpartition("/")[0]
+        for _ in range(32):
+            if not BUFFER.search(self.connections.instances.get(instance, ("",))[0]):
+                break
+            driver = self.connections.drivers.get(self.connections.net_of(instance, "A"))
+            if driver is None or driver[0] == "port":
+                return None
+            instance = plain(driver[0])
+        found = re.fullmatch(r"(?:.*\.)?(\w+)\[(\d+)\]", instance.split("$")[0])
+        return (found[1], int(found[2])) if found else None
+
+    def registers(self, name, seen):
+        found = set()
+        seen.add(name)
+        for source, _ in self.pins[name].values():
+            kind, _, other = source.partition(":")
+            if kind == "tap" and self.register(source):
+                found.add(self.register(source))
+            elif kind == "spare" and other not in seen:
+                found |= self.registers(other, seen)
+        return found
+
+    def text(self, source):
+        kind, _, name = source.partition(":")
+        if kind == "tap":
+            register = self.register(source)
+            return f"{register[0]}[{register[1]}]" if register else name
+        return {"high": "1", "low": "0"}.get(kind, name)
+
+    def function(self, name):
+        kind   = self.kind(name)
+        gate   = kind.rsplit("_", 1)[0]
+        mapped = self.pins[name]
+        texts  = []
+        for pin in PINS[kind][0]:
+            if pin in mapped:
+                texts.append((pin, self.text(mapped[pin][0])))
+            else:
+                texts.append((pin, "clock" if pin == "CLK" else "0"))
+
+        if gate in SYMMETRIC:
+            words = []
+            for index, (_, word) in enumerate(texts):
+                found    = re.fullmatch(r"(\w+)(\[\d+\])", word)
+                previous = re.fullmatch(r"(\w+)\[\d+\]", texts[index - 1][1]) if index else None
+                words.append(found[2] if found and previous and previous[1] == found[1] else word)
+            inputs = words[0] if len(words) == 1 else ", ".join(words[:-1]) + f" and {words[-1]}"
+        else:
+            inputs = ", ".join(f"{pin}={word}" for pin, word in texts)
+
+        registers = self.registers(name, set())
+        parts     = sorted({bit // PART_BITS for _, bit in registers})
+        where     = ""
+        if len({base for base, _ in registers}) == 1:
+            where = f", part {parts[0]}" if len(parts) == 1 else \
+                f", parts {', '.join(map(str, parts[:-1]))} and {parts[-1]}"
+        return f"{gate} of {inputs}{where}"
+
+
+def connection_problems(instance, pin, net, source, wanted):
+    if net == wanted and net is not None:
+        return []
+    found = f"on net {net}" if net is not None else "open"
+    if wanted is None:
+        return [f"{instance}: pin {pin} {found}, mapped to {source}, which is open"]
+    return [f"{instance}: pin {pin} {found}, mapped to {source} on net {wanted}"]
+
+
+def load_problems(name, pin, connections, wanted):
+    net    = connections.net_of(name, pin)
+    actual = {load for load in connections.loads.get(net, []) if load[0] != name} if net else set()
+    if not actual:
+        return [f"{name}: output {pin} drives no load, {len(wanted)} mapped"]
+    problems = []
+    for load, load_pin in sorted(wanted - actual):
+        problems.append(f"{name}: output {pin} on net {net} misses {load} {load_pin}")
+    for load, load_pin in sorted(actual - wanted):
+        problems.append(f"{name}: output {pin} on net {net} also drives {load} {load_pin}, not mapped")
+    return problems
+
+
+def version_problems(moves, version):
+    problems = []
+    for instance, _, new in moves:
+        bit    = [revision_name(bit) for bit in range(REVISION_BITS)].index(instance)
+        wanted = "HI" if version >> bit & 1 else "LO"
+        if new != wanted:
+            problems.append(f"{instance}: map moves bit {bit} to {new}, version 0x{version:02x} needs {wanted}")
+    return problems
+
+
+# ----------------------------------------------------------------------------
 # main
 # ----------------------------------------------------------------------------
 def main():
@@ -266,6 +467,7 @@ def main():
     parser.add_argument("--max-move-um", type=float, default=20.0)
     parser.add_argument("--version", default="0x01")
     parser.add_argument("--cluster", action="append", default=[], metavar="NAME=CELLS")
+    parser.add_argument("--use", metavar="MAP")
     args = parser.parse_args()
 
     expected = {}
@@ -296,6 +498,14 @@ def main():
     if not modules[args.top].instances:
         fail(f"no instances in {args.top} of {args.netlist}")
     connections = Connections(modules[args.top], modules)
+    use         = Use(read_map(args.use), record, connections) if args.use else None
+
+    # used spares
+    if use:
+        print(f"spare_check: {len(use.pins)} spares used by {args.use}")
+        longest = max((len(name) for name in use.pins), default=0)
+        for name in use.pins:
+            print(f"    {name:<{longest}}  {use.function(name)}")
 
     # cells of each group
     groups = {cluster: [] for cluster in expected}
@@ -329,6 +539,8 @@ def main():
                 if revision_name(bit) not in names:
                     problems.append(f"{revision_name(bit)}: not recorded")
                 problems += revision_problems(bit, version, connections)
+            if use:
+                problems += version_problems(use.moves, version)
             for name, master, _, _ in cells:
                 if master != TIE:
                     problems.append(f"{name}: {master} recorded, {TIE} expected")
@@ -337,13 +549,20 @@ def main():
             if wanted is None:
                 problems.append(f"cluster {cluster} is not expected")
             for name, master, _, _ in cells:
-                problems += spare_problems(name, cluster, master, connections)
+                problems += spare_problems(name, cluster, master, connections, use)
+            for instance, pin, source, net in use.others if use else []:
+                if record[source.partition(":")[2]][0] == cluster:
+                    problems += connection_problems(instance, pin, connections.net_of(instance, pin), source, net)
         if wanted is not None and len(cells) != wanted:
             problems.append(f"{len(cells)} cells recorded, {wanted} expected")
 
         largest = f"{max(moves):6.2f} um" if moves else "     - um"
         extra   = f", version 0x{version:02x}" if cluster == REVISION else ""
         extra  += f", {changed} flip-flops resized" if changed else ""
+        if use and cluster != REVISION:
+            used  = sum(name in use.pins for name, _, _, _ in cells)
+            ties  = sum(master == TIE for _, master, _, _ in cells)
+            extra += f", used {used}, unused {len(cells) - used - ties}, ties {ties}"
         verdict = f"{len(problems)} problems" if problems else "pass"
         print(f"spare_check: {cluster:<{width}} {len(cells):4} of {wanted if wanted is not None else '-':>4} cells, "
               f"largest move {largest}{extra}, {verdict}")
@@ -357,8 +576,9 @@ def main():
     if failures:
         fail(f"{sum(failures.values())} problems in {len(failures)} of {len(order)} groups ({' '.join(failures)})")
     spares = sum(len(groups[cluster]) for cluster in order if cluster != REVISION)
+    mapped = f", {len(use.pins)} used as mapped" if use else ""
     print(f"spare_check: PASS: {spares} spare cells in {len(order) - 1} clusters and {REVISION_BITS} revision cells "
-          f"for 0x{version:02x}, each moved at most {args.max_move_um:g} um")
+          f"for 0x{version:02x}, each moved at most {args.max_move_um:g} um{mapped}")
 
 
 if __name__ == "__main__":
