@@ -371,8 +371,10 @@ part-eco-release: part-eco-views $(PART_ECO_DIR)/final.gds signoff/xbf_part_eco.
 top-eco-release: top-eco-signoff
 	$(SIGNOFF) run signoff/xbf_top_eco.toml $(SIGNOFF_BARS) --out $(TOP_ECO_SIGNOFF_OUT) -j 8
 
-# the metal change's tests on its RTL and netlists and its equivalence
-metal-function: eco-metal-unit eco-metal-test-checks eco-metal-netlist-runs top-metal-equiv top-metal-equiv-case
+# the metal change's tests on its RTL and netlists, its equivalence and the
+# electrical limits of its layout
+metal-function: eco-metal-unit eco-metal-test-checks eco-metal-netlist-runs top-metal-equiv top-metal-equiv-case \
+  top-metal-electrical
 
 .PHONY: signoff top-signoff-run part-release top-release part-eco-release top-eco-release metal-function
 

@@ -15,35 +15,34 @@
 # passes the inverse of one input while the other is low. A nand is also a
 # mux that passes one input while the other is high, and an inverter after
 # it; an xor2 with B high is an inverter. Each part's result drives a buf_4
-# onto the wire to the output path, or in the dump cluster a mux2 whose
-# select and other input stay low.
+# onto the wire to the output path.
 #
 # The merger cluster's 28 logic spares hold the lane 1 parts and the lane 0
 # imaginary part, the last with muxes and xor2s. The lane 0 real part takes
-# the dump cluster's spares.
+# the dump cluster's spares. Lane 0 bits are taken from the long nets of their
+# first output buffers, which pass both clusters. A lane 1 bit is taken from
+# an existing buffer after its flip-flop where that drives harder than the
+# flip-flop.
 #
 # Sources: tap:INST/PIN (the net that the pin drives), spare:INST (the
 # spare's output), high:TIE and low:TIE (a spare tie cell).
 
 set clamp_connections {
-  spare_dump_10_a21oi_2    A1   tap:load_slew42901/X
-  spare_dump_10_a21oi_2    A2   high:spare_dump_tie_1
-  spare_dump_10_a21oi_2    B1   tap:load_slew42909/X
-  spare_dump_11_a21oi_2    A1   tap:load_slew42912/X
-  spare_dump_11_a21oi_2    A2   high:spare_dump_tie_1
-  spare_dump_11_a21oi_2    B1   tap:load_slew42915/X
-  spare_dump_13_o21ai_2    A1   tap:load_slew42917/X
-  spare_dump_13_o21ai_2    A2   tap:load_slew42919/X
-  spare_dump_13_o21ai_2    B1   high:spare_dump_tie_1
+  spare_dump_4_nor2_2      A    tap:load_slew42901/X
+  spare_dump_4_nor2_2      B    tap:load_slew42909/X
+  spare_dump_5_nor2_2      A    tap:load_slew42912/X
+  spare_dump_5_nor2_2      B    tap:load_slew42915/X
+  spare_dump_6_nor2_2      A    tap:load_slew42917/X
+  spare_dump_6_nor2_2      B    tap:load_slew42919/X
   spare_dump_1_nand2_2     A    tap:load_slew42921/X
-  spare_dump_1_nand2_2     B    spare:spare_dump_10_a21oi_2
-  spare_dump_3_nand2_2     A    spare:spare_dump_11_a21oi_2
-  spare_dump_3_nand2_2     B    spare:spare_dump_13_o21ai_2
-  spare_dump_9_inv_2       A    tap:u_merger.beam_data\\[0\\]$_DFFE_PP0P_/Q
+  spare_dump_1_nand2_2     B    spare:spare_dump_4_nor2_2
+  spare_dump_3_nand2_2     A    spare:spare_dump_5_nor2_2
+  spare_dump_3_nand2_2     B    spare:spare_dump_6_nor2_2
+  spare_dump_7_inv_2       A    tap:u_merger.beam_data\[0\]$_DFFE_PP0P_/Q
   spare_dump_12_o21ai_2    A1   spare:spare_dump_1_nand2_2
   spare_dump_12_o21ai_2    A2   spare:spare_dump_3_nand2_2
-  spare_dump_12_o21ai_2    B1   spare:spare_dump_9_inv_2
-  spare_dump_14_mux2_2     A0   spare:spare_dump_12_o21ai_2
+  spare_dump_12_o21ai_2    B1   spare:spare_dump_7_inv_2
+  spare_dump_18_buf_4      A    spare:spare_dump_12_o21ai_2
 
   spare_merger_17_a21oi_2  A1   tap:load_slew42925/X
   spare_merger_17_a21oi_2  A2   high:spare_merger_tie_2
@@ -74,12 +73,12 @@ set clamp_connections {
   spare_merger_31_buf_4    A    spare:spare_merger_20_o21ai_2
 
   spare_merger_5_nor2_2    A    tap:u_merger.beam_data\[17\]$_DFFE_PP0P_/Q
-  spare_merger_5_nor2_2    B    tap:u_merger.beam_data\[18\]$_DFFE_PP0P_/Q
+  spare_merger_5_nor2_2    B    tap:load_slew42900/X
   spare_merger_6_nor2_2    A    tap:u_merger.beam_data\[19\]$_DFFE_PP0P_/Q
-  spare_merger_6_nor2_2    B    tap:u_merger.beam_data\[20\]$_DFFE_PP0P_/Q
+  spare_merger_6_nor2_2    B    tap:load_slew42903/X
   spare_merger_7_nor2_2    A    tap:u_merger.beam_data\[21\]$_DFFE_PP0P_/Q
   spare_merger_7_nor2_2    B    tap:u_merger.beam_data\[22\]$_DFFE_PP0P_/Q
-  spare_merger_3_nand2_2   A    tap:u_merger.beam_data\[23\]$_DFFE_PP0P_/Q
+  spare_merger_3_nand2_2   A    tap:load_slew42904/X
   spare_merger_3_nand2_2   B    spare:spare_merger_5_nor2_2
   spare_merger_4_nand2_2   A    spare:spare_merger_6_nor2_2
   spare_merger_4_nand2_2   B    spare:spare_merger_7_nor2_2
@@ -89,14 +88,14 @@ set clamp_connections {
   spare_merger_19_o21ai_2  B1   spare:spare_merger_11_inv_2
   spare_merger_29_buf_4    A    spare:spare_merger_19_o21ai_2
 
-  spare_merger_9_nor2_2    A    tap:u_merger.beam_data\[25\]$_DFFE_PP0P_/Q
+  spare_merger_9_nor2_2    A    tap:load_slew42905/X
   spare_merger_9_nor2_2    B    tap:u_merger.beam_data\[26\]$_DFFE_PP0P_/Q
   spare_merger_14_a21oi_2  A1   tap:u_merger.beam_data\[27\]$_DFFE_PP0P_/Q
   spare_merger_14_a21oi_2  A2   high:spare_merger_tie_1
-  spare_merger_14_a21oi_2  B1   tap:u_merger.beam_data\[28\]$_DFFE_PP0P_/Q
-  spare_merger_15_a21oi_2  A1   tap:u_merger.beam_data\[29\]$_DFFE_PP0P_/Q
+  spare_merger_14_a21oi_2  B1   tap:load_slew42907/X
+  spare_merger_15_a21oi_2  A1   tap:load_slew42908/X
   spare_merger_15_a21oi_2  A2   high:spare_merger_tie_1
-  spare_merger_15_a21oi_2  B1   tap:u_merger.beam_data\[30\]$_DFFE_PP0P_/Q
+  spare_merger_15_a21oi_2  B1   tap:load_slew42911/X
   spare_merger_1_nand2_2   A    tap:u_merger.beam_data\[31\]$_DFFE_PP0P_/Q
   spare_merger_1_nand2_2   B    spare:spare_merger_9_nor2_2
   spare_merger_2_nand2_2   A    spare:spare_merger_14_a21oi_2
@@ -110,7 +109,7 @@ set clamp_connections {
 
 # The output path of each bit 0 takes the clamped value from its buffer.
 set clamp_outputs {
-  load_slew42883           A    spare:spare_dump_14_mux2_2
+  load_slew42883           A    spare:spare_dump_18_buf_4
   load_slew42924           A    spare:spare_merger_31_buf_4
   load_slew42899           A    spare:spare_merger_29_buf_4
   output41723              A    spare:spare_merger_30_buf_4

@@ -19,6 +19,7 @@ ORIENTATIONS = ('N', 'S', 'FN', 'FS')
 def read_lef_pins(paths, masters):
     """Pin rectangles on li1 and met1 of the masters named, and their sizes."""
     sizes, pins = {}, defaultdict(list)
+    outputs = set()
     for path in paths:
         text = open(path).read()
         for match in re.finditer(r'\nMACRO (\S+)(.*?)\nEND \1', text, re.S):
@@ -28,6 +29,8 @@ def read_lef_pins(paths, masters):
             size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', body)
             sizes[name] = (float(size.group(1)), float(size.group(2)))
             for pin in re.finditer(r'\n\s*PIN (\S+)(.*?)\n\s*END \1', body, re.S):
+                if re.search(r'DIRECTION\s+OUTPUT', pin.group(2)):
+                    outputs.add((name, pin.group(1)))
                 layer = None
                 for line in pin.group(2).split('\n'):
                     words = line.split()
@@ -35,7 +38,7 @@ def read_lef_pins(paths, masters):
                         layer = words[1]
                     elif words[:1] == ['RECT'] and layer in ('li1', 'met1'):
                         pins[(name, pin.group(1))].append((layer, *map(float, words[1:5])))
-    return sizes, pins
+    return sizes, pins, outputs
 
 
 def place_rect(rect, origin, orientation, size, scale):
@@ -189,6 +192,22 @@ def write_route(elements):
     return lines
 
 
+def driver_side(elements, driver_rects):
+    """Wires joined to the driver's pin through li1, met1 and met2 alone."""
+    lower = [e for e in elements if e[0] != 'rect' and removable(e)]
+    nodes = {n for rect in driver_rects for e in lower for n in nodes_of(e)
+             if rect[0] == n[0] and inside(n[1], rect)}
+    grown = True
+    while grown:
+        grown = False
+        for element in lower:
+            ends = set(nodes_of(element))
+            if ends & nodes and not ends <= nodes:
+                nodes |= ends
+                grown = True
+    return [e for e in lower if set(nodes_of(e)) & nodes]
+
+
 def anchor(elements, target):
     """The point of a met1 or met2 wire nearest a new pin, with its wire."""
     best = None
@@ -281,7 +300,7 @@ for net in set(removed) | set(added) | {m[0] for m in moves} | {m[1] for m in mo
             masters.add(components[inst][0])
 for inst, _ in [p for pins in list(removed.values()) + list(added.values()) for p in pins]:
     masters.add(components[def_name(inst)][0])
-sizes, lef_pins = read_lef_pins(args.lef, masters)
+sizes, lef_pins, lef_outputs = read_lef_pins(args.lef, masters)
 
 
 def pin_rects(inst, pin):
@@ -355,7 +374,14 @@ for net in sorted(set(removed) | set(added)):
     if new_pins and elements:
         rects = [rect for inst, pin in new_pins for rect in pin_rects(inst, pin)]
         target = ((rects[0][1] + rects[0][3]) // 2, (rects[0][2] + rects[0][4]) // 2)
-        found = anchor(elements, target)
+        # A branch joined to the driver below met3 has its diffusion to
+        # drain the charge of every later etch, so it takes no antenna
+        # fault. Wires joined to the driver only above met2 are the last
+        # choice.
+        drivers = [(inst, pin) for inst, pin in kept_pins
+                   if (components[inst][0], pin) in lef_outputs]
+        driver_rects = [rect for inst, pin in drivers for rect in pin_rects(inst, pin)]
+        found = anchor(driver_side(split_wires(elements), driver_rects), target) or anchor(elements, target)
         if found is None:
             sys.exit(f'prune: {net} keeps no met1 or met2 wire to branch from')
         distance, layer, point, a, b = found

@@ -103,9 +103,11 @@ puts "route: [llength $held] nets held as $held_shapes fixed shapes"
 # task is a branch from its new pins to a pin laid on its kept wire. Its
 # other pins leave the scratch copy, so that no path to them is routed again.
 set branch_index 0
+set branched {}
 dict for {name point} $anchors {
   set net [$block findNet $name]
   hold_wires $net
+  lappend branched $net
   lassign $point layer_name x y x0 y0 x1 y1
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set half  [expr {[$layer getWidth] / 2}]
@@ -156,11 +158,14 @@ foreach layer $metal_closed_layers {
 }
 global_route -congestion_report_file $results/2_route.congestion.rpt
 
+# Antennas on the new wires are cured by bridges on the other layer, never
+# by a diode, which is a base-layer cell.
 detailed_route \
   -bottom_routing_layer $metal_bottom_layer \
   -top_routing_layer    $metal_top_layer \
   -output_drc           $results/2_route.drc.rpt \
   -droute_end_iter      64 \
+  -bridge_antennas \
   -verbose              1
 
 # Only the changed nets' routes are kept, so the held nets are written
@@ -168,5 +173,8 @@ detailed_route \
 foreach net $held {
   $net destroySWires
   $net clearSpecial
+}
+foreach net $branched {
+  $net destroySWires
 }
 write_def $results/2_route.def

@@ -32,13 +32,14 @@ $(METAL_DIR)/1_prune.def: $(METAL_DIR)/1_connect.def flow/xbf_top_metal/prune.py
 $(METAL_DIR)/anchors.txt: $(METAL_DIR)/1_prune.def
 
 # The scratch copy holds each branch net's other pins apart from its kept
-# wires, so the router reports them as li1 shorts there. A marker on any
-# other layer fails the stage.
-$(METAL_DIR)/2_route.def: $(METAL_DIR)/1_prune.def flow/xbf_top_metal/route.tcl $(METAL_SCRIPTS) $(TOP_ROUTE)
+# wires, so the router marks li1 there. Any other marker fails the stage.
+$(METAL_DIR)/2_route.def: $(METAL_DIR)/1_prune.def flow/xbf_top_metal/route.tcl flow/xbf_top_metal/markers.py \
+  $(METAL_SCRIPTS) $(TOP_ROUTE)
 	$(METAL_ENV) STAGE_INPUT=$< \
 	  $(PNR) flow/xbf_top_metal/route.tcl > $(METAL_DIR)/2_route.log 2>&1 || (tail -20 $(METAL_DIR)/2_route.log; false)
 	@grep -E '^route:' $(METAL_DIR)/2_route.log
-	@! grep -E 'on Layer (met|via|mcon)' $(METAL_DIR)/2_route.drc.rpt
+	python3 flow/xbf_top_metal/markers.py --report $(METAL_DIR)/2_route.drc.rpt --def $< --anchors $(METAL_DIR)/anchors.txt \
+	  || (rm -f $@; false)
 
 $(METAL_DIR)/3_splice.def: $(METAL_DIR)/1_prune.def $(METAL_DIR)/2_route.def flow/xbf_top_metal/splice.py
 	python3 flow/xbf_top_metal/splice.py --pruned $(METAL_DIR)/1_prune.def --routed $(METAL_DIR)/2_route.def \
@@ -73,6 +74,15 @@ $(METAL_DIR)/final.timing.%.rpt: $(METAL_DIR)/final.odb $(METAL_DIR)/final.%.spe
 	@! grep -E '$(PNR_UNMATCHED)' $(METAL_DIR)/final.timing.$*.log
 	@grep '^timing:' $(METAL_DIR)/final.timing.$*.log
 
+# Slew, load and fanout limits at both corners, which the timing reports list
+# after their paths. A violator of either corner fails.
+top-metal-electrical: $(METAL_DIR)/final.timing.slow.rpt $(METAL_DIR)/final.timing.fast.rpt
+	@for corner in slow fast; do \
+	  echo "electrical: $$corner: $$(awk '/^max (slew|capacitance|fanout)/,0' $(METAL_DIR)/final.timing.$$corner.rpt \
+	    | grep -c VIOLATED) pins over their limits"; done
+	@! awk '/^max (slew|capacitance|fanout)/,0' $(METAL_DIR)/final.timing.slow.rpt $(METAL_DIR)/final.timing.fast.rpt \
+	  | grep -q VIOLATED
+
 # ----------------------------------------------------------------------------
 # GDS and the layers that differ from the start
 # ----------------------------------------------------------------------------
@@ -95,7 +105,7 @@ $(METAL_DIR)/masks.txt: $(METAL_START_GDS) $(METAL_DIR)/final.gds flow/xbf_top_m
 # ----------------------------------------------------------------------------
 METAL_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top_metal
 
-.PHONY: top-metal top-metal-timing top-metal-gds top-metal-masks top-metal-signoff top-metal-release
+.PHONY: top-metal top-metal-timing top-metal-gds top-metal-masks top-metal-signoff top-metal-release top-metal-electrical
 top-metal:        $(METAL_DIR)/final.odb
 top-metal-timing: $(TOP_CORNERS:%=$(METAL_DIR)/final.timing.%.rpt)
 top-metal-gds:    $(METAL_DIR)/final.gds

@@ -40,8 +40,15 @@ args = parser.parse_args()
 
 changed = open(args.changed).read().split()
 branched = {line.split()[0] for line in open(args.anchors) if line.strip()}
-head, count_line, order, pruned, tail = net_entries(open(args.pruned).read())
-_, _, _, routed, _ = net_entries(open(args.routed).read())
+pruned_text = open(args.pruned).read()
+routed_text = open(args.routed).read()
+head, count_line, order, pruned, tail = net_entries(pruned_text)
+_, _, _, routed, _ = net_entries(routed_text)
+
+# The router may add no cell, such as an antenna diode.
+counts = [re.search(r'\nCOMPONENTS (\d+) ;', text).group(1) for text in (pruned_text, routed_text)]
+if counts[0] != counts[1]:
+    sys.exit(f'splice: the routed copy holds {counts[1]} cells against {counts[0]}')
 
 whole = branches = 0
 for name in changed:
