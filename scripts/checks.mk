@@ -318,7 +318,11 @@ check-cases:
 	  --use tests/cases/spares_used_bad/map.tcl --max-move-um $(SPARE_MOVE_UM) --version 0x02 \
 	  --cluster merger=5,spare_check: FAIL: 2 problems in 1 of 2 groups \(merger\))
 	$(call expect_failure,masks_bad,python3 scripts/mask_check.py tests/cases/masks_bad/masks.txt,mask_check: FAIL: met3 touched)
-	@echo "cases: 16 passed, 0 failed"
+	$(call expect_failure,wires_moved,python3 scripts/wires_held.py tests/cases/wires_moved/start.def \
+	  tests/cases/wires_moved/final.def tests/cases/wires_moved/changed.txt,wires_held: FAIL: 1 nets outside the change differ)
+	$(call expect_failure,route_markers,python3 flow/xbf_top_metal/markers.py --report tests/cases/route_markers/drc.rpt \
+	  --def tests/cases/route_markers/layout.def --anchors tests/cases/route_markers/anchors.txt,markers: FAIL: 1 other markers)
+	@echo "cases: 18 passed, 0 failed"
 
 CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
 
@@ -365,7 +369,8 @@ checks-eco:
 # and the map of the connections. Two more lines hold every cell in place
 # and keep the change to the lower metal and via masks.
 METAL_CHECK_SOURCES = $(BUILD_DIR)/eco/metal/src
-METAL_CHECK_LINES   = cells_unchanged:xbf_top:check-cells-unchanged masks:xbf_top:check-masks
+METAL_CHECK_LINES   = cells_unchanged:xbf_top:check-cells-unchanged wires_held:xbf_top:check-wires-held \
+  masks:xbf_top:check-masks
 
 checks-metal:
 	@$(MAKE) --no-print-directory checks CHECK_DIR=$(BUILD_DIR)/checks-metal \
@@ -393,4 +398,10 @@ check-cells-unchanged:
 check-masks:
 	@python3 scripts/mask_check.py $(CHECK_MASKS) --allow $(MASKS_ALLOWED)
 
-.PHONY: checks-metal
+# Every net that the change did not touch keeps its wires exactly.
+CHECK_CHANGED_NETS ?= $(BUILD_DIR)/xbf_top_metal/changed_nets.txt
+
+check-wires-held:
+	@python3 scripts/wires_held.py $(CHECK_START_DEF) $(CHECK_TOP_DEF) $(CHECK_CHANGED_NETS)
+
+.PHONY: checks-metal check-wires-held
