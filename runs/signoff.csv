@@ -77,3 +77,23 @@ xbf_top_eco,setup_slack_ns,0.488002
 xbf_top_eco,synth_cells,13785
 xbf_top_eco,timed_endpoints,21006
 xbf_top_eco,wire_length_um,2.11866e+06
+xbf_top_metal,bench_beam_latency_cycles,6
+xbf_top_metal,bench_busy_end_ns,395169
+xbf_top_metal,bench_busy_start_ns,299169
+xbf_top_metal,bench_cycles,40365
+xbf_top_metal,bench_idle_end_ns,498981
+xbf_top_metal,bench_idle_start_ns,473981
+xbf_top_metal,bench_mvectors_per_s,160
+xbf_top_metal,cell_area_um2,279666
+xbf_top_metal,core_area_um2,3.01434e+06
+xbf_top_metal,die_area_um2,5.16258e+06
+xbf_top_metal,excepted_endpoints,3162
+xbf_top_metal,exceptions,8
+xbf_top_metal,hold_slack_ns,0.086746
+xbf_top_metal,max_delays_ns,10
+xbf_top_metal,period_ns,12.5
+xbf_top_metal,power_mw,90.1455
+xbf_top_metal,setup_slack_ns,0.483939
+xbf_top_metal,synth_cells,13806
+xbf_top_metal,timed_endpoints,21006
+xbf_top_metal,wire_length_um,2.13548e+06

@@ -17,9 +17,9 @@
 # it; an xor2 with B high is an inverter. Each part's result drives a buf_4
 # onto the wire to the output path.
 #
-# The merger cluster's 28 logic spares hold the lane 1 parts and the lane 0
-# imaginary part, the last with muxes and xor2s. The lane 0 real part takes
-# the dump cluster's spares. Lane 0 bits are taken from the long nets of their
+# The merger cluster's 25 logic spares, all used, hold the lane 1 parts and
+# the lane 0 imaginary part, the last with muxes and xor2s. The lane 0 real
+# part takes the dump cluster's spares. Lane 0 bits are taken from the long nets of their
 # first output buffers, which pass both clusters. A lane 1 bit is taken from
 # an existing buffer after its flip-flop where that drives harder than the
 # flip-flop.
