@@ -443,3 +443,113 @@ The cases below were worked through the release 1.1 plan without a fault.
      - The two mixes come to 35 spares and 5 ties and to 21 spares and 3
        ties, 240 cells in all, about 1% of the top's 24,091 placed cells in
        release 1.0.
+
+The review of the release 1.2 metal change (Specification 14, the patches of
+the second set and the scripted layout stage) was made on the change after its
+first trial build, before the sign-off runs that the release rests on. It gave
+the findings below, and its fixes changed the layout before those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 33
+     - The lane 1 clamp inputs run 480 to 650 um from the output registers at
+       x = 2,600 to 2,740 um to the merger cluster, the nearest spares. In
+       the first trial build the flip-flops (``sdfrtp_1`` mostly) drove up to
+       160 fF against their 115.4 fF limit, with slews up to 2.06 ns against
+       the top's 0.5 ns and the library's 1.5 ns.
+     - serious
+     - Bits with an existing buffer after the flip-flop that drives harder
+       (``clkbuf_8``, ``clkbuf_4`` or ``buf_2``) take it as their tap, which
+       leaves 69 pins over at the slow corner (worst 1.91 ns) and two loads
+       over (147.4 fF) in run 017. No metal-only fix exists,
+       since no spare lies within reach and no repeater may be added. The
+       miss stands on the pending list, and the change is not released
+       (Specification 14.6).
+     - sign-off electrical check, ``top-metal-electrical``
+   * - 34
+     - Sign-off's frozen check counts every mcon contact under li1, so a
+       frozen table that lists li1 fails on the 68 new and removed contacts,
+       though the GDS comparison finds no li1 shape changed.
+     - serious
+     - li1 is left out of the table with the reason, and the own mask check
+       holds li1 and every layer from via2 up to the ECO top's GDS.
+     - sign-off frozen check, mask check
+   * - 35
+     - The flow's timing rule prints the slack line alone and passed the
+       layout with 81 slew and 6 load violators, which sign-off found first.
+     - serious
+     - A rule fails on any slew, load or fanout violator in the timing
+       reports of both corners. It fails on this layout and is listed as a
+       miss.
+     - ``top-metal-electrical``
+   * - 36
+     - The design file listed 13 bench runs against sign-off's 12, and the
+       record file held no row for the new configuration.
+     - minor
+     - The clamp steps also run inside the rounding run of the patched bench,
+       and the design file keeps the 12 runs of release 1.1. A run with
+       ``--record`` writes the row.
+     - sign-off design and record checks
+   * - 37
+     - The dump part used a21oi and o21ai cells as NOR gates and a mux2 as
+       the output buffer, while the row's ``nor2_2`` cells and the
+       ``buf_4`` stood unused, and one net between cells 16 um apart ran 83 um
+       with a slew of 0.501 ns.
+     - minor
+     - The part takes ``nor2_2`` 4 to 6 beside its NANDs and ``buf_4`` 18.
+     - flow timing, sign-off electrical check
+   * - 38
+     - Cutting wires back keeps the shapes above met2 as stubs, such as
+       123 um of met3 on the lane 0 imaginary tap net, which add load.
+     - minor
+     - None; the stubs keep via2 and met3 unchanged, and their load is in the
+       extracted parasitics.
+     - sign-off parasitics and slack
+   * - 39
+     - The route stage accepted every li1 marker of the scratch copy, no own
+       check showed that every other wire was kept, and the spare check
+       accepts a tie of any row.
+     - minor
+     - The route stage accepts only li1 marks of branch nets on their own
+       pins, and an own check compares every net outside the change with the
+       ECO top's. The spare check's ties are left as they are, since the map
+       names each tie cell.
+     - route stage, wires check, ``check-cases``
+
+The cases below were worked through the release 1.2 change without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Function of the mapped gates
+     - All 256 values of each part give the clamped bit 0 in the routed
+       netlist, bits 1 to 7 pass straight through, and the equivalence check
+       proves the netlist equal to the patched RTL.
+   * - Merger cluster first
+     - The merger cluster's 25 logic cells are all used. Each part needs at
+       least six cells, and six only with two a21oi cells, of which the
+       cluster has three, so four parts do not fit.
+   * - Version field
+     - Bits 0 and 1 moved to the other pin of their tie cells and read 0x02,
+       which the bench and the equivalence check confirm.
+   * - Tests that fail on 1.1
+     - The exhaustive unit bench, the clamp run on RTL and on the netlist fail
+       on 1.1 and pass on 1.2. Saturated -128 passes the bypass and the
+       buffer in both parts of both lanes, and the values next to each NOR
+       input are driven.
+   * - Antennas
+     - Flow and sign-off find none. The worst new wire reaches a ratio of 244
+       against 400.
+   * - Masks
+     - mcon, met1, via and met2 change, the least for a change that needs new
+       contacts and wires, and no cell is added, removed, resized or moved.

@@ -671,10 +671,10 @@ The partition contains no SRAM, and its figures do not rest on these views.
 10. Hand-off files
 ==================
 
-``make handoff`` writes the views of the frozen and of the ECO databases,
-``make handoff-frozen`` and ``make handoff-eco`` one set each. The files of a
-set are listed below, with the set's name (``frozen`` or ``eco``) in place of
-SET.
+``make handoff`` writes the views of the frozen, the ECO and the
+metal-change databases, ``make handoff-frozen``, ``make handoff-eco`` and
+``make handoff-metal`` one set each. The files of a set are listed below, with
+the set's name (``frozen``, ``eco`` or ``metal``) in place of SET.
 
 .. list-table::
    :header-rows: 1
@@ -709,4 +709,51 @@ without their driving cells. They hold the functional mode only. The
 constraints read the sign-off command's
 helper for the mean clock arrival (``at_mean_arrival``), so they are read
 where that command is installed. The ECO set is built from the ECO databases
-of both levels, and its files have the same names.
+of both levels, and its files have the same names. The metal set holds the
+metal-change top with the ECO partition, whose files equal those of the ECO
+set.
+
+11. Metal-change database
+=========================
+
+The metal-change database (release 1.2) is the routed ECO top with 36 spare
+cells and two revision tie cells connected anew in the metal layers. Its base
+layers, cells, places, pins, outline and clock tree equal the ECO top's, and
+the partitions are the ECO partition. The differences at the chip's view are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ECO database
+     - Metal-change database
+   * - Each 8-bit part of ``beam_data``
+     - -128 to 127
+     - -127 to 127; a part of -128 leaves as -127
+   * - ID register
+     - 0x1808_1201 (version 0x01)
+     - 0x1808_1202 (version 0x02)
+   * - Beam latency, other beam fields, zero fields of an empty lane
+     - as specified
+     - unchanged
+   * - Ports, pin shapes, pin order, outline, supply pins, constraints
+     - as in sections 2 and 5
+     - unchanged, same files
+   * - GDS layers
+     - 
+     - mcon, met1, via and met2 differ; every other layer is equal
+
+A chip that takes this database needs new masks for mcon, met1, via and met2
+only. Software tells the databases apart by the version field. The clamp
+gates follow the merger's output register, so the paths to bit 0 of each part
+are 2.0 to 2.8 ns longer at the slow corner and keep at least 1.9 ns of setup
+slack within their 5.6 ns budget (run 017).
+
+The cells in use are listed in the specification, section 14.2, and the
+clusters in section 7.3. The lane 1 clamp inputs break the top's 0.5 ns
+transition limit and the load limit of their flip-flops, which a change of
+the base layers would mend. The database is therefore not released, and a
+chip that needs the clamp on both lanes with every limit met needs that
+change.

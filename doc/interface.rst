@@ -97,6 +97,29 @@ the ``beam_valid``, ``beam_lane_valid``, ``beam_channel`` and ``beam_first``
 fields, the zero fields of a lane without a sample, and the cycle from which a
 write of BEAM_SHIFT applies (section 6.2).
 
+3.2.2 Metal-change database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the metal-change database each part is formed as in the ECO database, and
+a part of -128 (0x80) then leaves the port as -127 (0x81), in both parts of
+both lanes. A part therefore lies within -127 to 127, and the beam stream is
+symmetric about zero. Examples for one part are listed below.
+
+=========  ==========  =============  ============
+Sum        BEAM_SHIFT  ECO database   Metal change
+=========  ==========  =============  ============
+-257       1           -128           -127
+-300       0           -128           -127
+-255       1           -128           -127
+-253       1           -126           -126
+300        0           127            127
+0          any         0              0
+=========  ==========  =============  ============
+
+Everything else at the ports is as in the ECO database, the zero fields of a
+lane without a sample and the beam latency of 6 cycles included. The ID
+register reads 0x1808_1202 (section 6.2).
+
 3.3 Integration framing
 -----------------------
 
@@ -337,10 +360,11 @@ Offset  Name               Access  Reset        Fields
 0x04C   RESTART            WO      none         any write restarts the integrations (section 6.4)
 ======  =================  ======  ===========  ===================================================
 
-The ID register's version field is 0x01 in this release. It is set by tie
-cells that a metal-only change can turn, so a later revision of the metal
-layers may read a higher version with the same base layers (cowbridge-xbf
-specification, section 8.7).
+The ID register's version field is 0x01 in the frozen and ECO databases and
+0x02 in the metal-change database, which reads 0x1808_1202. It is set by tie
+cells that a metal-only change can turn, so a revision of the metal layers
+reads a higher version with the same base layers (cowbridge-xbf
+specification, sections 8.7 and 14).
 
 STATUS.CORE_RESET is high while the core reset is active, as seen two
 ``axi_clk`` cycles late through a synchronizer. CLEAR_BUSY is high while the

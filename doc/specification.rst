@@ -1007,7 +1007,10 @@ moving its net from one tie pin of the cell to the other. It needs no base
 layer. Where the router reached the pin from above, or another net crosses
 the cell on met1, the change also touches the via and met2 masks or moves
 that net. The register map, the reference model and the testbench keep the
-value 0x01.
+value 0x01 in the frozen and ECO databases. The metal change of section 14
+sets 0x02 this way. Its two bits kept their wires to the read logic and
+changed only the contact on the tie cell and a short met1 branch, so the
+change touched mcon and met1 there.
 
 9. Budgets
 ==========
@@ -1600,6 +1603,15 @@ Run              Drives and checks                                              
                  without a restart, a closed channel dumped across a restart
 ===============  ===================================================================  ============
 
+The metal change's bench adds a run ``clamp``, which drives sums that the
+partition saturates to -128 into both parts of both lanes, through the
+merger's bypass (no backpressure, latency 6) and through its buffer
+(``beam_ready`` held while 12 vectors a lane arrive), and drives the values
+next to each input of the clamp (-129, -127, -126, -124, -120, -112, -96,
+-64, -1, 0 and 127). It counts the cases of each lane, part and path and
+fails if one is zero. Its steps also run inside that bench's ``rounding`` run,
+so the design file keeps twelve runs.
+
 12.2 Own checks
 ---------------
 
@@ -1662,6 +1674,24 @@ They are listed below.
        its dates), abstracts, timing views and parasitics with the digests
        of release 1.0.
      -
+   * - cells unchanged (metal change)
+     - Compares the metal-change top's outline, pins and every cell's
+       master, orientation and place with the ECO top's DEF.
+     - 33 to 39
+   * - wires held (metal change)
+     - Compares every net outside the change's list, special nets included,
+       with the ECO top's DEF, and fails on any difference.
+     - 39
+   * - masks (metal change)
+     - Reads the layer-by-layer comparison of the two GDS files and fails if a
+       layer other than mcon, met1, via or met2 differs.
+     - 34
+
+In the metal-change database the spare check reads the map of the change:
+each spare in use must be wired exactly as the map says and every other spare
+must stay tied, and the revision cells must give 0x02. The clamp run, the
+exhaustive bench of the clamp and the top's equivalence check are listed in
+section 14 and the run records.
 
 A check that cannot run, or that meets a line it cannot read, fails.
 
@@ -1689,6 +1719,8 @@ top            all RTL, with the partition as a hardened block (LEF, GDS and one
                5 mW for each SRAM, feed points at the met5 strap ends. IR drop 2.0%
 ECO            one configuration for the ECO partition and one for the top built with it,
                with the same limits and a frozen table each
+metal change   the top after the metal-only change of section 14, with the same limits and
+               a frozen table on the routed ECO top
 =============  ===================================================================================
 
 The partition runs whole first, then the top, which needs the partition's pass
@@ -1712,3 +1744,117 @@ and the floorplan check.
 Figures that rest on the typical-only SRAM views are marked as estimates
 wherever they are reported: the SRAM read paths, the top's timing through the
 SRAMs and the SRAM share of power and IR drop.
+
+14. Metal change
+================
+
+Release 1.2 changes the routed ECO top in its metal layers alone. Every 8-bit
+part (real and imaginary) of both lanes of ``beam_data`` that would leave as
+-128 leaves as -127, so the beam stream is symmetric about zero, and the ID
+register reads 0x1808_1202. Every other value is unchanged, and an empty
+lane's fields stay zero. The partitions are not changed.
+
+14.1 Clamp
+----------
+
+The clamp follows the merger's output register ``u_merger.beam_data``, which
+keeps its name and content, and changes bit 0 of each part alone::
+
+    bit0' = b0 | (b7 & ~(b6 | b5 | b4 | b3 | b2 | b1))
+
+The output paths have at least 4.2 ns of setup slack at the slow corner in the
+ECO top, against 2.4 ns on the register's data inputs, so the gates stand after
+the register. The merger's first-in first-out buffer and its bypass both feed
+that register, so every sample passes the clamp.
+
+14.2 Mapping onto the spares
+----------------------------
+
+Each part is mapped by hand onto the spares of section 8.6 as three NOR terms
+of b1 to b6, two NANDs, an inverter of b0 and an OAI21, seven cells, with a
+buf_4 onto the wire to the output path. A NOR is also an a21oi with A2 high or
+an o21ai with B1 high. A NOR is also a mux that passes the inverse of one bit
+while the other is low, and a NAND a mux that passes one input while the other
+is high followed by an inverter, an xor2 with B high serving as inverter. The
+merger cluster's 25 logic cells, all used, hold three parts, the third with
+muxes and xor2s in place of NOR and NAND gates, and its three ``buf_4`` drive
+them. A fourth part needs at least seven more cells, so it takes the dump
+cluster, the nearest other one. The cells in use are listed below.
+
+==========  ================================  ==========================================
+Cluster     Part                              Cells
+==========  ================================  ==========================================
+merger      lane 1 real (bits 23:16)          ``nor2_2`` 5, 6, 7, ``nand2_2`` 3, 4,
+                                              ``inv_2`` 11, ``o21ai_2`` 19, ``buf_4`` 29
+merger      lane 1 imaginary (bits 31:24)     ``nor2_2`` 9, ``a21oi_2`` 14, 15,
+                                              ``nand2_2`` 1, 2, ``inv_2`` 10,
+                                              ``o21ai_2`` 18, ``buf_4`` 30
+merger      lane 0 imaginary (bits 15:8)      ``a21oi_2`` 17, ``xor2_2`` 26, 27, 28,
+                                              ``mux2_2`` 21, 22, 23, 25, ``inv_2`` 12,
+                                              13, ``o21ai_2`` 20, ``buf_4`` 31
+dump        lane 0 real (bits 7:0)            ``nor2_2`` 4, 5, 6, ``nand2_2`` 1, 3,
+                                              ``inv_2`` 7, ``o21ai_2`` 12, ``buf_4`` 18
+==========  ================================  ==========================================
+
+Of the 240 spares 36 are used, 28 in the merger cluster and 8 in the dump
+cluster, and the rest stay tied. Constant inputs take their row's tie cell.
+
+14.3 Taps and output paths
+--------------------------
+
+Each lane 0 bit leaves its register through a ``clkbuf_16`` whose 550 um net
+to a second buffer passes both clusters, so lane 0 parts take their bits from
+those nets, and lane 0 real takes its bit 0 from the register. Bit 0 of each
+part is cut from its output path at the first buffer after its tap, and that
+buffer takes the part's ``buf_4``.
+
+Lane 1's output registers stand at x = 2,600 to 2,730 um beside the beam
+pins, 480 to 650 um east of the merger cluster, the nearest spares, and their
+bits leave them through ``sdfrtp_1``, ``_2`` or ``_4`` outputs and at most a
+``buf_2``, a ``clkbuf_4`` or a ``clkbuf_8``. A lane 1 bit is taken from the
+strongest of these. The wires then break the top's 0.5 ns transition limit
+and the flip-flops' load limit (section 14.6).
+
+14.4 Layout method
+------------------
+
+The change is a scripted stage on the routed ECO top. No cell is added,
+removed, resized or moved. Pins move between nets as the map of the stage
+says, and each version bit's load moves to the other pin of its tie cell.
+Every net whose pins changed is then treated in one of three ways:
+
+1. A net wired on met2 and below is routed anew, which touches no further
+   mask.
+2. Elsewhere the wires onto a removed pin are cut back, on li1 contacts,
+   met1, via and met2 only, and a wire above met2 stays as a stub of its net.
+3. A new pin on a net that keeps wires is routed as a branch from the nearest
+   met1 or met2 wire joined to the net's driver below met3, so that the
+   driver's diffusion drains every later etch of the branch.
+
+The router runs on a scratch copy in which every other net is a special net
+with its wires as fixed shapes, since the router otherwise moves neighbours,
+whatever their wire type. It routes on met1 and met2 alone and cures antennas
+by metal bridges only. The routes of the changed nets are spliced into the
+layout, and every other net keeps its wires exactly, which an own check
+compares net by net (section 12.2).
+
+14.5 Masks
+----------
+
+A layer-by-layer comparison of the GDS with the ECO top's finds mcon, met1,
+via and met2 changed and every other layer equal. New wires need mcon, met1
+and via, and met2 carries the branches' vertical runs and the routes of nets
+that were wired on met2. No base layer, li1 or layer from via2 up changes.
+
+14.6 Open item
+--------------
+
+The lane 1 clamp inputs break the 0.5 ns transition limit on 69 pins at the
+slow corner (worst 1.91 ns), 51 at the typical and 31 at the fast corner, and
+load two ``sdfrtp_1`` outputs with up to 147.4 fF against their 115.4 fF
+limit (run 017), because no spare lies within reach of the lane 1 output
+registers' drivers and a metal-only change may add no repeater. The fix needs
+the base layers: a buffer after each lane 1 output bit, or spares beside that
+register. Setup and hold are met at both corners, but those delays rest on
+slews beyond the library's tables. The miss stands on the pending list, so
+the metal change is not released.
