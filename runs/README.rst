@@ -71,4 +71,7 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   from a clean
                   checkout of 5e3b18b,
                   passed
+017    top        metal change on the   +0.484    0.000     +0.087    0           0        die 5.16 mm2, unchanged; 36
+                  1.1 ECO top, open                                               (decks)  spares used, 4 masks changed
+                  on the lane 1 slew
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
