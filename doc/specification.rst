@@ -988,6 +988,12 @@ may resize them. The step
 records where it placed each cell, and an own check holds the final layout to
 that record (section 12.2).
 
+The metal change of section 14 uses 36 of the spares. The merger cluster
+stands at the mean of the merger's flip-flops, midway between its two lanes,
+and 480 to 650 um from the lane 1 output register, which the change could not
+reach within the transition limit. A cluster beside each lane's output
+register would have served.
+
 8.7 Revision cells
 ------------------
 
@@ -1829,7 +1835,8 @@ Every net whose pins changed is then treated in one of three ways:
    met1, via and met2 only, and a wire above met2 stays as a stub of its net.
 3. A new pin on a net that keeps wires is routed as a branch from the nearest
    met1 or met2 wire joined to the net's driver below met3, so that the
-   driver's diffusion drains every later etch of the branch.
+   driver's diffusion drains every later etch of the branch, or from the
+   nearest met1 or met2 wire of the net where the driver has none.
 
 The router runs on a scratch copy in which every other net is a special net
 with its wires as fixed shapes, since the router otherwise moves neighbours,
