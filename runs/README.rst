@@ -74,4 +74,9 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 017    top        metal change on the   +0.484    0.000     +0.087    0           0        die 5.16 mm2, unchanged; 36
                   1.1 ECO top, open                                               (decks)  spares used, 4 masks changed
                   on the lane 1 slew
+018    all five   make signoff from a   +0.484    0.000     +0.087    0           0        as runs 016 and 017
+                  clean checkout of                                               (decks)
+                  61501ba, four passed,
+                  metal change failed
+                  on the lane 1 slew
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
