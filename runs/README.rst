@@ -76,7 +76,8 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   on the lane 1 slew
 018    all five   make signoff from a   +0.484    0.000     +0.087    0           0        as runs 016 and 017
                   clean checkout of                                               (decks)
-                  61501ba, four passed,
-                  metal change failed
-                  on the lane 1 slew
+                  61501ba, four
+                  passed, the metal
+                  change failed on
+                  the lane 1 slew
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
