@@ -272,6 +272,7 @@ include scripts/checks.mk
 -include eco/eco.mk
 -include flow/xbf_top_metal/rules.mk
 -include flow/xbf_top_metal/equiv.mk
+-include flow/xbf_top_metal/trials.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration

@@ -10,7 +10,7 @@ foreach lef $::env(TOP_MACRO_LEFS) {
   read_lef $lef
 }
 read_db $::env(STAGE_INPUT)
-source flow/xbf_top_metal/map.tcl
+source $::env(METAL_MAP)
 
 set block   [ord::get_db_block]
 set changed [dict create]
@@ -72,6 +72,14 @@ proc source_net {source} {
     }
     low {
       return [pin_net $name LO ${name}_low]
+    }
+    net {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $net setSigType SIGNAL
+      }
+      return $net
     }
   }
   error "connect: unknown source $source"

@@ -151,7 +151,7 @@ def removable(element):
     return layer in ('li1', 'met1', 'met2')
 
 
-def prune(elements, keep_rects, drop_rects):
+def prune(elements, keep_rects, drop_rects, may_remove=removable):
     """Vias onto dropped pins removed, then every dangling end not on a kept pin.
 
     Shapes above met2 stay, as a stub of the net where they no longer lead to
@@ -172,7 +172,7 @@ def prune(elements, keep_rects, drop_rects):
                 for node in ends:
                     degree[node] += 1
         dangling = {node for node, count in degree.items() if count <= 1 and not on_pins(node, keep_rects)}
-        left = [e for e in elements if e[0] == 'rect' or not removable(e) or not set(nodes_of(e)) & dangling]
+        left = [e for e in elements if e[0] == 'rect' or not may_remove(e) or not set(nodes_of(e)) & dangling]
         left = [e for e in left if e[0] != 'rect' or (e[1], e[2]) in degree and (e[1], e[2]) not in dangling]
         if len(left) == len(elements):
             return elements
@@ -268,6 +268,7 @@ parser.add_argument('--changes', required=True)
 parser.add_argument('--lef', nargs='+', required=True)
 parser.add_argument('--out', required=True)
 parser.add_argument('--anchors', required=True)
+parser.add_argument('--stubs', required=True)
 args = parser.parse_args()
 
 text = open(args.def_path).read()
@@ -332,7 +333,7 @@ def reached(elements, rects):
                for element in elements for node in nodes_of(element) for rect in rects)
 
 
-cut, anchors = 0, []
+cut, anchors, stubs = 0, [], []
 for net in sorted(set(removed) | set(added)):
     pins_now = net_pins(entries[net])
     if any(inst == 'PIN' for inst, _ in pins_now):
@@ -359,6 +360,13 @@ for net in sorted(set(removed) | set(added)):
         else:
             keep = [rect for inst, pin in kept_pins for rect in pin_rects(inst, pin)]
             elements = prune(split_wires(elements), keep, drop)
+
+            # Shapes that a cut on every layer would also take are the stubs
+            # kept above met2.
+            bare = prune(elements, keep, drop, may_remove=lambda e: True)
+            for kind, layer, a, b in elements:
+                if (kind, layer, a, b) not in bare and kind == 'wire':
+                    stubs.append((net, layer, abs(a[0] - b[0]) + abs(a[1] - b[1])))
         for inst, pin in kept_pins:
             if elements and not reached(elements, pin_rects(inst, pin)):
                 sys.exit(f'prune: {net} lost its wire to {inst}/{pin}')
@@ -393,6 +401,9 @@ with open(args.out, 'w') as out:
     for net in order:
         out.write('\n'.join(entries[net]) + '\n')
     out.write(text[end + 1:])
+with open(args.stubs, 'w') as out:
+    for net, layer, length in stubs:
+        out.write(f'{net} {layer} {length / 1000:.2f}\n')
 with open(args.anchors, 'w') as out:
     out.write('\n'.join(anchors) + ('\n' if anchors else ''))
 print(f'prune: {cut} wire elements cut from {len(set(removed) | set(added))} nets, {len(anchors)} branch anchors')

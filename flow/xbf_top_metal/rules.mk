@@ -8,56 +8,73 @@ METAL_START_GDS = $(BUILD_DIR)/xbf_top_eco/final.gds
 METAL_PART_LEF  = $(BUILD_DIR)/xbf_top_eco/views/xbf_part.lef
 METAL_PART_DIR  = $(BUILD_DIR)/xbf_part_eco
 METAL_LEFS      = $(SRAM_LEFS) $(METAL_PART_LEF)
-METAL_ENV       = TOP_MACRO_LEFS="$(METAL_LEFS)" TOP_PART_VIEW_DIR=$(METAL_PART_DIR) RESULTS=$(METAL_DIR)
-METAL_SCRIPTS   = flow/xbf_top_metal/map.tcl flow/xbf_top_metal/settings.tcl
+METAL_ENV       = TOP_MACRO_LEFS="$(METAL_LEFS)" TOP_PART_VIEW_DIR=$(METAL_PART_DIR)
+METAL_SCRIPTS   = flow/xbf_top_metal/settings.tcl
+METAL_MAP       = flow/xbf_top_metal/maps/after_register.tcl
 
 # ----------------------------------------------------------------------------
-# connections, routing of the changed nets, splice
+# layout stage of one mapping
 # ----------------------------------------------------------------------------
-$(METAL_DIR)/1_connect.sum: $(METAL_START) $(METAL_LEFS) flow/xbf_top_metal/connect.tcl $(METAL_SCRIPTS) FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+# $(1) folder, $(2) spare mapping. The configuration's own mapping and each
+# trial mapping run the same stage, each in its own folder.
+define metal_layout
+$(1)/1_connect.sum: $(METAL_START) $(METAL_LEFS) flow/xbf_top_metal/connect.tcl $(2) $(METAL_SCRIPTS) FORCE
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
-$(METAL_DIR)/1_connect.def: $(METAL_DIR)/1_connect.sum
-	$(METAL_ENV) STAGE_INPUT=$(METAL_START) \
-	  $(PNR) flow/xbf_top_metal/connect.tcl > $(METAL_DIR)/1_connect.log 2>&1 || (tail -20 $(METAL_DIR)/1_connect.log; false)
-	@grep '^connect:' $(METAL_DIR)/1_connect.log
+$(1)/1_connect.def: $(1)/1_connect.sum
+	$(METAL_ENV) RESULTS=$(1) METAL_MAP=$(2) STAGE_INPUT=$(METAL_START) \
+	  $(PNR) flow/xbf_top_metal/connect.tcl > $(1)/1_connect.log 2>&1 || (tail -20 $(1)/1_connect.log; false)
+	@grep '^connect:' $(1)/1_connect.log
 
-$(METAL_DIR)/changed_nets.txt $(METAL_DIR)/changes.txt: $(METAL_DIR)/1_connect.def
+$(1)/changed_nets.txt $(1)/changes.txt: $(1)/1_connect.def
 
-$(METAL_DIR)/1_prune.def: $(METAL_DIR)/1_connect.def flow/xbf_top_metal/prune.py
-	python3 flow/xbf_top_metal/prune.py --def $< --changes $(METAL_DIR)/changes.txt --lef $(CELL_LEF) \
-	  --out $@ --anchors $(METAL_DIR)/anchors.txt
+$(1)/1_prune.def: $(1)/1_connect.def flow/xbf_top_metal/prune.py
+	python3 flow/xbf_top_metal/prune.py --def $$< --changes $(1)/changes.txt --lef $(CELL_LEF) \
+	  --out $$@ --anchors $(1)/anchors.txt --stubs $(1)/stubs.txt
 
-$(METAL_DIR)/anchors.txt: $(METAL_DIR)/1_prune.def
+$(1)/anchors.txt: $(1)/1_prune.def
 
 # The scratch copy holds each branch net's other pins apart from its kept
 # wires, so the router marks li1 there. Any other marker fails the stage.
-$(METAL_DIR)/2_route.def: $(METAL_DIR)/1_prune.def flow/xbf_top_metal/route.tcl flow/xbf_top_metal/markers.py \
+$(1)/2_route.def: $(1)/1_prune.def flow/xbf_top_metal/route.tcl flow/xbf_top_metal/markers.py \
   $(METAL_SCRIPTS) $(TOP_ROUTE)
-	$(METAL_ENV) STAGE_INPUT=$< \
-	  $(PNR) flow/xbf_top_metal/route.tcl > $(METAL_DIR)/2_route.log 2>&1 || (tail -20 $(METAL_DIR)/2_route.log; false)
-	@grep -E '^route:' $(METAL_DIR)/2_route.log
-	python3 flow/xbf_top_metal/markers.py --report $(METAL_DIR)/2_route.drc.rpt --def $< --anchors $(METAL_DIR)/anchors.txt \
-	  || (rm -f $@; false)
+	$(METAL_ENV) RESULTS=$(1) STAGE_INPUT=$$< \
+	  $(PNR) flow/xbf_top_metal/route.tcl > $(1)/2_route.log 2>&1 || (tail -20 $(1)/2_route.log; false)
+	@grep -E '^route:' $(1)/2_route.log
+	python3 flow/xbf_top_metal/markers.py --report $(1)/2_route.drc.rpt --def $$< --anchors $(1)/anchors.txt \
+	  || (rm -f $$@; false)
 
-$(METAL_DIR)/3_splice.def: $(METAL_DIR)/1_prune.def $(METAL_DIR)/2_route.def flow/xbf_top_metal/splice.py
-	python3 flow/xbf_top_metal/splice.py --pruned $(METAL_DIR)/1_prune.def --routed $(METAL_DIR)/2_route.def \
-	  --changed $(METAL_DIR)/changed_nets.txt --anchors $(METAL_DIR)/anchors.txt --out $@
+$(1)/3_splice.def: $(1)/1_prune.def $(1)/2_route.def flow/xbf_top_metal/splice.py
+	python3 flow/xbf_top_metal/splice.py --pruned $(1)/1_prune.def --routed $(1)/2_route.def \
+	  --changed $(1)/changed_nets.txt --anchors $(1)/anchors.txt --out $$@
 
-$(METAL_DIR)/3_splice.odb: $(METAL_DIR)/3_splice.def flow/xbf_top_metal/load.tcl
-	$(METAL_ENV) STAGE_INPUT=$< \
-	  $(PNR) flow/xbf_top_metal/load.tcl > $(METAL_DIR)/3_splice.log 2>&1 || (tail -20 $(METAL_DIR)/3_splice.log; false)
+$(1)/3_splice.odb: $(1)/3_splice.def flow/xbf_top_metal/load.tcl
+	$(METAL_ENV) RESULTS=$(1) STAGE_INPUT=$$< \
+	  $(PNR) flow/xbf_top_metal/load.tcl > $(1)/3_splice.log 2>&1 || (tail -20 $(1)/3_splice.log; false)
 
-# ----------------------------------------------------------------------------
-# final database, checks and timing
-# ----------------------------------------------------------------------------
-$(METAL_DIR)/final.odb: $(METAL_DIR)/3_splice.odb flow/common/finish.tcl $(FLOW_BASE) flow/xbf_top/setup.tcl $(TOP_ROUTE)
-	DESIGN=xbf_top STAGE=final STAGE_INPUT=$< $(METAL_ENV) \
+$(1)/final.odb: $(1)/3_splice.odb flow/common/finish.tcl $(FLOW_BASE) flow/xbf_top/setup.tcl $(TOP_ROUTE)
+	DESIGN=xbf_top STAGE=final STAGE_INPUT=$$< $(METAL_ENV) RESULTS=$(1) \
 	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(METAL_PART_DIR)/xbf_part.slow.lib" \
-	  $(PNR) flow/common/finish.tcl > $(METAL_DIR)/final.log 2>&1 || (tail -30 $(METAL_DIR)/final.log; false)
+	  $(PNR) flow/common/finish.tcl > $(1)/final.log 2>&1 || (tail -30 $(1)/final.log; false)
 
-$(METAL_DIR)/final.def $(METAL_DIR)/final.v $(TOP_CORNERS:%=$(METAL_DIR)/final.%.spef): $(METAL_DIR)/final.odb
+$(1)/final.def $(1)/final.v $(TOP_CORNERS:%=$(1)/final.%.spef): $(1)/final.odb
+
+$(1)/final.timing.%.rpt: $(1)/final.odb $(1)/final.%.spef $(METAL_PART_DIR)/xbf_part.%.lib \
+  flow/common/final_timing.tcl $(FLOW_BASE) flow/xbf_top/setup.tcl $(TOP_ROUTE)
+	DESIGN=xbf_top STAGE=final_timing STAGE_INPUT=$$< $(METAL_ENV) RESULTS=$(1) CORNERS=$$* \
+	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(METAL_PART_DIR)/xbf_part.$$*.lib" \
+	  $(PNR) flow/common/final_timing.tcl > $(1)/final.timing.$$*.log 2>&1 || (tail -30 $(1)/final.timing.$$*.log; false)
+	@! grep -E '$(PNR_UNMATCHED)' $(1)/final.timing.$$*.log
+	@grep '^timing:' $(1)/final.timing.$$*.log
+
+# Slew, load and fanout limits at both corners, which the timing reports list
+# after their paths.
+$(1)/electrical.txt: $(1)/final.timing.slow.rpt $(1)/final.timing.fast.rpt flow/xbf_top_metal/electrical.sh
+	flow/xbf_top_metal/electrical.sh $(1) > $$@.tmp && mv $$@.tmp $$@
+endef
+
+$(eval $(call metal_layout,$(METAL_DIR),$(METAL_MAP)))
 
 $(METAL_DIR)/final.checked: $(METAL_DIR)/final.odb flow/common/final_checks.tcl flow/xbf_top/setup.tcl
 	CHECK_SETUP=flow/xbf_top/setup.tcl CHECK_DEF=$(METAL_DIR)/final.def CHECK_RESULTS=$(METAL_DIR) \
@@ -66,22 +83,10 @@ $(METAL_DIR)/final.checked: $(METAL_DIR)/final.odb flow/common/final_checks.tcl 
 	@grep -E '^(PASS|final checks)' $(METAL_DIR)/final.checks.log
 	@touch $@
 
-$(METAL_DIR)/final.timing.%.rpt: $(METAL_DIR)/final.odb $(METAL_DIR)/final.%.spef $(METAL_PART_DIR)/xbf_part.%.lib \
-  flow/common/final_timing.tcl $(FLOW_BASE) flow/xbf_top/setup.tcl $(TOP_ROUTE)
-	DESIGN=xbf_top STAGE=final_timing STAGE_INPUT=$< $(METAL_ENV) CORNERS=$* \
-	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(METAL_PART_DIR)/xbf_part.$*.lib" \
-	  $(PNR) flow/common/final_timing.tcl > $(METAL_DIR)/final.timing.$*.log 2>&1 || (tail -30 $(METAL_DIR)/final.timing.$*.log; false)
-	@! grep -E '$(PNR_UNMATCHED)' $(METAL_DIR)/final.timing.$*.log
-	@grep '^timing:' $(METAL_DIR)/final.timing.$*.log
-
-# Slew, load and fanout limits at both corners, which the timing reports list
-# after their paths. A violator of either corner fails.
-top-metal-electrical: $(METAL_DIR)/final.timing.slow.rpt $(METAL_DIR)/final.timing.fast.rpt
-	@for corner in slow fast; do \
-	  echo "electrical: $$corner: $$(awk '/^max (slew|capacitance|fanout)/,0' $(METAL_DIR)/final.timing.$$corner.rpt \
-	    | grep -c VIOLATED) pins over their limits"; done
-	@! awk '/^max (slew|capacitance|fanout)/,0' $(METAL_DIR)/final.timing.slow.rpt $(METAL_DIR)/final.timing.fast.rpt \
-	  | grep -q VIOLATED
+# A violator at either corner fails.
+top-metal-electrical: $(METAL_DIR)/electrical.txt
+	@cat $<
+	@grep -q '^electrical: pass' $<
 
 # ----------------------------------------------------------------------------
 # GDS and the layers that differ from the start

@@ -1,5 +1,5 @@
 # ============================================================================
-# map.tcl : clamp and revision change on the spare cells
+# ahead_register.tcl : lane 1 clamp ahead of its output register
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -19,10 +19,11 @@
 #
 # The merger cluster's 25 logic spares, all used, hold the lane 1 parts and
 # the lane 0 imaginary part, the last with muxes and xor2s. The lane 0 real
-# part takes the dump cluster's spares. Lane 0 bits are taken from the long nets of their
-# first output buffers, which pass both clusters. A lane 1 bit is taken from
-# an existing buffer after its flip-flop where that drives harder than the
-# flip-flop.
+# part takes the dump cluster's spares. Lane 0 bits are taken from the long
+# nets of their first output buffers, which pass both clusters. Lane 1 is
+# clamped ahead of its output register: its bits are taken from the
+# register's data-input nets, and each part's buf_4 drives the data input of
+# its bit 0.
 #
 # Sources: tap:INST/PIN (the net that the pin drives), spare:INST (the
 # spare's output), high:TIE and low:TIE (a spare tie cell).
@@ -72,47 +73,48 @@ set clamp_connections {
   spare_merger_20_o21ai_2  B1   spare:spare_merger_13_inv_2
   spare_merger_31_buf_4    A    spare:spare_merger_20_o21ai_2
 
-  spare_merger_5_nor2_2    A    tap:u_merger.beam_data\[17\]$_DFFE_PP0P_/Q
-  spare_merger_5_nor2_2    B    tap:load_slew42900/X
-  spare_merger_6_nor2_2    A    tap:u_merger.beam_data\[19\]$_DFFE_PP0P_/Q
-  spare_merger_6_nor2_2    B    tap:load_slew42903/X
-  spare_merger_7_nor2_2    A    tap:u_merger.beam_data\[21\]$_DFFE_PP0P_/Q
-  spare_merger_7_nor2_2    B    tap:u_merger.beam_data\[22\]$_DFFE_PP0P_/Q
-  spare_merger_3_nand2_2   A    tap:load_slew42904/X
+  spare_merger_5_nor2_2    A    tap:_17425_/X
+  spare_merger_5_nor2_2    B    tap:_17440_/X
+  spare_merger_6_nor2_2    A    tap:_17452_/X
+  spare_merger_6_nor2_2    B    tap:_17464_/X
+  spare_merger_7_nor2_2    A    tap:_17478_/X
+  spare_merger_7_nor2_2    B    tap:_17492_/X
+  spare_merger_3_nand2_2   A    tap:_17507_/X
   spare_merger_3_nand2_2   B    spare:spare_merger_5_nor2_2
   spare_merger_4_nand2_2   A    spare:spare_merger_6_nor2_2
   spare_merger_4_nand2_2   B    spare:spare_merger_7_nor2_2
-  spare_merger_11_inv_2    A    tap:u_merger.beam_data\[16\]$_DFFE_PP0P_/Q
+  spare_merger_11_inv_2    A    tap:_17409_/X
   spare_merger_19_o21ai_2  A1   spare:spare_merger_3_nand2_2
   spare_merger_19_o21ai_2  A2   spare:spare_merger_4_nand2_2
   spare_merger_19_o21ai_2  B1   spare:spare_merger_11_inv_2
   spare_merger_29_buf_4    A    spare:spare_merger_19_o21ai_2
 
-  spare_merger_9_nor2_2    A    tap:load_slew42905/X
-  spare_merger_9_nor2_2    B    tap:u_merger.beam_data\[26\]$_DFFE_PP0P_/Q
-  spare_merger_14_a21oi_2  A1   tap:u_merger.beam_data\[27\]$_DFFE_PP0P_/Q
+  spare_merger_9_nor2_2    A    tap:_17539_/Y
+  spare_merger_9_nor2_2    B    tap:_17554_/X
+  spare_merger_14_a21oi_2  A1   tap:_17570_/X
   spare_merger_14_a21oi_2  A2   high:spare_merger_tie_1
-  spare_merger_14_a21oi_2  B1   tap:load_slew42907/X
-  spare_merger_15_a21oi_2  A1   tap:load_slew42908/X
+  spare_merger_14_a21oi_2  B1   tap:_17586_/X
+  spare_merger_15_a21oi_2  A1   tap:_17601_/X
   spare_merger_15_a21oi_2  A2   high:spare_merger_tie_1
-  spare_merger_15_a21oi_2  B1   tap:load_slew42911/X
-  spare_merger_1_nand2_2   A    tap:u_merger.beam_data\[31\]$_DFFE_PP0P_/Q
+  spare_merger_15_a21oi_2  B1   tap:_17616_/X
+  spare_merger_1_nand2_2   A    tap:_17631_/X
   spare_merger_1_nand2_2   B    spare:spare_merger_9_nor2_2
   spare_merger_2_nand2_2   A    spare:spare_merger_14_a21oi_2
   spare_merger_2_nand2_2   B    spare:spare_merger_15_a21oi_2
-  spare_merger_10_inv_2    A    tap:u_merger.beam_data\[24\]$_DFFE_PP0P_/Q
+  spare_merger_10_inv_2    A    tap:remap49123/Y
   spare_merger_18_o21ai_2  A1   spare:spare_merger_1_nand2_2
   spare_merger_18_o21ai_2  A2   spare:spare_merger_2_nand2_2
   spare_merger_18_o21ai_2  B1   spare:spare_merger_10_inv_2
   spare_merger_30_buf_4    A    spare:spare_merger_18_o21ai_2
 }
 
-# The output path of each bit 0 takes the clamped value from its buffer.
+# Each lane 0 bit 0 takes the clamped value at the first buffer of its output
+# path, and each lane 1 bit 0 at its register's data input.
 set clamp_outputs {
   load_slew42883           A    spare:spare_dump_18_buf_4
   load_slew42924           A    spare:spare_merger_31_buf_4
-  load_slew42899           A    spare:spare_merger_29_buf_4
-  output41723              A    spare:spare_merger_30_buf_4
+  u_merger.beam_data\[16\]$_DFFE_PP0P_  D  spare:spare_merger_29_buf_4
+  u_merger.beam_data\[24\]$_DFFE_PP0P_  D  spare:spare_merger_30_buf_4
 }
 
 # ----------------------------------------------------------------------------
