@@ -213,7 +213,9 @@ check-channels:
 # The placement stage records where it put each cell, and the final layout
 # must hold them there within the legalizer's reach, still tied off. A
 # metal change names the spares it connects in a map, and those must be
-# wired exactly as it says.
+# wired exactly as it says. Every constant input of a spare comes from the
+# tie cell built at the start of its row, which the record shows, wherever
+# detailed placement later put either cell.
 SPARE_USE    ?=
 SPARE_OPTIONS = --max-move-um $(SPARE_MOVE_UM) --version $(VERSION_FIELD) $(SPARE_CLUSTERS:%=--cluster %) \
   $(if $(SPARE_USE),--use $(SPARE_USE))
@@ -317,12 +319,16 @@ check-cases:
 	  --def tests/cases/spares_used_bad/final.def --netlist tests/cases/spares_used_bad/final.v \
 	  --use tests/cases/spares_used_bad/map.tcl --max-move-um $(SPARE_MOVE_UM) --version 0x02 \
 	  --cluster merger=5,spare_check: FAIL: 2 problems in 1 of 2 groups \(merger\))
+	$(call expect_failure,spares_row_bad,python3 scripts/spare_check.py --record tests/cases/spares_row_bad/spares.txt \
+	  --def tests/cases/spares_row_bad/final.def --netlist tests/cases/spares_row_bad/final.v \
+	  --use tests/cases/spares_row_bad/map.tcl --max-move-um $(SPARE_MOVE_UM) --version 0x02 \
+	  --cluster merger=8,spare_check: FAIL: 2 problems in 1 of 2 groups \(merger\))
 	$(call expect_failure,masks_bad,python3 scripts/mask_check.py tests/cases/masks_bad/masks.txt,mask_check: FAIL: met3 touched)
 	$(call expect_failure,wires_moved,python3 scripts/wires_held.py tests/cases/wires_moved/start.def \
 	  tests/cases/wires_moved/final.def tests/cases/wires_moved/changed.txt,wires_held: FAIL: 1 nets outside the change differ)
 	$(call expect_failure,route_markers,python3 flow/xbf_top_metal/markers.py --report tests/cases/route_markers/drc.rpt \
 	  --def tests/cases/route_markers/layout.def --anchors tests/cases/route_markers/anchors.txt,markers: FAIL: 1 other markers)
-	@echo "cases: 18 passed, 0 failed"
+	@echo "cases: 19 passed, 0 failed"
 
 CASE_PART_SPEF ?= tests/cases/flat_slow/part.spef
 
@@ -383,7 +389,7 @@ checks-metal:
 	  CHECK_PART_LEF=$(BUILD_DIR)/xbf_part_eco/xbf_part.lef \
 	  BENCH_SOURCES="$(METAL_CHECK_SOURCES)/model/xbf_model_pkg.sv $(METAL_CHECK_SOURCES)/tb/xbf_tb.sv" \
 	  BENCH_OPTIONS="-I $(METAL_CHECK_SOURCES)/tb" \
-	  VERSION_FIELD=0x02 SPARE_USE=flow/xbf_top_metal/map.tcl CHECK_LINES_EXTRA="$(METAL_CHECK_LINES)"
+	  VERSION_FIELD=0x02 SPARE_USE=$(METAL_MAP) CHECK_LINES_EXTRA="$(METAL_CHECK_LINES)"
 
 # ----------------------------------------------------------------------------
 # cells and masks of the metal change

@@ -217,7 +217,7 @@ def placement_problems(name, master, x_um, y_um, components, max_move_um):
     return problems, move
 
 
-def spare_problems(name, cluster, master, connections, use=None):
+def spare_problems(name, cluster, master, connections, use, row):
     kind = master[len(PREFIX):] if master.startswith(PREFIX) else master
     if not name.startswith(f"spare_{cluster}_"):
         return [f"{name}: named outside cluster {cluster}"]
@@ -234,10 +234,14 @@ def spare_problems(name, cluster, master, connections, use=None):
     mapped = use.pins.get(name, {}) if use else {}
     for pin in sorted(set(mapped) - set(inputs)):
         problems.append(f"{name}: mapped pin {pin} is not an input of {kind}")
+    tied      = {}
+    constants = []
     for pin in inputs:
         net = connections.net_of(name, pin)
         if pin in mapped:
             problems += connection_problems(name, pin, net, *mapped[pin])
+            if mapped[pin][0].partition(":")[0] in ("high", "low"):
+                constants.append((pin, mapped[pin][0]))
         elif net is None:
             problems.append(f"{name}: input {pin} is open")
         elif pin == "CLK" and kind in FLOPS:
@@ -249,6 +253,9 @@ def spare_problems(name, cluster, master, connections, use=None):
             problems.append(f"{name}: input {pin} on constant {net}, not on a tie cell")
         elif not connections.tie_low(net):
             problems.append(f"{name}: input {pin} on net {net}, which no tie cell LO pin drives")
+        else:
+            tied.setdefault(plain(connections.drivers[net][0]), []).append(pin)
+    problems += row_problems(name, *row, tied, constants)
     if kind != "conb_1":
         for pin in outputs:
             if mapped:
@@ -256,6 +263,41 @@ def spare_problems(name, cluster, master, connections, use=None):
             elif connections.connected(name, pin):
                 problems.append(f"{name}: output {pin} drives net {connections.net_of(name, pin)}")
     return problems
+
+
+def pin_list(pins):
+    if len(pins) == 1:
+        return f"input {pins[0]}"
+    return f"inputs {', '.join(pins[:-1])} and {pins[-1]}"
+
+
+# A spare is held to the tie cell that place_spare_cluster built at the
+# start of its row, found by the recorded y it shares with a tie cell of its
+# cluster. Detailed placement moves spares and tie cells across rows, so the
+# rows of the final layout are not used.
+def row_problems(name, y_um, ties, tied, constants):
+    own      = sorted(tie for tie, tie_y in ties.items() if tie_y == y_um)
+    problems = []
+    for tie, pins in sorted(tied.items()):
+        if tie not in own:
+            problems.append(f"{name}: {pin_list(pins)} on {tie} LO{built(tie, ties)}, "
+                            f"{row_wanted([f'{other} LO' for other in own], y_um)}")
+    for pin, source in constants:
+        kind, _, tie = source.partition(":")
+        if tie not in own:
+            problems.append(f"{name}: pin {pin} mapped to {source}{built(tie, ties)}, "
+                            f"{row_wanted([f'{kind}:{other}' for other in own], y_um)}")
+    return problems
+
+
+def built(tie, ties):
+    return f" built at y {ties[tie]:g} um" if tie in ties else ", a tie cell outside its cluster"
+
+
+def row_wanted(choices, y_um):
+    if not choices:
+        return f"and no tie cell of its cluster was built in its row at y {y_um:g} um"
+    return f"{' or '.join(choices)} expected from its construction row at y {y_um:g} um"
 
 
 def revision_problems(bit, version, connections):
@@ -548,8 +590,9 @@ def main():
             wanted = expected.get(cluster)
             if wanted is None:
                 problems.append(f"cluster {cluster} is not expected")
-            for name, master, _, _ in cells:
-                problems += spare_problems(name, cluster, master, connections, use)
+            ties = {name: round(y_um, 3) for name, master, _, y_um in cells if master == TIE}
+            for name, master, _, y_um in cells:
+                problems += spare_problems(name, cluster, master, connections, use, (round(y_um, 3), ties))
             for instance, pin, source, net in use.others if use else []:
                 if record[source.partition(":")[2]][0] == cluster:
                     problems += connection_problems(instance, pin, connections.net_of(instance, pin), source, net)
