@@ -553,3 +553,188 @@ The cases below were worked through the release 1.2 change without a fault.
    * - Masks
      - mcon, met1, via and met2 change, the least for a change that needs new
        contacts and wires, and no cell is added, removed, resized or moved.
+
+The review of the two further attempts at the lane 1 clamp, ahead of the
+output register (``ahead_register.tcl``) and on the arriving sample
+(``lane_input.tcl``), was made on their maps and on measurements of the ECO top
+of run 018, before their layout trials. Slews and slacks come from a timing run
+of that top at the slow corner with the new pins in place and each changed
+net's wire load set to 0.18, 0.22 or 0.28 fF per um of added distance, the
+range of run 017's long nets. Given run 017's extracted loads, the same method
+returns run 017's slews within 0.01 ns. Wire resistance is left out, which
+added 0.02 ns of slew and 0.1 ns of delay to bit 24's 710 um output net in run
+017.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 40
+     - Ahead of the register, every lane 1 tap is a register's data-input
+       net, driven by an ``a2bb2o_1`` or, for bits 24 and 25, an
+       ``o2bb2ai_1`` at x = 2,610 to 2,730 um, and each gains 500 to 650 um
+       of wire to the merger cluster. The estimate gives 1.5 to 2.7 ns on the
+       ``a2bb2o_1`` nets and 3.4 to 6.1 ns on the ``o2bb2ai_1`` nets, beyond
+       the library's 1.5 ns, on 46 to 62 pins, the data inputs of the other
+       14 bits among them. 15 or 16 drivers exceed their load limits of
+       101.6 fF and 44.0 fF, at 119 to 150 fF in the middle estimate.
+     - serious
+     - None in metal. A size 1 driver stays within 0.5 ns up to 33 fF
+       (``a2bb2o_1``) or 13 fF (``o2bb2ai_1``), which is less than 150 um of
+       wire, and the data-input nets have no stronger driver. The attempt is
+       worse than run 017. Its trial confirmed the estimate with 46 pins
+       over at the slow corner (worst 4.60 ns) and 14 loads over.
+     - estimate on the ECO top of run 018, trial run 019
+   * - 41
+     - The clamp stands in the data paths of bits 16 and 24, which keep
+       3.23 and 3.30 ns of setup slack in the ECO top, and the slow tap nets
+       slow their own registers' inputs as well. Before wire delay, bit 16
+       is left at +0.51 to -0.51 ns (+0.11 ns in the middle estimate), bit 24
+       at -1.22 to -3.28 ns and bit 25, whose ``o2bb2ai_1`` drives a branch,
+       at -0.21 to -2.16 ns.
+     - serious
+     - None. The attempt is dropped with item 40. Its trial gave -1.81 ns
+       at bit 24 and +0.13 ns at bit 16.
+     - estimate on the ECO top of run 018, trial run 019
+   * - 42
+     - A data-input net already holds the register's hold path, since each
+       ``a2bb2o_1`` or ``o2bb2ai_1`` driver takes the register's own output on
+       one input. The layout therefore clamps the held value too. RTL that
+       clamps within the ``beat_free`` branch differs from the netlist where a
+       held part is -128 and ``beat_free`` is low. That state is unreachable
+       from reset, but a check that matches registers compares next-state
+       functions on every state and reports the difference.
+     - minor
+     - Should the attempt return, the lane 1 half of ``beam_data`` is written
+       in a block of its own with the enable inside the clamp, as
+       ``beam_data[31:16] <= clamp(beat_free ? next : beam_data[31:16])``,
+       which equals the netlist on every state.
+     - equivalence check, if the attempt returns
+   * - 43
+     - On the arriving sample, each bit is taken from its strongest driver on
+       the unclamped side, 490 to 610 um from the merger cluster. Nine bits
+       (0, 2, 3, 4, 5, 8, 12, 13 and 15) have no driver above size 4 there,
+       and a size 4 driver stays within 0.5 ns at the slow corner up to 100 to
+       116 fF, about 350 um of added wire. The middle estimate gives 0.69 to
+       0.86 ns on the taps of bits 2, 3, 4, 5, 8, 9, 12, 13 and 15
+       (``a21bo_4``, ``a21o_4``, ``a22o_4``, ``clkbuf_4``), 0.58 to 0.61 ns
+       on the ``buf_6`` taps of bits 1 and 14 and on bit 0, 0.56 to
+       0.57 ns on the size 8 taps of bits 6 and 7, and less than 0.5 ns on
+       bits 10 and 11. Over the range that is 12 to 18 nets and 99 to 144
+       pins over the limit, the worst 0.75 to 1.02 ns on bit 3. No driver
+       exceeds its load limit and no slew exceeds 1.5 ns.
+     - serious
+     - Bit 9 moves to the ``inv_8`` of its own tree, ``_17527_/Y``, which
+       carries the true bit and falls from 0.72 to 0.51 ns in the middle
+       estimate. In the trial bit 6 went back to its ``a21bo_4`` root,
+       because the branch from the ``buf_8`` left a met1 spacing marker
+       against a held net. No other bit has a stronger cell to move to, so no map meets
+       the limit. The attempt would about halve run 017's worst slew and
+       clear its load misses, and the fix remains the buffer by the lane 1
+       logic of Specification 14.6.
+     - trial run 019
+   * - 44
+     - The two ``buf_4`` outputs run 530 um to the ``inv_1`` ``_17406_``
+       (bit 0) and 565 um to the ``clkbuf_8`` ``load_slew45386`` (bit 8).
+       Run 017's ``buf_4`` nets came to 0.18 and 0.20 fF per um and reached
+       0.512 and 0.572 ns at 630 to 640 um, so these are estimated at 0.45 to
+       0.56 ns, on the limit.
+     - minor
+     - None in the map. The merger cluster's three ``buf_4`` are all in use
+       and both loads are the nearest cells of their trees.
+     - trial run 019
+   * - 45
+     - On the arriving sample, the lane 1 slots and ``beam_data[31:16]`` hold
+       clamped values while lane 0 keeps its clamp after the register. The
+       patch that clamps all four fields after the merger then no longer
+       matches the lane 1 registers, and Specification 14.1, in which the
+       register keeps its content, no longer holds for lane 1.
+     - serious
+     - The patch clamps bits 15:0 of ``arrive`` in the merger for lane 1
+       alone and feeds the clamped value to both ``push_data`` and the bypass
+       into ``sample``, and the port clamp keeps fields 0 and 1 only. The
+       slots' own hold path stays outside the clamp, as in the layout, so the
+       next-state functions are equal on every state. Specification 14.1 to
+       14.3 are written for both placements.
+     - equivalence check, trial run 019
+   * - 46
+     - The roots of arriving bits 1 and 10 are ``and2_4`` cells that carry
+       the inverted bit, negative in both partition pins, while the tree log
+       gives each buffer's polarity against its root alone. A tap on either
+       root would clamp on the wrong value. The map takes both bits after an
+       inverting buffer (``load_slew45560``, ``_17542_``), which carries the
+       true bit, but neither the log nor the map says so.
+     - minor
+     - The map's comment names the two inverted roots and the buffers taken
+       instead.
+     - function check of the routed netlist, trial run 019
+   * - 47
+     - Both new maps keep the comments of the first attempt, which take lane
+       1 bits from buffers after the output register and clamp bit 0 at its
+       output path. Neither is true of these maps, and the arriving-sample map
+       also moves the loads of two trees.
+     - minor
+     - The comments describe each map's own taps and outputs, and in the
+       arriving-sample map the split of the bit 0 and bit 8 trees.
+     - map text
+   * - 48
+     - The branches onto gates run 500 to 650 um on met1 and met2. Met1
+       joined to a gate alone stays within the side-area ratio of 400 only up
+       to about 140 um on the ``inv_1`` (0.2475 um2), 240 um on the
+       ``clkbuf_8`` (0.426 um2), 280 um on a spare input (0.495 um2) and
+       80 um on a register data input (0.144 um2). Met2 is safe, since every
+       tap net of both attempts has met1 or met2 wire joined to its driver
+       below met3 (1.0 to 146 um), from which its branch starts, and every
+       new net is routed from its driver on met1 and met2.
+     - minor
+     - None in the map. The router's metal bridges cover met1, which the
+       antenna checks of the trial show.
+     - flow and sign-off antenna checks, trial run 019
+
+The cases below were worked through the two attempts without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Function of the mapped gates
+     - With the maps applied to the ECO top's netlist, every ``buf_4``
+       output gives the clamped bit 0 for all 256 values of its part. On the
+       arriving sample this holds with either partition selected and with
+       different values on the two, and ahead of the register as a function
+       of the data-input nets.
+   * - Taps
+     - Each of the 16 arriving-sample taps is positive in the bit's pins of
+       partitions 2 and 3, and each tap ahead of the register is the
+       data-input net of the intended bit.
+   * - Split trees
+     - Each of the bit 0 and bit 8 trees has 17 end loads, the 16 slots and
+       the bypass into the output register, and all 17 move onto clamped
+       nets, the ``inv_1`` output of bit 0 in inverted form as before. Only
+       the tap stays on the unclamped root. Every changed net keeps exactly
+       one driver.
+   * - Spares
+     - Both maps use the 36 spares of run 017 on the same pins, among them
+       all 28 logic and ``buf_4`` spares of the merger cluster.
+   * - Setup on the arriving sample
+     - The paths through the clamp from partition 3 keep 4.42 ns (bit 16)
+       and 3.76 ns (bit 24) of slack in the middle estimate before wire delay,
+       against 6.96 and 6.83 ns in the ECO top, and the worst slot input keeps
+       the ECO top's 1.69 ns, set by other paths.
+   * - Masks
+     - Only input pins move, so the flow changes mcon, met1, via and met2
+       alone. The arriving-sample map routes bit 0's root and tap nets and
+       bit 10's tap net anew, since they are wired on met2 and below, and
+       leaves 2.8 um of met3 on bit 8's root as a stub.
+   * - Clamp at the partition pins
+     - Partition 3's beam pins lie 610 um or more from the merger cluster,
+       and the four parts need 28 logic cells and four ``buf_4``, against 14
+       logic cells left in the merger cluster and 8 in the dump cluster after
+       lane 0.
