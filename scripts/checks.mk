@@ -318,7 +318,7 @@ check-cases:
 	$(call expect_failure,spares_used_bad,python3 scripts/spare_check.py --record tests/cases/spares_used_bad/spares.txt \
 	  --def tests/cases/spares_used_bad/final.def --netlist tests/cases/spares_used_bad/final.v \
 	  --use tests/cases/spares_used_bad/map.tcl --max-move-um $(SPARE_MOVE_UM) --version 0x02 \
-	  --cluster merger=5,spare_check: FAIL: 2 problems in 1 of 2 groups \(merger\))
+	  --cluster merger=5,spare_check: FAIL: 4 problems in 2 of 3 groups \(merger logic\))
 	$(call expect_failure,spares_row_bad,python3 scripts/spare_check.py --record tests/cases/spares_row_bad/spares.txt \
 	  --def tests/cases/spares_row_bad/final.def --netlist tests/cases/spares_row_bad/final.v \
 	  --use tests/cases/spares_row_bad/map.tcl --max-move-um $(SPARE_MOVE_UM) --version 0x02 \

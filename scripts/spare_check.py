@@ -13,6 +13,7 @@ PREFIX        = "sky130_fd_sc_hd__"
 TIE           = PREFIX + "conb_1"
 FLOPS         = {"dfrtp_2", "dfxtp_2"}
 REVISION      = "revision"
+LOGIC         = "logic"
 REVISION_BITS = 8
 PASS_THROUGH  = re.compile(r"__(lpflow_)?(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal|probe|isobufsrc)\w*_\d+$")
 SHOWN         = 12
@@ -152,6 +153,7 @@ class Connections:
         self.drivers   = {}
         self.loads     = {}
         self.touches   = {}
+        self.sources   = {}
 
         for net, driver in netlist.drivers(module, modules).items():
             self.drivers[self.canonical(net)] = driver
@@ -161,6 +163,7 @@ class Connections:
                 self.touches[net] = self.touches.get(net, 0) + 1
                 if kind == "input":
                     self.drivers.setdefault(net, ("port", bit))
+                    self.sources.setdefault(net, []).append(("port", bit))
                 elif kind == "output":
                     self.loads.setdefault(net, []).append(("port", bit))
 
@@ -171,7 +174,9 @@ class Connections:
                     net = self.canonical(net)
                     self.touches[net] = self.touches.get(net, 0) + 1
                     output = child.ports.get(pin) == "output" if child else pin in netlist.OUTPUTS
-                    if not output:
+                    if output:
+                        self.sources.setdefault(net, []).append((name, pin))
+                    else:
                         self.loads.setdefault(net, []).append((name, pin))
 
     def canonical(self, net):
@@ -232,6 +237,7 @@ def spare_problems(name, cluster, master, connections, use, row):
     problems = []
     inputs, outputs = PINS[kind]
     mapped = use.pins.get(name, {}) if use else {}
+    joined = use.outputs.get(name, {}) if use else {}
     for pin in sorted(set(mapped) - set(inputs)):
         problems.append(f"{name}: mapped pin {pin} is not an input of {kind}")
     tied      = {}
@@ -258,7 +264,9 @@ def spare_problems(name, cluster, master, connections, use, row):
     problems += row_problems(name, *row, tied, constants)
     if kind != "conb_1":
         for pin in outputs:
-            if mapped:
+            if pin in joined:
+                problems += joined_problems(name, pin, connections, *joined[pin])
+            elif mapped:
                 problems += load_problems(name, pin, connections, use.loads.get(name, set()))
             elif connections.connected(name, pin):
                 problems.append(f"{name}: output {pin} drives net {connections.net_of(name, pin)}")
@@ -340,7 +348,9 @@ class Use:
         self.connections = connections
         self.moves       = lists["version_connections"]
         self.pins        = {}
+        self.outputs     = {}
         self.others      = []
+        self.logic       = []
         self.loads       = {}
 
         seen = set()
@@ -352,22 +362,29 @@ class Use:
                 fail(f"map names {instance}, which is not in the netlist")
             net = self.resolve(source)
             kind, _, name = source.partition(":")
-            if self.logic_spare(instance):
+            if self.logic_spare(instance) and pin in PINS[self.kind(instance)][1]:
+                if kind != "net":
+                    fail(f"map joins output {pin} of {instance} to {source}, a net: source expected")
+                self.outputs.setdefault(instance, {})[pin] = (source, net)
+            elif self.logic_spare(instance):
                 self.pins.setdefault(instance, {})[pin] = (source, net)
             elif instance in record:
                 fail(f"map connects {instance}, a tie or revision cell of {record[instance][0]}")
-            elif kind != "spare":
-                fail(f"map connects {instance} {pin} to {source}, and neither is a spare")
-            else:
+            elif kind == "spare":
                 self.others.append((instance, pin, source, net))
+            else:
+                self.logic.append((instance, pin, source, net))
             if kind == "spare":
                 self.loads.setdefault(name, set()).add((instance, pin))
 
         for name in self.loads:
             if name not in self.pins:
                 fail(f"map takes the output of {name} but connects none of its inputs")
+        for name in self.outputs:
+            if name not in self.pins:
+                fail(f"map joins the output of {name} to a net but connects none of its inputs")
         for name in self.pins:
-            if name not in self.loads:
+            if name not in self.loads and name not in self.outputs:
                 fail(f"map connects the inputs of {name} but takes its output nowhere")
         for instance, old, new in self.moves:
             if instance not in [revision_name(bit) for bit in range(REVISION_BITS)]:
@@ -402,7 +419,9 @@ class Use:
             if name not in self.record or self.record[name][0] == REVISION or self.record[name][1] != TIE:
                 fail(f"map source {source} is not a spare tie cell")
             return self.connections.net_of(name, "HI" if kind == "high" else "LO")
-        fail(f"unreadable map source {source}, tap:, spare:, high: or low: expected")
+        if kind == "net" and name:
+            return self.connections.canonical(name)
+        fail(f"unreadable map source {source}, tap:, spare:, high:, low: or net: expected")
 
     # register behind a tap through buffers, as name and bit
     def register(self, source):
@@ -462,7 +481,9 @@ class Use:
         if len({base for base, _ in registers}) == 1:
             where = f", part {parts[0]}" if len(parts) == 1 else \
                 f", parts {', '.join(map(str, parts[:-1]))} and {parts[-1]}"
-        return f"{gate} of {inputs}{where}"
+        joined = [net for _, net in self.outputs.get(name, {}).values()]
+        onto   = f", onto net {joined[0]}" if joined else ""
+        return f"{gate} of {inputs}{where}{onto}"
 
 
 def connection_problems(instance, pin, net, source, wanted):
@@ -472,6 +493,21 @@ def connection_problems(instance, pin, net, source, wanted):
     if wanted is None:
         return [f"{instance}: pin {pin} {found}, mapped to {source}, which is open"]
     return [f"{instance}: pin {pin} {found}, mapped to {source} on net {wanted}"]
+
+
+# A spare output joined to a named net drives it alone, and the net keeps
+# loads of its own that the map does not list.
+def joined_problems(name, pin, connections, source, wanted):
+    net      = connections.net_of(name, pin)
+    problems = connection_problems(name, pin, net, source, wanted)
+    if problems:
+        return problems
+    for other, other_pin in connections.sources.get(net, []):
+        if (plain(other), other_pin) != (name, pin):
+            problems.append(f"{name}: output {pin} on net {net} also driven by {other} {other_pin}")
+    if not [load for load in connections.loads.get(net, []) if load[0] != name]:
+        problems.append(f"{name}: output {pin} on net {net} drives no load")
+    return problems
 
 
 def load_problems(name, pin, connections, wanted):
@@ -515,7 +551,7 @@ def main():
     expected = {}
     for item in args.cluster:
         found = re.fullmatch(r"(\w+)=(\d+)", item)
-        if not found or found[1] == REVISION:
+        if not found or found[1] in (REVISION, LOGIC):
             fail(f"unreadable cluster {item}, NAME=CELLS expected")
         expected[found[1]] = int(found[2])
     if not expected:
@@ -554,12 +590,13 @@ def main():
     for name, (cluster, master, x_um, y_um) in sorted(record.items()):
         groups.setdefault(cluster, []).append((name, master, x_um, y_um))
     groups.setdefault(REVISION, [])
-    order = [cluster for cluster in groups if cluster != REVISION] + [REVISION]
+    clusters = [cluster for cluster in groups if cluster != REVISION]
+    order    = clusters + ([LOGIC] if use and use.logic else []) + [REVISION]
 
     failures = {}
     width    = max(len(cluster) for cluster in order)
     for cluster in order:
-        cells    = groups[cluster]
+        cells    = groups.get(cluster, [])
         problems = []
         moves    = []
         changed  = sum(resized(master, components.get(name, (master,))[0]) for name, master, _, _ in cells)
@@ -572,7 +609,11 @@ def main():
                 moves.append(move)
 
         # count and connections
-        if cluster == REVISION:
+        if cluster == LOGIC:
+            wanted = None
+            for instance, pin, source, net in use.logic:
+                problems += connection_problems(instance, pin, connections.net_of(instance, pin), source, net)
+        elif cluster == REVISION:
             wanted = REVISION_BITS
             names  = {cell[0] for cell in cells}
             for name in sorted(names - {revision_name(bit) for bit in range(REVISION_BITS)}):
@@ -602,13 +643,16 @@ def main():
         largest = f"{max(moves):6.2f} um" if moves else "     - um"
         extra   = f", version 0x{version:02x}" if cluster == REVISION else ""
         extra  += f", {changed} flip-flops resized" if changed else ""
-        if use and cluster != REVISION:
+        if use and cluster in clusters:
             used  = sum(name in use.pins for name, _, _, _ in cells)
             ties  = sum(master == TIE for _, master, _, _ in cells)
             extra += f", used {used}, unused {len(cells) - used - ties}, ties {ties}"
         verdict = f"{len(problems)} problems" if problems else "pass"
-        print(f"spare_check: {cluster:<{width}} {len(cells):4} of {wanted if wanted is not None else '-':>4} cells, "
-              f"largest move {largest}{extra}, {verdict}")
+        if cluster == LOGIC:
+            print(f"spare_check: {cluster:<{width}} {len(use.logic):4} logic pins moved by the map, {verdict}")
+        else:
+            print(f"spare_check: {cluster:<{width}} {len(cells):4} of {wanted if wanted is not None else '-':>4} cells, "
+                  f"largest move {largest}{extra}, {verdict}")
         for problem in problems[:SHOWN]:
             print(f"    {problem}")
         if len(problems) > SHOWN:
@@ -618,9 +662,10 @@ def main():
 
     if failures:
         fail(f"{sum(failures.values())} problems in {len(failures)} of {len(order)} groups ({' '.join(failures)})")
-    spares = sum(len(groups[cluster]) for cluster in order if cluster != REVISION)
+    spares = sum(len(groups[cluster]) for cluster in clusters)
     mapped = f", {len(use.pins)} used as mapped" if use else ""
-    print(f"spare_check: PASS: {spares} spare cells in {len(order) - 1} clusters and {REVISION_BITS} revision cells "
+    mapped += f", {len(use.logic)} logic pins moved" if use and use.logic else ""
+    print(f"spare_check: PASS: {spares} spare cells in {len(clusters)} clusters and {REVISION_BITS} revision cells "
           f"for 0x{version:02x}, each moved at most {args.max_move_um:g} um{mapped}")
 
 

@@ -7,7 +7,7 @@ BUSBITCHARS "[]" ;
 DESIGN xbf_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 400000 400000 ) ;
-COMPONENTS 24 ;
+COMPONENTS 26 ;
 - u_merger.beam_data\[1\]$_DFFE_PP0P_ sky130_fd_sc_hd__dfxtp_1 + PLACED ( 140000 206720 ) N ;
 - u_merger.beam_data\[2\]$_DFFE_PP0P_ sky130_fd_sc_hd__dfxtp_1 + PLACED ( 150000 206720 ) N ;
 - spare_merger_tie_0 sky130_fd_sc_hd__conb_1 + PLACED ( 99820 201280 ) N ;
@@ -16,6 +16,8 @@ COMPONENTS 24 ;
 - spare_merger_3_inv_2 sky130_fd_sc_hd__inv_2 + PLACED ( 124200 201280 ) N ;
 - spare_merger_4_buf_4 sky130_fd_sc_hd__buf_4 + PLACED ( 132020 201280 ) N ;
 - output_0 sky130_fd_sc_hd__buf_2 + PLACED ( 160000 206720 ) N ;
+- u_merger.arrive_2 sky130_fd_sc_hd__buf_2 + PLACED ( 165000 206720 ) N ;
+- u_merger.pick_2 sky130_fd_sc_hd__nand2_2 + PLACED ( 170000 206720 ) N ;
 - u_regs.g_version\[0\].u_tie.u_cell sky130_fd_sc_hd__conb_1 + PLACED ( 99820 195840 ) N ;
 - u_regs.g_version\[1\].u_tie.u_cell sky130_fd_sc_hd__conb_1 + PLACED ( 103960 195840 ) N ;
 - u_regs.g_version\[2\].u_tie.u_cell sky130_fd_sc_hd__conb_1 + PLACED ( 108100 195840 ) N ;

@@ -1,5 +1,5 @@
 // ============================================================================
-// final.v : case, a used spare on the wrong bit and an unused one untied
+// final.v : case, mapped pins off their nets and an open spare
 // ============================================================================
 
 module xbf_top (axi_clk, beam_in, read_id, beam_out, read_data);
@@ -13,6 +13,8 @@ module xbf_top (axi_clk, beam_in, read_id, beam_out, read_data);
   wire beam_2;
   wire clamp_nor;
   wire clamp_buf;
+  wire arrive_2;
+  wire pick_2;
   wire spare_merger_tie_0_low;
   wire [7:0] version;
 
@@ -25,6 +27,9 @@ module xbf_top (axi_clk, beam_in, read_id, beam_out, read_data);
   sky130_fd_sc_hd__inv_2 spare_merger_3_inv_2 (.A(spare_merger_tie_0_low));
   sky130_fd_sc_hd__buf_4 spare_merger_4_buf_4 (.A(clamp_nor), .X(clamp_buf));
   sky130_fd_sc_hd__buf_2 output_0 (.A(clamp_buf), .X(beam_out));
+
+  sky130_fd_sc_hd__buf_2 \u_merger.arrive_2  (.A(beam_2), .X(arrive_2));
+  sky130_fd_sc_hd__nand2_2 \u_merger.pick_2  (.A(arrive_2), .B(read_id), .Y(pick_2));
 
   sky130_fd_sc_hd__conb_1 \u_regs.g_version[0].u_tie.u_cell  (.LO(version[0]));
   sky130_fd_sc_hd__conb_1 \u_regs.g_version[1].u_tie.u_cell  (.HI(version[1]));

@@ -1,5 +1,5 @@
 # ============================================================================
-# map.tcl : case, one nor2 and its buffer onto a port
+# map.tcl : case, a nor2 onto a port and two logic moves
 # ============================================================================
 
 set clamp_connections {
@@ -10,6 +10,8 @@ set clamp_connections {
 
 set clamp_outputs {
   output_0                A    spare:spare_merger_4_buf_4
+  u_merger.pick_2         B    tap:u_merger.beam_data\[1\]$_DFFE_PP0P_/Q
+  u_merger.arrive_2       X    net:eco_arrive_2
 }
 
 set version_connections {
