@@ -10,7 +10,7 @@ WIDTH = 1200
 HEIGHT = 360
 
 # window over both spare clusters in use and the merger's output registers
-WINDOW = pya.DBox(1580.0, 720.0, 2770.0, 990.0)
+WINDOW = pya.DBox(1580.0, 690.0, 2800.0, 990.0)
 CHANGED = [(67, 44), (68, 20), (68, 44), (69, 20)]
 MARK = pya.LayerInfo(255, 0, "change")
 

@@ -10,7 +10,7 @@ METAL_PART_DIR  = $(BUILD_DIR)/xbf_part_eco
 METAL_LEFS      = $(SRAM_LEFS) $(METAL_PART_LEF)
 METAL_ENV       = TOP_MACRO_LEFS="$(METAL_LEFS)" TOP_PART_VIEW_DIR=$(METAL_PART_DIR)
 METAL_SCRIPTS   = flow/xbf_top_metal/settings.tcl
-METAL_MAP       = flow/xbf_top_metal/maps/after_register.tcl
+METAL_MAP       = flow/xbf_top_metal/maps/lane_input.tcl
 
 # ----------------------------------------------------------------------------
 # layout stage of one mapping
@@ -68,6 +68,13 @@ $(1)/final.timing.%.rpt: $(1)/final.odb $(1)/final.%.spef $(METAL_PART_DIR)/xbf_
 	@! grep -E '$(PNR_UNMATCHED)' $(1)/final.timing.$$*.log
 	@grep '^timing:' $(1)/final.timing.$$*.log
 
+$(1)/final.checked: $(1)/final.odb flow/common/final_checks.tcl flow/xbf_top/setup.tcl
+	CHECK_SETUP=flow/xbf_top/setup.tcl CHECK_DEF=$(1)/final.def CHECK_RESULTS=$(1) \
+	  TOP_MACRO_LEFS="$(METAL_LEFS)" \
+	  $(FINAL_CHECK) > $(1)/final.checks.log 2>&1 || (grep -E '^FAIL|Error' $(1)/final.checks.log; false)
+	@grep -E '^(PASS|final checks)' $(1)/final.checks.log
+	@touch $$@
+
 # Slew, load and fanout limits at both corners, which the timing reports list
 # after their paths.
 $(1)/electrical.txt: $(1)/final.timing.slow.rpt $(1)/final.timing.fast.rpt flow/xbf_top_metal/electrical.sh
@@ -75,13 +82,6 @@ $(1)/electrical.txt: $(1)/final.timing.slow.rpt $(1)/final.timing.fast.rpt flow/
 endef
 
 $(eval $(call metal_layout,$(METAL_DIR),$(METAL_MAP)))
-
-$(METAL_DIR)/final.checked: $(METAL_DIR)/final.odb flow/common/final_checks.tcl flow/xbf_top/setup.tcl
-	CHECK_SETUP=flow/xbf_top/setup.tcl CHECK_DEF=$(METAL_DIR)/final.def CHECK_RESULTS=$(METAL_DIR) \
-	  TOP_MACRO_LEFS="$(METAL_LEFS)" \
-	  $(FINAL_CHECK) > $(METAL_DIR)/final.checks.log 2>&1 || (grep -E '^FAIL|Error' $(METAL_DIR)/final.checks.log; false)
-	@grep -E '^(PASS|final checks)' $(METAL_DIR)/final.checks.log
-	@touch $@
 
 # A violator at either corner fails.
 top-metal-electrical: $(METAL_DIR)/electrical.txt
