@@ -746,14 +746,17 @@ listed below.
      - mcon, met1, via and met2 differ; every other layer is equal
 
 A chip that takes this database needs new masks for mcon, met1, via and met2
-only. Software tells the databases apart by the version field. The clamp
-gates follow the merger's output register, so the paths to bit 0 of each part
-are 2.0 to 2.8 ns longer at the slow corner and keep at least 1.9 ns of setup
-slack within their 5.6 ns budget (run 017).
+only. Software tells the databases apart by the version field. Lane 0's clamp
+gates follow the merger's output register, so the paths to bit 0 of its parts
+are longer at the slow corner and keep at least 2.0 ns of setup slack within
+their 5.6 ns budget. Lane 1 is clamped on the merger's arriving sample, so the
+lane's buffer slots and output register hold clamped values, and the paths
+through that clamp keep at least 3.7 ns (run 019).
 
 The cells in use are listed in the specification, section 14.2, and the
-clusters in section 7.3. The lane 1 clamp inputs break the top's 0.5 ns
-transition limit and the load limit of their flip-flops, which a change of
-the base layers would mend. The database is therefore not released, and a
-chip that needs the clamp on both lanes with every limit met needs that
-change.
+clusters in section 7.3. The lane 1 clamp breaks the top's 0.5 ns transition
+limit at the slow corner on 15 nets, whose drivers lie 480 to 690 um from the
+nearest spares, and three placements of it were tried (specification, section
+14.6). The database is therefore not released, and a chip that needs the
+clamp on both lanes with every limit met needs spares beside the lane 1 logic
+in the base layers.

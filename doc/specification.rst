@@ -990,9 +990,12 @@ that record (section 12.2).
 
 The metal change of section 14 uses 36 of the spares. The merger cluster
 stands at the mean of the merger's flip-flops, midway between its two lanes,
-and 480 to 650 um from the lane 1 output register, which the change could not
-reach within the transition limit. A cluster beside each lane's output
-register would have served.
+and 480 to 690 um from all of lane 1's logic, which the change could not
+reach within the transition limit in any of three placements. A cluster must
+stand within 300 um of route of each output and input register group that a
+change may touch, so that a size 4 driver can reach it within the 0.5 ns
+limit (section 14.6). The next base-layer revision needs one beside each
+lane's logic of the merger.
 
 8.7 Revision cells
 ------------------
@@ -1763,50 +1766,60 @@ lane's fields stay zero. The partitions are not changed.
 14.1 Clamp
 ----------
 
-The clamp follows the merger's output register ``u_merger.beam_data``, which
-keeps its name and content, and changes bit 0 of each part alone::
+Each part's bit 0 alone changes::
 
     bit0' = b0 | (b7 & ~(b6 | b5 | b4 | b3 | b2 | b1))
 
-The output paths have at least 4.2 ns of setup slack at the slow corner in the
-ECO top, against 2.4 ns on the register's data inputs, so the gates stand after
-the register. The merger's first-in first-out buffer and its bypass both feed
-that register, so every sample passes the clamp.
+Lane 0 is clamped after the merger's output register ``u_merger.beam_data``,
+which keeps its content for that lane. The output paths have at least 4.2 ns
+of setup slack at the slow corner in the ECO top, and the lane's first-in
+first-out buffer and bypass both feed that register, so every lane 0 sample
+passes the clamp.
+
+Lane 1 is clamped on the arriving sample of the merger, the sample that the
+lane's slot select passes from partition 2 or 3, ahead of the lane's buffer
+and its bypass. The buffer and the bypass only delay a sample and the
+register only holds it, and the clamp of a selected sample is the selected
+clamp, so the port values equal those of a clamp after the register. The
+lane's buffer slots and register bits 31:16 then hold clamped values. The
+placement follows from the reach of the spares (section 14.3).
 
 14.2 Mapping onto the spares
 ----------------------------
 
 Each part is mapped by hand onto the spares of section 8.6 as three NOR terms
 of b1 to b6, two NANDs, an inverter of b0 and an OAI21, seven cells, with a
-buf_4 onto the wire to the output path. A NOR is also an a21oi with A2 high or
-an o21ai with B1 high. A NOR is also a mux that passes the inverse of one bit
-while the other is low, and a NAND a mux that passes one input while the other
-is high followed by an inverter, an xor2 with B high serving as inverter. The
-merger cluster's 25 logic cells, all used, hold three parts, the third with
-muxes and xor2s in place of NOR and NAND gates, and its three ``buf_4`` drive
-them. A fourth part needs at least seven more cells, so it takes the dump
-cluster, the nearest other one. The cells in use are listed below.
+buf_4 onto the wire to the part's loads. A NOR is also an a21oi with A2 high
+or an o21ai with B1 high. A NOR is also a mux that passes the inverse of one
+bit while the other is low, and a NAND a mux that passes one input while the
+other is high followed by an inverter, an xor2 with B high serving as
+inverter. The merger cluster's 25 logic cells, all used, hold three parts, the
+third with muxes and xor2s in place of NOR and NAND gates, and its three
+``buf_4`` drive them. A fourth part needs at least seven more cells, so it
+takes the dump cluster, the nearest other one. The cells in use are listed
+below.
 
-==========  ================================  ==========================================
-Cluster     Part                              Cells
-==========  ================================  ==========================================
-merger      lane 1 real (bits 23:16)          ``nor2_2`` 5, 6, 7, ``nand2_2`` 3, 4,
-                                              ``inv_2`` 11, ``o21ai_2`` 19, ``buf_4`` 29
-merger      lane 1 imaginary (bits 31:24)     ``nor2_2`` 9, ``a21oi_2`` 14, 15,
-                                              ``nand2_2`` 1, 2, ``inv_2`` 10,
-                                              ``o21ai_2`` 18, ``buf_4`` 30
-merger      lane 0 imaginary (bits 15:8)      ``a21oi_2`` 17, ``xor2_2`` 26, 27, 28,
-                                              ``mux2_2`` 21, 22, 23, 25, ``inv_2`` 12,
-                                              13, ``o21ai_2`` 20, ``buf_4`` 31
-dump        lane 0 real (bits 7:0)            ``nor2_2`` 4, 5, 6, ``nand2_2`` 1, 3,
-                                              ``inv_2`` 7, ``o21ai_2`` 12, ``buf_4`` 18
-==========  ================================  ==========================================
+==========  ======================================  ==========================================
+Cluster     Part                                    Cells
+==========  ======================================  ==========================================
+merger      lane 1 real (arriving bits 7:0)         ``nor2_2`` 5, 6, 7, ``nand2_2`` 3, 4,
+                                                    ``inv_2`` 11, ``o21ai_2`` 19, ``buf_4`` 29
+merger      lane 1 imaginary (arriving bits 15:8)   ``nor2_2`` 9, ``a21oi_2`` 14, 15,
+                                                    ``nand2_2`` 1, 2, ``inv_2`` 10,
+                                                    ``o21ai_2`` 18, ``buf_4`` 30
+merger      lane 0 imaginary (bits 15:8)            ``a21oi_2`` 17, ``xor2_2`` 26, 27, 28,
+                                                    ``mux2_2`` 21, 22, 23, 25, ``inv_2`` 12,
+                                                    13, ``o21ai_2`` 20, ``buf_4`` 31
+dump        lane 0 real (bits 7:0)                  ``nor2_2`` 4, 5, 6, ``nand2_2`` 1, 3,
+                                                    ``inv_2`` 7, ``o21ai_2`` 12, ``buf_4`` 18
+==========  ======================================  ==========================================
 
 Of the 240 spares 36 are used, 28 in the merger cluster and 8 in the dump
-cluster, and the rest stay tied. Constant inputs take their row's tie cell.
+cluster, and the rest stay tied. Constant inputs take the tie cell of the row
+in which their spare was built.
 
-14.3 Taps and output paths
---------------------------
+14.3 Taps and loads
+-------------------
 
 Each lane 0 bit leaves its register through a ``clkbuf_16`` whose 550 um net
 to a second buffer passes both clusters, so lane 0 parts take their bits from
@@ -1814,19 +1827,29 @@ those nets, and lane 0 real takes its bit 0 from the register. Bit 0 of each
 part is cut from its output path at the first buffer after its tap, and that
 buffer takes the part's ``buf_4``.
 
-Lane 1's output registers stand at x = 2,600 to 2,730 um beside the beam
-pins, 480 to 650 um east of the merger cluster, the nearest spares, and their
-bits leave them through ``sdfrtp_1``, ``_2`` or ``_4`` outputs and at most a
-``buf_2``, a ``clkbuf_4`` or a ``clkbuf_8``. A lane 1 bit is taken from the
-strongest of these. The wires then break the top's 0.5 ns transition limit
-and the flip-flops' load limit (section 14.6).
+All of lane 1's logic stands at x = 2,550 to 2,780 um beside partition 3's
+beam pins: the slot select, the 16 buffer slots, the bypass and the output
+register. The merger cluster, the nearest spares, lies 480 to 690 um west of
+it. Each arriving bit fans out to the 16 slots and the bypass through a tree
+of buffers, and a lane 1 bit is taken from the strongest driver of its tree
+on the unclamped side, of size 4 to 8. The roots of bits 1 and 10 carry the
+inverted bit, so those bits are taken after their inverting buffers. The
+tree of bit 0 is split at its root. The root's ``clkbuf_4`` drives the tap
+alone, the root's other loads move to the tree's ``inv_8``, and the part's
+``buf_4`` drives the ``inv_1`` ahead of that ``inv_8``. The root of bit 8
+drives a new net to the tap alone, and the part's ``buf_4`` drives the
+root's old net with its loads.
+
+The taps on size 4 drivers still break the top's 0.5 ns transition limit at
+the slow corner (section 14.6).
 
 14.4 Layout method
 ------------------
 
 The change is a scripted stage on the routed ECO top. No cell is added,
 removed, resized or moved. Pins move between nets as the map of the stage
-says, and each version bit's load moves to the other pin of its tie cell.
+says, an output pin among them where a net takes a new driver, and each
+version bit's load moves to the other pin of its tie cell.
 Every net whose pins changed is then treated in one of three ways:
 
 1. A net wired on met2 and below is routed anew, which touches no further
@@ -1836,7 +1859,12 @@ Every net whose pins changed is then treated in one of three ways:
 3. A new pin on a net that keeps wires is routed as a branch from the nearest
    met1 or met2 wire joined to the net's driver below met3, so that the
    driver's diffusion drains every later etch of the branch, or from the
-   nearest met1 or met2 wire of the net where the driver has none.
+   nearest met1 or met2 wire of the net where the driver has none. A wire of
+   the net within 150 um of the new pin is taken instead when it is less than
+   a third as far, because a branch that short stays within the antenna ratio
+   on any gate, while a long branch from the driver side runs on met1, the
+   change's only horizontal layer, which the router may join to the driver
+   through met2 alone.
 
 The router runs on a scratch copy in which every other net is a special net
 with its wires as fixed shapes, since the router otherwise moves neighbours,
@@ -1856,12 +1884,40 @@ that were wired on met2. No base layer, li1 or layer from via2 up changes.
 14.6 Open item
 --------------
 
-The lane 1 clamp inputs break the 0.5 ns transition limit on 69 pins at the
-slow corner (worst 1.91 ns), 51 at the typical and 31 at the fast corner, and
-load two ``sdfrtp_1`` outputs with up to 147.4 fF against their 115.4 fF
-limit (run 017), because no spare lies within reach of the lane 1 output
-registers' drivers and a metal-only change may add no repeater. The fix needs
-the base layers: a buffer after each lane 1 output bit, or spares beside that
-register. Setup and hold are met at both corners, but those delays rest on
-slews beyond the library's tables. The miss stands on the pending list, so
-the metal change is not released.
+Three placements of the lane 1 clamp were built as trials of the layout stage
+(run 019). None meets the top's 0.5 ns transition limit at the slow corner,
+because every lane 1 bit must travel 480 to 690 um between the lane's logic
+and the merger cluster, and a metal-only change may add no repeater. Their
+figures are compared below, from the flow's own slew, load and fanout report.
+
+======================================  ======================  ======================  ======================
+Figure (trial run 019)                  after register          ahead of register       arriving sample
+======================================  ======================  ======================  ======================
+lane 1 taps driven by                   ``sdfrtp_1`` to         ``a2bb2o_1``,           size 4 to 8 buffers
+                                        ``_4``, ``buf_2`` to    ``o2bb2ai_1``           and gates
+                                        ``clkbuf_8``
+nets over 0.5 ns, slow                  18                      17                      15
+pins over 0.5 ns, slow                  69                      48                      111
+worst slew, slow (ns)                   1.948                   4.691                   0.815
+pins over 0.5 ns, fast                  23                      46                      0
+loads over the cell limit               2                       14                      0
+setup through the lane 1 clamp (ns)     +1.90                   -1.91                   +3.70
+======================================  ======================  ======================  ======================
+
+The clamp on the arriving sample is kept as the metal change. Every slew
+stays within the library's 1.5 ns tables, so its delays are characterized, no
+cell is loaded beyond its limit, the fast corner is clean and the fewest nets
+are over. Its pin count is the highest only because each over-limit net
+drives up to 14 buffer slots. The miss stands on the pending list, so the
+metal change is not released.
+
+A metal-only change can reach a register group within the limit only where
+spares stand close enough to it. At the slow corner a size 4 driver stays
+within 0.5 ns up to about 100 fF, and the long met1 and met2 wires of the
+change came to about 0.2 fF per um, so a tap on a size 4 buffer may run about
+350 um from its existing load, and one on a size 1 flip-flop output about
+150 um. A spare ``buf_4`` reached 0.51 ns at 530 um to a single input. The
+next base-layer revision should therefore place a spare cluster of at least
+17 logic cells and two ``buf_4`` within 300 um of route of every output and
+input register group that a change may touch, the lane 1 logic at about
+(2,650, 800) um among them (section 8.6).
