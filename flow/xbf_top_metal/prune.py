@@ -10,6 +10,7 @@ from collections import defaultdict
 VIA_LAYERS = {'L1M1': ('li1', 'met1'), 'M1M2': ('met1', 'met2'), 'M2M3': ('met2', 'met3'),
               'M3M4': ('met3', 'met4'), 'M4M5': ('met4', 'met5')}
 ANCHOR_LAYERS = ('met1', 'met2')
+SHORT_BRANCH  = 150000
 ORIENTATIONS = ('N', 'S', 'FN', 'FS')
 
 
@@ -389,7 +390,15 @@ for net in sorted(set(removed) | set(added)):
         drivers = [(inst, pin) for inst, pin in kept_pins
                    if (components[inst][0], pin) in lef_outputs]
         driver_rects = [rect for inst, pin in drivers for rect in pin_rects(inst, pin)]
-        found = anchor(driver_side(split_wires(elements), driver_rects), target) or anchor(elements, target)
+        # A long branch from the driver side is mostly met1, the change's
+        # only horizontal layer, which the router may join to the driver
+        # through met2 alone. A wire of the net within 150 um of the new pin
+        # is taken instead, since a branch that short stays within the
+        # antenna ratio on any gate.
+        found = anchor(driver_side(split_wires(elements), driver_rects), target)
+        near = anchor(elements, target)
+        if found is None or (near[0] < SHORT_BRANCH and near[0] < found[0] / 3):
+            found = near
         if found is None:
             sys.exit(f'prune: {net} keeps no met1 or met2 wire to branch from')
         distance, layer, point, a, b = found

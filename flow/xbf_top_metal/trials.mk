@@ -15,7 +15,8 @@ $(METAL_TRIALS_DIR)/%/paths.slow.rpt: $(METAL_TRIALS_DIR)/%/final.odb $(METAL_TR
 	  METAL_MAP=flow/xbf_top_metal/maps/$*.tcl TOP_MACRO_LIBS="$(SRAM_LIBS) $(METAL_PART_DIR)/xbf_part.slow.lib" \
 	  $(PNR) flow/xbf_top_metal/paths.tcl > $(@D)/paths.slow.log 2>&1 || (tail -30 $(@D)/paths.slow.log; false)
 
-$(METAL_TRIALS_DIR)/%/summary.txt: $(METAL_TRIALS_DIR)/%/electrical.txt $(METAL_TRIALS_DIR)/%/paths.slow.rpt
+$(METAL_TRIALS_DIR)/%/summary.txt: $(METAL_TRIALS_DIR)/%/electrical.txt $(METAL_TRIALS_DIR)/%/paths.slow.rpt \
+  $(METAL_TRIALS_DIR)/%/final.checked
 	{ echo "trial: $*"; grep -h '^connect:' $(@D)/1_connect.log; grep -h '^route:' $(@D)/2_route.log; \
 	  grep -h '^timing:.*setup' $(@D)/final.timing.slow.log $(@D)/final.timing.fast.log; \
 	  grep -h '^paths:' $(@D)/paths.slow.log; cat $<; \

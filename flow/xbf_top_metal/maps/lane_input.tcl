@@ -104,7 +104,7 @@ set clamp_connections {
   spare_merger_15_a21oi_2  A1   tap:load_slew45563/X
   spare_merger_15_a21oi_2  A2   high:spare_merger_tie_1
   spare_merger_15_a21oi_2  B1   tap:load_slew45639/X
-  spare_merger_1_nand2_2   A    tap:_17617_/X
+  spare_merger_1_nand2_2   A    tap:load_slew45640/X
   spare_merger_1_nand2_2   B    spare:spare_merger_9_nor2_2
   spare_merger_2_nand2_2   A    spare:spare_merger_14_a21oi_2
   spare_merger_2_nand2_2   B    spare:spare_merger_15_a21oi_2
