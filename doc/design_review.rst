@@ -510,8 +510,9 @@ the findings below, and its fixes changed the layout before those runs.
        123 um of met3 on the lane 0 imaginary tap net, which add load.
      - minor
      - None; the stubs keep via2 and met3 unchanged, and their load is in the
-       extracted parasitics.
-     - sign-off parasitics and slack
+       extracted parasitics. The stage lists each stub with its length, and
+       none was shortened, because each runs through met3 (run 019).
+     - sign-off parasitics and slack, stub list of run 019
    * - 39
      - The route stage accepted every li1 marker of the scratch copy, no own
        check showed that every other wire was kept, and the spare check
@@ -519,9 +520,11 @@ the findings below, and its fixes changed the layout before those runs.
      - minor
      - The route stage accepts only li1 marks of branch nets on their own
        pins, and an own check compares every net outside the change with the
-       ECO top's. The spare check's ties are left as they are, since the map
-       names each tie cell.
-     - route stage, wires check, ``check-cases``
+       ECO top's. The spare check now holds every constant input of a spare
+       to the tie cell of the row in which the spare was built, since
+       detailed placement moved 70 spares and ties across rows in the frozen
+       top, and fails on a case with two ties from another row.
+     - route stage, wires check, ``check-cases`` (case ``spares_row_bad``)
 
 The cases below were worked through the release 1.2 change without a fault.
 
