@@ -270,6 +270,7 @@ part-layout-check: $(PART_DIR)/2_place.layout_checked $(PART_DIR)/4_detail.layou
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
 -include eco/eco.mk
+-include scripts/mutants.mk
 -include flow/xbf_top_metal/rules.mk
 -include flow/xbf_top_metal/equiv.mk
 -include flow/xbf_top_metal/trials.mk
