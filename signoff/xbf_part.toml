@@ -129,3 +129,19 @@ files    = ["rtl/xbf_bank.sv",
             "tests/xbf_idle_clock_check.sv"]
 inc      = ["tb"]
 plusargs = ["+test=workload"]
+
+# ----------------------------------------------------------------------------
+# partition alone
+# ----------------------------------------------------------------------------
+# The partition-alone bench at the default 18 units, which loads the words of
+# each channel's weights in a random order. The top always loads them in pair
+# order, so only this bench sees a cache slot written by the wrong word.
+# The define drops the partition's parameter, which the mutant check's netlist
+# does not have.
+[[extra_bench]]
+top      = "xbf_part18_tb"
+files    = ["model/xbf_model_pkg.sv",
+            "tests/xbf_part12_tb.sv",
+            "tests/xbf_part18_tb.sv"]
+defines  = ["XBF_PART_DEFAULT_UNITS"]
+plusargs = ["+seed=1", "+seed=2"]

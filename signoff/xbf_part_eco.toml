@@ -126,6 +126,23 @@ files    = ["build/eco/src/rtl/xbf_bank.sv",
 inc      = ["build/eco/src/tb"]
 plusargs = ["+test=rounding"]
 
+# ----------------------------------------------------------------------------
+# partition alone
+# ----------------------------------------------------------------------------
+# The partition-alone bench at the default 18 units, which loads the words of
+# each channel's weights in a random order. The top always loads them in pair
+# order, so only this bench sees a cache slot written by the wrong word.
+# The define drops the partition's parameter, which the mutant check's netlist
+# does not have.
+# The model comes from the ECO sources, because its beam samples round.
+[[extra_bench]]
+top      = "xbf_part18_tb"
+files    = ["build/eco/src/model/xbf_model_pkg.sv",
+            "tests/xbf_part12_tb.sv",
+            "tests/xbf_part18_tb.sv"]
+defines  = ["XBF_PART_DEFAULT_UNITS"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # ============================================================================
 # layout of the ECO database
 # ============================================================================

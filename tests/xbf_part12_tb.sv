@@ -50,7 +50,13 @@ module xbf_part12_tb #(
   logic        beam_first;
   logic [3:0]  beam_shift;
 
+  // The mutant check's netlist of the partition has no parameters, so the
+  // run at the default size defines XBF_PART_DEFAULT_UNITS and sets none.
+`ifdef XBF_PART_DEFAULT_UNITS
+  xbf_part dut (
+`else
   xbf_part #(.MAC_UNITS(UNITS)) dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (1'b0),
