@@ -40,10 +40,33 @@ taken from the ``inv_8`` of its tree, and both maps' comments rewritten.
 
 Every part of lane 1's logic stands at x = 2,550 to 2,780 um beside
 partition 3's beam pins, and the merger cluster, the nearest spares, at
-(2,096, 801) um. The data inputs of the output register are driven by
-``a2bb2o_1`` cells, and by ``o2bb2ai_1`` cells for bits 24 and 25, each
-beside its flip-flop, 519 to 642 um from the cluster, and their nets have no
-buffer. The roots of the arriving bits are the lane's slot-select gates at
+(2,096, 801) um. The data inputs of the output register are driven by the
+cells below, each beside its flip-flop, and their nets have no buffer. The
+distance is taken along x and y from the cluster's centre.
+
+=====  ==============  ============  ==================  ==============
+Bit    Driver          Cell          Place (um)          To cluster
+                                                         (um)
+=====  ==============  ============  ==================  ==============
+16     ``_17409_``     a2bb2o_1      (2,613, 771)        548
+17     ``_17425_``     a2bb2o_1      (2,657, 774)        589
+18     ``_17440_``     a2bb2o_1      (2,617, 777)        546
+19     ``_17452_``     a2bb2o_1      (2,727, 796)        637
+20     ``_17464_``     a2bb2o_1      (2,695, 804)        602
+21     ``_17478_``     a2bb2o_1      (2,726, 806)        635
+22     ``_17492_``     a2bb2o_1      (2,722, 806)        631
+23     ``_17507_``     a2bb2o_1      (2,721, 801)        625
+24     ``remap49123``  o2bb2ai_1     (2,630, 801)        535
+25     ``_17539_``     o2bb2ai_1     (2,716, 796)        626
+26     ``_17554_``     a2bb2o_1      (2,709, 801)        614
+27     ``_17570_``     a2bb2o_1      (2,614, 801)        519
+28     ``_17586_``     a2bb2o_1      (2,662, 798)        569
+29     ``_17601_``     a2bb2o_1      (2,715, 779)        642
+30     ``_17616_``     a2bb2o_1      (2,637, 774)        568
+31     ``_17631_``     a2bb2o_1      (2,712, 790)        628
+=====  ==============  ============  ==================  ==============
+
+The roots of the arriving bits are the lane's slot-select gates at
 x = 2,581 to 2,626 um, y = 700 to 706 um, next to partition 3's pins, whose
 samples reach no other cell first. Partition 2's samples reach the same gates
 through repeaters along y = 700 um. Each arriving bit fans out to the 16
@@ -54,6 +77,14 @@ Clamping each partition's sample at its pins was ruled out before layout.
 Partition 3's beam pins stand 610 um or more from every cluster, the slice2
 and slice3 clusters 1,400 um and more, and four parts need 32 cells where the
 merger and dump clusters hold 14 and 10 logic cells beside lane 0's parts.
+Partition 2's pins stand 260 to 290 um from the merger cluster, and its
+samples pass 100 um below it on their way east, but partition 3's would still
+need the long wires. A part needs three NOR terms, two NANDs, an inverter, an
+OAI21 and a ``buf_4``. The merger cluster's mix (25 logic cells and three
+``buf_4``) holds three parts, the third with muxes and xor2s. A 24-cell
+cluster's mix (17 logic cells and two ``buf_4``) holds one part, since a
+second needs one more inverter for its mux NAND, so the slice clusters could
+not take a partition's two parts even where they stood near.
 
 3. Results
 ==========
