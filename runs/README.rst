@@ -80,4 +80,16 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   passed, the metal
                   change failed on
                   the lane 1 slew
+019    top        three lane 1 clamp    +0.613    0.000     +0.077    0           0        die 5.16 mm2, unchanged; 36
+                  placements as                                                            spares used in each
+                  trials, flow timing
+                  and checks, none
+                  within the slew
+                  limit
+020    all five   make signoff from a   +0.484    0.000     +0.087    0           0        as runs 016 and 019
+                  clean checkout of                                               (decks)
+                  84eb119, four
+                  passed, the metal
+                  change failed on
+                  the lane 1 slew
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
