@@ -741,3 +741,156 @@ The cases below were worked through the two attempts without a fault.
        and the four parts need 28 logic cells and four ``buf_4``, against 14
        logic cells left in the merger cluster and 8 in the dump cluster after
        lane 0.
+
+The review of the release 2.0 plan (Specification 6.1, 6.3, 8.6 and 15, with
+the revision's RTL patches and layout settings as drafted) was made before any
+layout of the revision, against the requirements, the specification and the
+routed 1.1 ECO top. It gave the findings below. Figures marked as estimates
+were taken from the ECO top and the kit's Liberty tables, since the revision
+is placed anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 49
+     - A stage beside its loads reaches them in about 0.30 ns at the fast
+       corner (clock-to-output, the bypass mux and one buffer), against a
+       removal time of 0.18 to 0.33 ns on ``sdfrtp_1`` plus 0.05 ns of hold
+       uncertainty. A load behind a bank's clock gate whose leaf is 0.27 ns
+       later than the stage's leaf then misses removal by about 0.35 ns at
+       the fast corner and about 0.4 ns at the slow one (estimate). In 1.1
+       the path ran through 15 buffers, and removal could not fail.
+     - serious
+     - The stages stay on the rising edge. A falling-edge stage would give
+       half a cycle to both checks, but it needs an inverted clock in the
+       tree and a half-cycle path from the synchronizer across the die, and
+       it mixes edges within the scan chains. The layout's hold repair
+       covers removal checks, and each stage stands at its loads' median
+       (item 53). Recovery and removal slack of each region at both corners
+       are reported.
+     - run 021 reset table, sign-off timing, own flat timing check
+   * - 50
+     - Within 0.5 ns at the slow corner a ``buf_4`` drives about 520 um of
+       met1 and met2, a ``buf_2`` about 270 um, a size 1 flip-flop output
+       120 to 140 um and a size 2 spare gate 70 to 85 um. 2,210 of the ECO
+       top's 3,824 flip-flops are size 1, so a 300 um tap on one of them
+       gives about 0.9 to 1.0 ns, and only a cluster's ``buf_4`` can carry a
+       result beyond about 80 um.
+     - serious
+     - Reach is defined by role. A logic cluster stands within 300 um of
+       every top flip-flop, for taps on size 4 drivers and for the cluster's
+       ``buf_4`` outputs. A single spare ``buf_4`` with its own tie, a
+       repeater, stands within 120 um of every top flip-flop, so that a tap
+       on a size 1 output reaches a repeater within its budget. The reach
+       check measures both radii, and the trial taps a size 1 output.
+     - own check ``spare_reach`` and its failing case, trial run record
+   * - 51
+     - A cover of each register group on its own takes 39 clusters at
+       300 um (47 at 250 um), 3.7 to 4.5% of the top's cells, against 1 to
+       2% in the plan. One cover of all top flip-flops takes 20 to 26.
+     - serious
+     - The clusters come from one cover of every top flip-flop, with the
+       register groups giving only the order. Specification 8.6 states the
+       count and share that result.
+     - run 021 spare figures, ``spare_reach``
+   * - 52
+     - In functional mode every stage output equals every other, so a region
+       wired to another region's stage, or to ``core_rst_n`` directly, shows
+       at no port, and a mutant that does so survives the bench.
+       Equivalence accepts cloned and merged registers.
+     - serious
+     - An own structural check traces every asynchronous reset pin of each
+       region to its own stage through buffers only, each stage's data input
+       to the synchronizer and its clock to the ungated ``clk`` tree, the
+       partition registers to their stages and the register block's copy to
+       the hand-over's stage, on the synthesized and the routed netlist.
+     - own check ``reset_stages`` and its failing cases
+   * - 53
+     - A stage at the mean of its registers can land far from all of them:
+       the mean of ``u_bank0``'s flip-flops lies inside ``u_bank1``'s SRAM.
+     - minor
+     - Each stage is placed at the legal site nearest the median of its
+       loads, clear of macro halos, and the placement step prints its
+       distance to its nearest and farthest load.
+     - placement log, run 021
+   * - 54
+     - Interface specification 7.2 gives exact cycles after a core reset, and
+       the bench holds the grace and ready cycles as constants. The stage
+       moves every one by a cycle, and on the register side the shift is 0
+       or 1 ``axi_clk`` cycle, depending on whether the core reset changes
+       on a ``clk`` edge that coincides with an ``axi_clk`` edge.
+     - minor
+     - Interface specification 7.2 gives the new cycles for the revision and
+       the register-side shift as a range. The bench checks the exact cycles
+       and drives each reset edge in both phases of ``axi_clk``.
+     - ``reset_core``, ``reset_axi``, ``reset_sweep``
+   * - 55
+     - The plan gave the minimum-length need as about 9 cycles. The stage
+       delays assertion and release alike, for the core end of the hand-over
+       and the register block's copy both, so the need stays 8. The table
+       lacks the power-up flush.
+     - minor
+     - Specification 6.3 gains a row for the stage (0 cycles) and a line on
+       the five edges that pass before a partition's flip-flops see a known
+       reset after power-up.
+     - four-state reset check, minimum-length reset run
+   * - 56
+     - The metal change's clamp unit bench forces the merger's output
+       register and lane 1's arriving sample, where the revision has no
+       clamp, so it fails on the revision or loses the exhaustive check if
+       left out.
+     - minor
+     - The revision has its own clamp unit bench, which drives the merger's
+       inputs from both partitions of both lanes with every value of each
+       part, through the bypass and through the buffer.
+     - revision clamp unit bench
+   * - 57
+     - Each stage's test-mode bypass took the ``rst_n`` port, which made the
+       port a die-wide net to 19 muxes beside the synchronizer's first
+       stage, inside the port's 10 ns maximum delay.
+     - minor
+     - The bypass takes ``core_rst_n``, which equals the port in test mode
+       and already reaches every stage, so the port stays one short net.
+     - scan shift check, sign-off timing of shift mode
+   * - 58
+     - 266 functional flip-flops carry ``spare`` in their names (the skid
+       buffers' second entries), so a reach check that set spares aside by
+       name would skip them.
+     - minor
+     - The reach check takes the spares from the placement record and
+       measures every other top flip-flop.
+     - ``spare_reach`` failing case with a far skid-buffer flip-flop
+
+The cases below were worked through the revision's plan without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Register block and core end
+     - Both take the hand-over's stage, so the core reset's crossing into
+       the register block keeps its relation to the core end, and the
+       SLVERR and ``hand_req`` sequence of Specification 6.3 keeps its cycle
+       counts. The register reset's path into the core end is unchanged.
+   * - Partitions
+     - They stay two cycles behind the top regions: synchronizer, local
+       stage, partition register and their own register.
+   * - Scan
+     - The stage flip-flops are plain ``clk`` flip-flops, bypassed in test
+       mode, and none is a synchronizer's first stage, so no chain ends on
+       one.
+   * - Beam clamp
+     - The clamp on the sample into each lane's output register adds no
+       register, so the latency stays 6 cycles (limit 8), and it is not on
+       the output path, so the 5.6 ns output budget is untouched.
+   * - Merger split
+     - The output register is split by lane, with the beat's valid on lane
+       0, so lane 1's reset tree stays at lane 1's logic.
