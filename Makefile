@@ -272,8 +272,13 @@ include scripts/checks.mk
 -include eco/eco.mk
 -include scripts/mutants.mk
 -include flow/xbf_top_metal/rules.mk
+-include flow/xbf_top_rev/rules.mk
 -include flow/xbf_top_metal/equiv.mk
 -include flow/xbf_top_metal/trials.mk
+-include rev/rev.mk
+-include rev/tb.mk
+-include flow/xbf_top_rev/release.mk
+-include scripts/reset_stages.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -281,7 +286,8 @@ include scripts/checks.mk
 # The flow's part: the partition through global placement with its
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
-CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top ci-source-eco
+CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top ci-source-eco \
+  ci-source-rev
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)
@@ -314,7 +320,14 @@ ci-source-eco: eco-unit eco-test-checks eco-metal-unit eco-metal-test-checks
 	$(SIGNOFF) run signoff/xbf_top_eco.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_eco
 	$(SIGNOFF) run signoff/xbf_top_metal.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_metal
 
-.PHONY: ci-source-part ci-source-top ci-source-eco top-early
+# The revision's patched sources: the failing cases of its own checks and the
+# lock, design and bench groups.
+REV_CI_STEPS ?= check-cases-rev
+
+ci-source-rev: $(BUILD_DIR)/rev/src/applied $(REV_CI_STEPS)
+	$(SIGNOFF) run signoff/xbf_top_rev.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_rev
+
+.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early
 
 # The partition at 12 units, which the sign-off bench cannot set.
 PART12_DIR = $(BUILD_DIR)/tests/xbf_part12
@@ -340,21 +353,22 @@ clean-part:
 # ----------------------------------------------------------------------------
 # The frozen database is built and signed off first, partition before top,
 # because the top's level check reads the partition's passing run. The ECO
-# databases follow from the frozen ones, and the metal change from the ECO
-# top. Each of the five sign-off runs here is a release run, which adds the
-# release bars to every check. The project's own checks follow the sign-off
-# runs of each database, whose final netlists and parasitics they read, then
-# the metal change's function checks, and the hand-off views of all three
-# databases come last.
+# databases follow from the frozen ones, the metal change from the ECO top,
+# and the revision, laid out anew with the ECO partition, last. Each of the
+# six sign-off runs here is a release run, which adds the release bars to
+# every check. The project's own checks follow the sign-off runs of each
+# database, whose final netlists and parasitics they read, then the function
+# checks of the metal change and of the revision, and the hand-off views of
+# all four databases come last.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
 SIGNOFF_BARS     = --release
 
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/xbf_part_eco $(BUILD_DIR)/xbf_top_eco $(BUILD_DIR)/xbf_top_metal \
-	  $(BUILD_DIR)/eco $(BUILD_DIR)/kit $(BUILD_DIR)/signoff $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco \
-	  $(BUILD_DIR)/checks-metal $(BUILD_DIR)/handoff
-	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release top-metal-release \
-	  checks checks-eco checks-metal metal-function handoff
+	  $(BUILD_DIR)/xbf_top_rev $(BUILD_DIR)/eco $(BUILD_DIR)/rev $(BUILD_DIR)/kit $(BUILD_DIR)/signoff \
+	  $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/checks-metal $(BUILD_DIR)/checks-rev $(BUILD_DIR)/handoff
+	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release top-metal-release top-rev-release \
+	  checks checks-eco checks-metal checks-rev metal-function rev-function handoff
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
@@ -451,11 +465,16 @@ $(eval $(call handoff_set,frozen,$(PART_DIR),$(TOP_DIR)))
 $(eval $(call handoff_set,eco,$(PART_ECO_DIR),$(TOP_ECO_DIR)))
 $(eval $(call handoff_set,metal,$(PART_ECO_DIR),$(METAL_DIR)))
 
+# The revision's top is new, with the ECO partition.
+REV_DIR ?= $(BUILD_DIR)/xbf_top_rev
+
+$(eval $(call handoff_set,rev,$(PART_ECO_DIR),$(REV_DIR)))
+
 # Every file of a level is a copy of its one prerequisite.
-$(HANDOFF_FILES.frozen) $(HANDOFF_FILES.eco) $(HANDOFF_FILES.metal):
+$(HANDOFF_FILES.frozen) $(HANDOFF_FILES.eco) $(HANDOFF_FILES.metal) $(HANDOFF_FILES.rev):
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: handoff-frozen handoff-eco handoff-metal
+handoff: handoff-frozen handoff-eco handoff-metal handoff-rev
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-metal
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-rev

@@ -411,3 +411,89 @@ check-wires-held:
 	@python3 scripts/wires_held.py $(CHECK_START_DEF) $(CHECK_TOP_DEF) $(CHECK_CHANGED_NETS)
 
 .PHONY: checks-metal check-wires-held
+
+# ----------------------------------------------------------------------------
+# the same checks on the revision
+# ----------------------------------------------------------------------------
+# The revision's top is laid out anew with the ECO partition, from its own
+# patched sources. Its spare clusters are placed by a query on the register
+# groups, so their names and sizes come from its record, and the spare reach
+# line judges whether each is sufficient. Two more lines hold the outline,
+# pins and macro places of the 1.1 top, and its feed points.
+REV_CHECK_SOURCES  = $(BUILD_DIR)/rev/src
+REV_CHECK_SPARES   = $(BUILD_DIR)/xbf_top_rev/spares.txt
+REV_SPARE_CLUSTERS = $(if $(wildcard $(REV_CHECK_SPARES)),$(shell awk '!/^\#/ && NF && $$1 != "revision" \
+  {count[$$1]++} END {for (name in count) printf "%s=%d ", name, count[name]}' $(REV_CHECK_SPARES)))
+REV_CHECK_LINES    = spare_reach:xbf_top_rev:check-spare-reach macros_held:xbf_top_rev:check-macros-held \
+  feed_points:xbf_top_rev:check-feed-points reset_stages:xbf_top_rev:check-reset-stages
+
+checks-rev:
+	@$(MAKE) --no-print-directory checks CHECK_DIR=$(BUILD_DIR)/checks-rev \
+	  FINAL_PART_NETLIST=$(SIGNOFF_DIR)/xbf_part_eco/layout/final.v FINAL_TOP_NETLIST=$(SIGNOFF_DIR)/xbf_top_rev/layout/final.v \
+	  PART_SPEF_DIR=$(SIGNOFF_DIR)/xbf_part_eco/parasitics TOP_SPEF_DIR=$(SIGNOFF_DIR)/xbf_top_rev/parasitics \
+	  CHECK_RTL="$(sort $(wildcard $(REV_CHECK_SOURCES)/rtl/*.sv))" CHECK_PART_SYNTH=$(BUILD_DIR)/xbf_part_eco/synth.v \
+	  CHECK_TOP_SYNTH=$(BUILD_DIR)/xbf_top_rev/synth.v \
+	  CHECK_PART_DEF=$(BUILD_DIR)/xbf_part_eco/final.def CHECK_TOP_DEF=$(BUILD_DIR)/xbf_top_rev/final.def \
+	  CHECK_TOP_SPARES=$(REV_CHECK_SPARES) \
+	  CHECK_PART_LEF=$(BUILD_DIR)/xbf_part_eco/xbf_part.lef \
+	  BENCH_SOURCES="$(REV_CHECK_SOURCES)/model/xbf_model_pkg.sv $(REV_CHECK_SOURCES)/tb/xbf_tb.sv" \
+	  BENCH_OPTIONS="-I $(REV_CHECK_SOURCES)/tb" \
+	  VERSION_FIELD=0x03 SPARE_CLUSTERS="$(REV_SPARE_CLUSTERS)" CHECK_LINES_EXTRA="$(REV_CHECK_LINES)"
+
+# ----------------------------------------------------------------------------
+# spare reach of the revision
+# ----------------------------------------------------------------------------
+# Every top flip-flop must have a sufficient cluster within the first radius
+# and a spare buf_4 within the second, both measured on the final layout.
+COMMA              = ,
+SPARE_REACH_UM    ?= 300
+SPARE_REPEATER_UM ?= 120
+SPARE_REACH_CHECK  = python3 scripts/spare_reach.py --lef $(CELL_LEF) --limit-um $(SPARE_REACH_UM) \
+  --repeater-um $(SPARE_REPEATER_UM)
+
+check-spare-reach:
+	@mkdir -p $(CHECK_DIR)
+	@$(SPARE_REACH_CHECK) --def $(CHECK_TOP_DEF) --record $(CHECK_TOP_SPARES) > $(CHECK_DIR)/spare_reach.log \
+	  || (grep -E '^(over|spare_reach)' $(CHECK_DIR)/spare_reach.log; false)
+	@grep '^spare_reach' $(CHECK_DIR)/spare_reach.log
+
+# ----------------------------------------------------------------------------
+# macro places and feed points of the revision
+# ----------------------------------------------------------------------------
+# Standard cells may move. Outline, pins and every macro's master, place and
+# orientation must equal the start's.
+check-macros-held:
+	@python3 scripts/def_unchanged.py --macros-only $(CHECK_START_DEF) $(CHECK_TOP_DEF)
+
+# The feed points of a DEF's supply pins, against those of a sign-off power
+# file, comments aside: DEF, power file, work folder.
+CHECK_POWER_FILE ?= signoff/xbf_top.power.toml
+
+define same_feed_points
+	@mkdir -p $(3)
+	@python3 scripts/power_sources.py --def $(1) --out $(3)/feed_points.toml
+	@grep -v '^#' $(3)/feed_points.toml > $(3)/feed_points.body
+	@if grep -v '^#' $(2) | cmp -s - $(3)/feed_points.body; then \
+	  echo "feed_points: PASS: the supply pins of $(1) are the feed points of $(2)"; \
+	else \
+	  echo "feed_points: FAIL: the supply pins of $(1) differ from the feed points of $(2)"; exit 1; fi
+endef
+
+check-feed-points:
+	$(call same_feed_points,$(CHECK_TOP_DEF),$(CHECK_POWER_FILE),$(CHECK_DIR)/feed_points)
+
+# ----------------------------------------------------------------------------
+# failing cases of the revision's checks
+# ----------------------------------------------------------------------------
+# The macro case also moves, renames and adds standard cells, which must not
+# count.
+check-cases-rev:
+	$(call expect_failure,def_macro_moved,python3 scripts/def_unchanged.py --macros-only \
+	  tests/cases/def_macro_moved/start.def tests/cases/def_macro_moved/final.def,macros: 2 entries differ)
+	$(call expect_failure,feed_points_moved,$(MAKE) --no-print-directory -f scripts/checks.mk check-feed-points \
+	  CHECK_DIR=$(CHECK_DIR)/cases/feed_points_moved CHECK_TOP_DEF=tests/cases/feed_points_moved/final.def,feed_points: FAIL: the supply pins)
+	$(call expect_failure,spare_reach_bad,$(SPARE_REACH_CHECK) --def tests/cases/spare_reach_bad/final.def \
+	  --record tests/cases/spare_reach_bad/spares.txt,FAIL: 1 flip-flops beyond 300.0 um of a sufficient cluster$(COMMA) 1 flip-flops beyond 120.0 um)
+	@echo "cases: 3 passed, 0 failed"
+
+.PHONY: checks-rev check-macros-held check-feed-points check-cases-rev check-spare-reach

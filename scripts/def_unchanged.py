@@ -6,6 +6,8 @@ import argparse
 import re
 import sys
 
+CELL_PREFIX = "sky130_fd_sc_hd__"
+
 
 def sections(path):
     try:
@@ -35,24 +37,45 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("final")
+    parser.add_argument("--macros-only", action="store_true")
+    parser.add_argument("--cell-prefix", default=CELL_PREFIX)
     args = parser.parse_args()
 
     start = sections(args.start)
     final = sections(args.final)
-    failures = 0
-    for key in ("outline", "pins", "placement"):
+    keys = ("outline", "pins", "placement")
+
+    # macros alone, in any order
+    # A new layout writes its components and pins in another order, so the
+    # entries are compared sorted. Every master outside the kit's cell library
+    # counts as a macro.
+    if args.macros_only:
+        keys = ("outline", "pins", "macros")
+        for found in (start, final):
+            found["macros"] = sorted(entry for entry in found.pop("placement")
+                                     if not entry.split()[2].startswith(args.cell_prefix))
+            found["outline"] = sorted(found["outline"])
+            found["pins"] = sorted(found["pins"])
+        if not start["macros"]:
+            print(f"def_unchanged: FAIL: no macros in {args.start}")
+            sys.exit(1)
+
+    failures = []
+    for key in keys:
         before = start[key]
         after = final[key]
         if before == after:
             print(f"def_unchanged: {key}: {len(after)} entries unchanged")
             continue
-        failures += 1
+        failures.append(key)
         changed = sorted(set(before) ^ set(after))
         print(f"def_unchanged: {key}: {len(changed)} entries differ, first {changed[0][:100]}")
     if failures:
-        print(f"def_unchanged: FAIL: {args.final} differs from {args.start} in {failures} of 3 parts")
+        named = f" ({', '.join(failures)})" if args.macros_only else ""
+        print(f"def_unchanged: FAIL: {args.final} differs from {args.start} in {len(failures)} of 3 parts{named}")
         sys.exit(1)
-    print(f"def_unchanged: PASS: {args.final} keeps the outline, pins and placement of {args.start}")
+    kept = "macro placement" if args.macros_only else "placement"
+    print(f"def_unchanged: PASS: {args.final} keeps the outline, pins and {kept} of {args.start}")
 
 
 if __name__ == "__main__":
