@@ -165,3 +165,11 @@ set clock_delay_cell    sky130_fd_sc_hd__clkbuf_2
 set part_clock_pins     {u_part*/clk}
 set part_delay_cell     sky130_fd_sc_hd__clkbuf_8
 set hold_margin         0.10
+
+# ----------------------------------------------------------------------------
+# configuration
+# ----------------------------------------------------------------------------
+# Another configuration of the top reads its own settings after these.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
