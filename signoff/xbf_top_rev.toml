@@ -184,9 +184,9 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 #   pin_order   the edge of every pin and their order along it
 #   outline     die and core
 #   placement   the four partitions, the five SRAMs and the tap cells
-# The exceptions name every standard cell of the 1.1 top but its taps, that
-# is the generated names (_*), the flow's buffers, fill, antenna and hold
-# cells, the spares, the registers (u_*$*), the tie cells beside the SRAMs,
+# The exceptions name every standard cell of the 1.1 top but its taps and
+# fill, which sign-off does not hold, that is the generated names (_*), the
+# flow's buffers, antenna and hold cells, the spares, the registers (u_*$*), the tie cells beside the SRAMs,
 # and the clock gates and revision ties of the RTL. No pattern matches a
 # macro (u_partN, u_bankN.u_ram.u_macro, u_weights.u_ram.u_macro). The taps
 # stay, since the rows and macros that place them are unchanged. Signal wires
@@ -194,7 +194,7 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 [frozen]
 start  = "build/xbf_top_eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*", "ANTENNA_*", "FILLER_*", "antbuf*", "antload*", "axi_clk_delay*", "clkbuf_*", "detour*",
+except = ["_*", "antbuf*", "antload*", "axi_clk_delay*", "clkbuf_*", "detour*",
           "hold*", "input*", "load_slew*", "max_cap*", "output*", "pin_*", "remap*", "scan_lockup_*",
           "scan_out_buffer_*", "spare_*", "wire*", "u_*$*", "u_*.u_ram.u_macro_*", "u_*.u_clock_gate.u_cell",
           "u_regs.g_version*"]

@@ -69,9 +69,10 @@ top-rev-equiv-case: $(REV_EQUIV_BEFORE) $(REV_SRC)/applied
 # ----------------------------------------------------------------------------
 # function
 # ----------------------------------------------------------------------------
-# The testbench's checks on the patched RTL and its runs on the final
+# The testbench's checks on the patched RTL, the cold start from a random
+# state and its case, the reset stage check's cases, the runs on the final
 # netlists, then the equivalence and its case.
-REV_FUNCTION_STEPS ?= rev-test-checks rev-netlist-runs
+REV_FUNCTION_STEPS ?= rev-test-checks rev-random-start rev-random-start-case check-cases-reset-stages rev-netlist-runs
 
 .PHONY: rev-function
 

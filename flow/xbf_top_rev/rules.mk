@@ -179,3 +179,29 @@ top-rev-paths:  $(REV_PATHS)
 top-rev-gds:    $(REV_DIR)/final.gds
 top-rev-picture: doc/pictures/xbf_top_rev.png
 top-rev:        top-rev-final top-rev-timing top-rev-paths top-rev-gds
+
+# ----------------------------------------------------------------------------
+# reset paths before and after
+# ----------------------------------------------------------------------------
+# Worst recovery and removal of each region, and the worst setup path, on the
+# flow's extracted parasitics of the routed 1.1 top and of the revision, one
+# corner a session.
+REV_RESET_REPORTS = $(foreach corner,slow fast,$(REV_DIR)/reset.frozen.$(corner).txt $(REV_DIR)/reset.rev.$(corner).txt)
+
+$(REV_DIR)/reset.frozen.%.txt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.%.spef flow/xbf_top_rev/reset_paths.tcl
+	DESIGN=xbf_top STAGE=reset STAGE_INPUT=$< RESULTS=$(REV_DIR) CORNERS=$* RESET_SPEF=$(TOP_DIR)/final.$*.spef \
+	  TOP_MACRO_LEFS="$(SRAM_LEFS) $(TOP_PART_LEF)" TOP_MACRO_LIBS="$(SRAM_LIBS) $(BUILD_DIR)/xbf_part/xbf_part.$*.lib" \
+	  TOP_SRAM_LIBS="$(SRAM_LIBS)" TOP_PART_VIEW_DIR=$(BUILD_DIR)/xbf_part \
+	  $(PNR) flow/xbf_top_rev/reset_paths.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	@grep '^reset:' $@.log > $@
+
+$(REV_DIR)/reset.rev.%.txt: $(REV_DIR)/final.odb $(REV_DIR)/final.%.spef flow/xbf_top_rev/reset_paths.tcl
+	DESIGN=xbf_top STAGE=reset STAGE_INPUT=$< RESULTS=$(REV_DIR) CORNERS=$* RESET_SPEF=$(REV_DIR)/final.$*.spef $(REV_ENV) \
+	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(REV_PART_DIR)/xbf_part.$*.lib" \
+	  $(PNR) flow/xbf_top_rev/reset_paths.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	@grep '^reset:' $@.log > $@
+
+top-rev-reset-report: $(REV_RESET_REPORTS)
+	@cat $^
+
+.PHONY: top-rev-reset-report
