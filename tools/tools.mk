@@ -6,8 +6,10 @@
 SYNTH           = gatesyn tools/synth.tcl
 SYNTH_REFERENCE = gatesyn ref --threads 8
 
-# layout
+# layout, with the commands that a layout script may need beyond OpenROAD's
 PNR             = laypnr -exit -no_init -no_splash -threads 8
+PNR_HOOKS       = tools/hooks.tcl
+export PNR_HOOKS
 
 # simulation
 SIM             = poppy sim
