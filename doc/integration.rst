@@ -224,8 +224,9 @@ are those of the interface specification, section 7.2, and are listed below.
 
 The lengths are twice the needs derived in the specification, section 6.3.
 After a core reset with ``test_mode`` low, ``vec0_ready`` and ``vec1_ready``
-first rise in the third cycle after release, and the first vector's sample
-leaves 7 cycles after its transfer. The constraints bound the path from each
+first rise in the third cycle after release (the fourth in release 2.0,
+section 12), and the first vector's sample leaves 7 cycles after its
+transfer. The constraints bound the path from each
 reset port to its synchronizer's first stage at 10.0 ns, without a hold
 check. With ``test_mode`` high both ports bypass the synchronizers and reach
 the reset pins directly.
@@ -671,10 +672,11 @@ The partition contains no SRAM, and its figures do not rest on these views.
 10. Hand-off files
 ==================
 
-``make handoff`` writes the views of the frozen, the ECO and the
-metal-change databases, ``make handoff-frozen``, ``make handoff-eco`` and
-``make handoff-metal`` one set each. The files of a set are listed below, with
-the set's name (``frozen``, ``eco`` or ``metal``) in place of SET.
+``make handoff`` writes the views of the frozen, the ECO, the metal-change
+and the revision databases, ``make handoff-frozen``, ``make handoff-eco``,
+``make handoff-metal`` and ``make handoff-rev`` one set each. The files of a
+set are listed below, with the set's name (``frozen``, ``eco``, ``metal`` or
+``rev``) in place of SET.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +713,8 @@ helper for the mean clock arrival (``at_mean_arrival``), so they are read
 where that command is installed. The ECO set is built from the ECO databases
 of both levels, and its files have the same names. The metal set holds the
 metal-change top with the ECO partition, whose files equal those of the ECO
-set.
+set. The revision set holds the revision's top with the ECO partition, whose
+files also equal those of the ECO set.
 
 11. Metal-change database
 =========================
@@ -760,3 +763,58 @@ nearest spares, and three placements of it were tried (specification, section
 14.6). The database is therefore not released, and a chip that needs the
 clamp on both lanes with every limit met needs spares beside the lane 1 logic
 in the base layers.
+
+12. Revision database
+=====================
+
+The revision database (release 2.0) is the top synthesized and laid out anew
+from the ECO RTL with the patches of the specification, section 15, and the
+ECO partition file for file. The outline, the pins, their shapes and their
+order, the supply pins and feed points, the partition and SRAM places and
+orientations, the constraints and the port budgets are those of the 1.1
+tops, and an own check compares the outline, pins and macro places with the
+ECO top's DEF. The differences at the chip's view are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ECO database (1.1)
+     - Revision database (2.0)
+   * - Each 8-bit part of ``beam_data``
+     - -128 to 127
+     - -127 to 127; a part of -128 leaves as -127
+   * - ID register
+     - 0x1808_1201 (version 0x01)
+     - 0x1808_1203 (version 0x03)
+   * - Beam latency, other beam fields, zero fields of an empty lane
+     - as specified
+     - unchanged, 6 cycles
+   * - Ports, pin shapes, pin order, outline, supply pins, constraints
+     - as in sections 2 and 5
+     - unchanged, same files
+   * - Ports low after ``rst_n`` falls
+     - two to three cycles
+     - three to four cycles
+   * - First cycles after a core reset ends (``test_mode`` low)
+     - ``vec*_ready`` high in cycle 3, partitions take in cycle 5, first
+       sample in cycle 10
+     - cycle 4, cycle 6 and cycle 11; the first vector's latency stays 7
+   * - STATUS.CORE_RESET and the SLVERR window of a core reset
+     - two ``axi_clk`` cycles behind the internal core reset
+     - 0 or 1 ``axi_clk`` cycle later, by the phase of the ``clk`` edge
+   * - Reset minimum lengths, ``axi_rst_n``, ``test_mode`` high
+     - as in section 4
+     - unchanged
+   * - Spare cells for a later metal-only change
+     - 240 in eight clusters beside units
+     - clusters and repeaters within 300 um and 120 um of every top
+       flip-flop (specification, section 8.6)
+
+Inside the top each region takes the synchronized core reset through a local
+stage register placed beside it, so the top's reset paths are short and none
+of them is among the top's worst setup paths (specification, section 6.1).
+The reset ports themselves stay short nets into the synchronizers and the
+partition registers. The integrator's view of the reset ports is otherwise
+that of section 4.

@@ -120,6 +120,12 @@ Everything else at the ports is as in the ECO database, the zero fields of a
 lane without a sample and the beam latency of 6 cycles included. The ID
 register reads 0x1808_1202 (section 6.2).
 
+The base-layer revision of the top (release 2.0) gives the same beam values
+as the metal-change database, with the beam latency of 6 cycles. Its ID
+register reads 0x1808_1203 (version field 0x03), a value that no other
+database gives, from the same tie cells, so a later metal change can still
+turn it. Its core reset takes one more cycle at the ports (section 7.2).
+
 3.3 Integration framing
 -----------------------
 
@@ -360,8 +366,9 @@ Offset  Name               Access  Reset        Fields
 0x04C   RESTART            WO      none         any write restarts the integrations (section 6.4)
 ======  =================  ======  ===========  ===================================================
 
-The ID register's version field is 0x01 in the frozen and ECO databases and
-0x02 in the metal-change database, which reads 0x1808_1202. It is set by tie
+The ID register's version field is 0x01 in the frozen and ECO databases,
+0x02 in the metal-change database, which reads 0x1808_1202, and 0x03 in the
+base-layer revision (release 2.0), which reads 0x1808_1203. It is set by tie
 cells that a metal-only change can turn, so a revision of the metal layers
 reads a higher version with the same base layers (cowbridge-xbf
 specification, sections 8.7 and 14).
@@ -488,14 +495,26 @@ then on the rules of section 5.1 apply. With ``test_mode`` high the
 synchronizers and both reset registers are bypassed, and the first vector
 gives its sample after 6 cycles. The cycles are listed below.
 
-==========================================  ===============  ================
-Event after the release                     ``test_mode`` 0  ``test_mode`` 1
-==========================================  ===============  ================
-``vec*_ready`` first high                   cycle 3          cycle 1
-partitions first take a vector              cycle 5          cycle 2
-first vector's sample on the beam port      cycle 10         cycle 7
-latency of the first vector                 7 cycles         6 cycles
-==========================================  ===============  ================
+==========================================  ===============  ===============  ================
+Event after the release                     ``test_mode`` 0  ``test_mode`` 0  ``test_mode`` 1
+                                            1.x              2.0              all
+==========================================  ===============  ===============  ================
+``vec*_ready`` first high                   cycle 3          cycle 4          cycle 1
+partitions first take a vector              cycle 5          cycle 6          cycle 2
+first vector's sample on the beam port      cycle 10         cycle 11         cycle 7
+latency of the first vector                 7 cycles         7 cycles         6 cycles
+==========================================  ===============  ===============  ================
+
+In the base-layer revision (release 2.0) each region of the core takes its
+reset from a local stage register after the synchronizer, so every effect of
+``rst_n`` at the ports, assertion and release alike, comes one ``clk`` cycle
+later than in releases 1.0 to 1.2. The ports go low three to four cycles
+after ``rst_n`` falls, and the second column above applies. The register
+block sees the core reset through the same stage, so STATUS.CORE_RESET and
+the window of SLVERR answers move by 0 or 1 ``axi_clk`` cycle, depending on
+whether the core reset changes on a ``clk`` edge that coincides with an
+``axi_clk`` edge. The minimum lengths, the effect of each reset and the
+behaviour with ``test_mode`` high are unchanged.
 
 7.3 Test
 --------

@@ -554,6 +554,77 @@ partition's reset recovery and removal paths then start at one local register,
 and the path into the partition is an ordinary register-to-register path. The
 partitions enter and leave reset two cycles after the top.
 
+In releases 1.0 to 1.2 the synchronized core reset reached the top's own
+flip-flops through one buffer tree across the die. Its recovery path, from
+the synchronizer's second stage through 15 buffers to distributor slice 0,
+arrived at 8.84 ns and was the top's worst setup path from run 015 on. The
+base-layer revision (release 2.0, section 15) replaces that tree with local
+reset stages. ``core_rst_n`` feeds one stage register for each region of the
+top, a flip-flop without reset that is placed beside the registers it
+serves, and each stage drives only its own region's reset pins, through a
+tree that layout builds. The stages and their regions are listed below, with
+the reset pins of each region in the synthesized netlist of the revision.
+
+=================  ===========================================  ==========
+Stage              Region                                       Reset pins
+=================  ===========================================  ==========
+``u_rst_west0``    west skid buffer 0                           40
+``u_rst_west1``    west skid buffer 1                           40
+``u_rst_slice0``   distributor slice 0 (each slice alike)       122
+``u_rst_bank0``    bank controller 0 (each bank alike)          30
+``u_rst_weights``  weight store control and updater             315
+``u_rst_hand``     core end of the hand-over, and the register  36 + 1
+                   block's copy of the core reset
+``u_rst_merger0``  merger lane 0 and the beat's valid           35
+``u_rst_merger1``  merger lane 1                                34
+``u_rst_dump``     dump unit                                    79
+``u_rst_part0``    partition register 0 (each partition alike)  1
+=================  ===========================================  ==========
+
+There are 19 stages. Every top region takes its reset after the synchronizer
+and one stage, so all leave reset on the same ``clk`` edge, one cycle later
+than in 1.x. The partitions take the synchronizer, their stage, the partition
+register beside their pin and their own register, so they still enter and
+leave reset two cycles after the top. In test mode each stage passes
+``core_rst_n`` on, which is then the port itself, so the port stays one short
+net into the synchronizer and the partition registers, as in 1.x. The stage
+flip-flops become scan cells like every other register.
+
+A stage is on the rising edge. A falling-edge stage would give half a cycle to
+recovery and to removal, but it needs an inverted clock in the tree, leaves
+half a cycle for the path from the synchronizer across the die and mixes
+clock edges within the scan chains. Both budgets of the rising-edge stage are
+derived below for the slow (ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V)
+corners, with the 12.5 ns cycle, the 0.35 ns setup and 0.05 ns hold
+uncertainty and the clock tree's 0.30 ns skew bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Path
+     - Slow corner
+     - Fast corner
+   * - synchronizer to stage (setup)
+     - 12.5 - 0.35 - 0.30 skew - 0.3 setup leaves about 11.5 for a die-wide
+       net of about 3
+     - not binding
+   * - stage to region (recovery)
+     - 12.5 - 0.35 - 0.30 skew - 0.6 recovery leaves about 11.2 for the
+       clock-to-output, the bypass and a tree of 2 to 3 levels, about 2.5
+     - not binding
+   * - stage to region (removal)
+     - needs 0.6 to 0.7 removal, 0.05 uncertainty and up to 0.30 of skew to
+       a later load, about 1.0, against about 0.9 beside the stage
+     - needs 0.2 to 0.33 removal, 0.05 uncertainty and up to 0.30 of skew,
+       about 0.7, against about 0.3 beside the stage
+
+Recovery keeps about 9 ns of margin at the slow corner, so the reset paths
+leave the top's worst setup paths. Removal is the check that binds: a load
+beside its stage and behind a later clock gate needs about 0.3 ns more delay
+at the fast corner, which the layout's hold repair adds on the stage's tree.
+Run 021 gives the figures of each region.
+
 6.2 Effect of each reset alone
 ------------------------------
 
@@ -602,11 +673,20 @@ cover are derived below for ``rst_n``, in ``clk`` cycles.
    * - The registered reset into the partitions delays their reset by two
        cycles at both ends, without shortening it.
      - 0
+   * - In release 2.0 the local stage delays each region's reset, the core
+       end's and the register block's copy alike, by one cycle at both ends,
+       without shortening it.
+     - 0
    * - Total
      - 8
 
-The stated 16 cycles are twice this. The needs for ``axi_rst_n`` are derived
-below, in ``axi_clk`` cycles.
+The stated 16 cycles are twice this. At power-up the synchronizer and the
+stages hold unknown values, and in release 2.0 five ``clk`` edges pass after
+``rst_n`` falls before a partition's flip-flops see a known reset: the two
+synchronizer stages, the local stage, the partition register and the
+partition's own register. The top's regions need three. Both fit within the
+16 cycles. The needs for ``axi_rst_n`` are derived below, in ``axi_clk``
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -996,6 +1076,46 @@ stand within 300 um of route of each output and input register group that a
 change may touch, so that a size 4 driver can reach it within the 0.5 ns
 limit (section 14.6). The next base-layer revision needs one beside each
 lane's logic of the merger.
+
+The base-layer revision (release 2.0, section 15) plans its spares by reach.
+Every top flip-flop must stand within 300 um (Manhattan, centre to centre) of
+a cluster that holds a whole clamp part's mix, 17 logic cells and two
+``buf_4``, so that a size 4 tap or a cluster's ``buf_4`` reaches it within the
+0.5 ns limit. Every top flip-flop must also stand within 120 um of a spare
+``buf_4``, since a size 1 register output reaches only 120 to 140 um within
+the limit at the slow corner, and a size 2 spare gate 70 to 85 um. The
+clusters come from one greedy cover of all top flip-flops after the first
+global placement, the register groups giving only the order in which
+uncovered flip-flops are taken: vector inputs, beam lanes 0 and 1, dump
+output, AXI, the slices, the bank controllers, the weight store and updater,
+the register block and the hand-over. Each cluster stands in a free window
+clear of macro halos and channel mouths. Repeaters then cover the flip-flops
+that no cluster's ``buf_4`` reaches. The cover uses 275 um and 100 um,
+because repair, the clock tree and detailed placement moved flip-flops by up
+to 16 um and cluster centres by up to 7 um in the first layout of the
+revision. The mixes are listed below.
+
+==========================  ==========  ==========
+Cell                        Cluster     Repeater
+==========================  ==========  ==========
+``nand2_2``                 3           0
+``nor2_2``                  4           0
+``inv_2``                   3           0
+``a21oi_2``                 2           0
+``o21ai_2``                 2           0
+``mux2_2``                  2           0
+``xor2_2``                  1           0
+``buf_4``                   2           1
+``dfrtp_2``                 1           0
+``conb_1`` (row ties)       3           1
+==========================  ==========  ==========
+
+Run 021 gives 23 clusters and 66 repeaters, 661 cells, 2.8% of the
+revision's 23,830 standard cells (taps and fill aside), against 1.1% in
+release 1.1. The bank controllers' registers run along every SRAM's sides,
+and covering them within 300 um takes most of the clusters, so the share is
+above the 1 to 2% first estimated. An own check measures both distances on
+the final layout (section 12.2).
 
 8.7 Revision cells
 ------------------
@@ -1695,6 +1815,27 @@ They are listed below.
      - Reads the layer-by-layer comparison of the two GDS files and fails if a
        layer other than mcon, met1, via or met2 differs.
      - 34
+   * - spare reach (revision)
+     - On the revision's final DEF, the distance from every top flip-flop to
+       the nearest cluster with the whole mix of section 8.6, which fails
+       beyond 300 um, and to the nearest spare ``buf_4``, which fails beyond
+       120 um. Spares come from the placement record alone.
+     - 50, 51, 58
+   * - reset stages (revision)
+     - Traces, in the synthesized and the routed netlist, every asynchronous
+       reset pin of each region to its own stage through buffers only, each
+       stage's data input to the synchronizer and its clock to the ungated
+       ``clk`` tree, each partition's reset to its register and stage, and
+       the register block's copy to the hand-over's stage.
+     - 52
+   * - macros held (revision)
+     - Compares the revision's outline, pins and every macro's master, place
+       and orientation with the ECO top's DEF, standard cells aside.
+     -
+   * - feed points (revision)
+     - Compares the supply pins of the revision's DEF with the feed points of
+       the top's sign-off power file.
+     -
 
 In the metal-change database the spare check reads the map of the change:
 each spare in use must be wired exactly as the map says and every other spare
@@ -1730,6 +1871,9 @@ ECO            one configuration for the ECO partition and one for the top built
                with the same limits and a frozen table each
 metal change   the top after the metal-only change of section 14, with the same limits and
                a frozen table on the routed ECO top
+revision       the base-layer revision of section 15, with the same limits, modes and
+               constraints, the ECO partition, a frozen table on the ECO top's floorplan and
+               the clamp and version faults
 =============  ===================================================================================
 
 The partition runs whole first, then the top, which needs the partition's pass
@@ -1921,3 +2065,70 @@ next base-layer revision should therefore place a spare cluster of at least
 17 logic cells and two ``buf_4`` within 300 um of route of every output and
 input register group that a change may touch, the lane 1 logic at about
 (2,650, 800) um among them (section 8.6).
+
+15. Base-layer revision
+=======================
+
+Release 2.0 revises the top in all its layers and keeps the partitions. It
+takes the science change of section 14 into the base layers, so that every
+8-bit part of -128 leaves the beam port as -127, and it mends the two
+weaknesses that the metal change exposed: the spares stood too far from the
+logic a change must reach, and the top's reset had no designed distribution.
+The top is synthesized and laid out anew from the ECO RTL with the patches of
+this section. It reads the ECO partition (section 11) file for file, and keeps
+the outline, the top pins and their sides, the partition and SRAM places and
+orientations, the channels, the power grid, the clocks, the modes, the
+constraints and the port budgets of release 1.1.
+
+15.1 Beam clamp
+---------------
+
+The clamp of section 14.1 stands in the merger, on the sample that enters
+each lane's output register, for both parts of both lanes::
+
+    out = {v[7:1], v[0] | (v[7] & ~|v[6:1])}
+
+It adds no register, so the beam latency stays 6 cycles against the limit of
+8 (section 9.2), and it is not on the output path, so the 5.6 ns output
+budget (section 9.9) is untouched. The place costs least. The sample already
+passes the buffer slots and the bypass there, so four clamps serve both
+paths, and on the routed ECO top the register's data inputs had 2.27 ns of
+slack at the slow corner against 1.43 ns for the slot write paths, which a
+clamp on the arriving sample would lengthen. Each clamped bit 0 drives one
+register bit. The output registers of each lane now sit in the lane's own
+block (``u_merger.lane[l]``) with the lane's reset, and the beat's valid goes
+with lane 0.
+
+15.2 Version
+------------
+
+The ID register reads 0x1808_1203. The version field, 0x03, comes from the
+eight revision tie cells of section 8.7, now with bits 0 and 1 on the ``HI``
+pin, so a later metal change can still turn it. No other database of the
+project gives this value.
+
+15.3 Reset distribution
+-----------------------
+
+The local reset stages are derived in section 6.1, and the minimum lengths
+in section 6.3. Each stage is placed by a scripted query at the legal site
+nearest the median of the registers that it resets, and the layout splits the
+stage's nets into trees of at most 24 loads each. An own check traces every
+asynchronous reset pin of a region to its own stage, each stage's data input
+to the synchronizer and its clock to the ungated ``clk`` tree, on the
+synthesized and on the routed netlist (section 12.2).
+
+15.4 Spares
+-----------
+
+The spares are planned by reach rather than by unit, as section 8.6 gives.
+Every top flip-flop has a cluster of at least 17 logic cells and two
+``buf_4`` within 300 um, and a spare ``buf_4`` within 120 um, so that a tap
+on a size 1 register output reaches a repeater within the transition limit.
+
+15.5 Trial of the spare plan
+----------------------------
+
+The plan is tried once on the routed revision by the layout stage of
+section 14.4, at the register group that stands farthest from its cluster.
+The trial is not released. Its change and figures are given in run 022.
