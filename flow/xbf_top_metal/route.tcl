@@ -20,11 +20,13 @@ foreach name [split [string trim [read [open $results/changed_nets.txt]]] "\n"] 
 }
 
 # Nets that keep wires and gain pins, each with the point of its kept met1
-# or met2 wire nearest a new pin
+# or met2 wire nearest a new pin. The line is split as text, not as a list,
+# so that a bus net's name keeps its escaped brackets.
 set anchors [dict create]
 foreach line [split [string trim [read [open $results/anchors.txt]]] "\n"] {
-  if {$line ne ""} {
-    dict set anchors [lindex $line 0] [lrange $line 1 end]
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] > 0} {
+    dict set anchors [lindex $words 0] [lrange $words 1 end]
   }
 }
 

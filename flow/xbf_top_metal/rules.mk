@@ -15,15 +15,25 @@ METAL_MAP       = flow/xbf_top_metal/maps/lane_input.tcl
 # ----------------------------------------------------------------------------
 # layout stage of one mapping
 # ----------------------------------------------------------------------------
-# $(1) folder, $(2) spare mapping. The configuration's own mapping and each
-# trial mapping run the same stage, each in its own folder.
+# $(1) folder, $(2) spare mapping, and optionally another routed top as the
+# start: $(3) its database, $(4) its partition LEF, $(5) its partition views.
+# The configuration's own mapping and each trial mapping run the same stage,
+# each in its own folder, from the ECO top unless a start is given.
+metal_env = TOP_MACRO_LEFS="$(1)" TOP_PART_VIEW_DIR=$(2)
+
 define metal_layout
-$(1)/1_connect.sum: $(METAL_START) $(METAL_LEFS) flow/xbf_top_metal/connect.tcl $(2) $(METAL_SCRIPTS) FORCE
+$(call metal_stage,$(1),$(2),$(or $(3),$(METAL_START)),$(SRAM_LEFS) $(or $(4),$(METAL_PART_LEF)),$(or $(5),$(METAL_PART_DIR)))
+endef
+
+# $(1) folder, $(2) mapping, $(3) start database, $(4) macro LEFs,
+# $(5) partition views
+define metal_stage
+$(1)/1_connect.sum: $(3) $(4) flow/xbf_top_metal/connect.tcl $(2) $(METAL_SCRIPTS) FORCE
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(1)/1_connect.def: $(1)/1_connect.sum
-	$(METAL_ENV) RESULTS=$(1) METAL_MAP=$(2) STAGE_INPUT=$(METAL_START) \
+	$(call metal_env,$(4),$(5)) RESULTS=$(1) METAL_MAP=$(2) STAGE_INPUT=$(3) \
 	  $(PNR) flow/xbf_top_metal/connect.tcl > $(1)/1_connect.log 2>&1 || (tail -20 $(1)/1_connect.log; false)
 	@grep '^connect:' $(1)/1_connect.log
 
@@ -39,7 +49,7 @@ $(1)/anchors.txt: $(1)/1_prune.def
 # wires, so the router marks li1 there. Any other marker fails the stage.
 $(1)/2_route.def: $(1)/1_prune.def flow/xbf_top_metal/route.tcl flow/xbf_top_metal/markers.py \
   $(METAL_SCRIPTS) $(TOP_ROUTE)
-	$(METAL_ENV) RESULTS=$(1) STAGE_INPUT=$$< \
+	$(call metal_env,$(4),$(5)) RESULTS=$(1) STAGE_INPUT=$$< \
 	  $(PNR) flow/xbf_top_metal/route.tcl > $(1)/2_route.log 2>&1 || (tail -20 $(1)/2_route.log; false)
 	@grep -E '^route:' $(1)/2_route.log
 	python3 flow/xbf_top_metal/markers.py --report $(1)/2_route.drc.rpt --def $$< --anchors $(1)/anchors.txt \
@@ -50,27 +60,27 @@ $(1)/3_splice.def: $(1)/1_prune.def $(1)/2_route.def flow/xbf_top_metal/splice.p
 	  --changed $(1)/changed_nets.txt --anchors $(1)/anchors.txt --out $$@
 
 $(1)/3_splice.odb: $(1)/3_splice.def flow/xbf_top_metal/load.tcl
-	$(METAL_ENV) RESULTS=$(1) STAGE_INPUT=$$< \
+	$(call metal_env,$(4),$(5)) RESULTS=$(1) STAGE_INPUT=$$< \
 	  $(PNR) flow/xbf_top_metal/load.tcl > $(1)/3_splice.log 2>&1 || (tail -20 $(1)/3_splice.log; false)
 
 $(1)/final.odb: $(1)/3_splice.odb flow/common/finish.tcl $(FLOW_BASE) flow/xbf_top/setup.tcl $(TOP_ROUTE)
-	DESIGN=xbf_top STAGE=final STAGE_INPUT=$$< $(METAL_ENV) RESULTS=$(1) \
-	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(METAL_PART_DIR)/xbf_part.slow.lib" \
+	DESIGN=xbf_top STAGE=final STAGE_INPUT=$$< $(call metal_env,$(4),$(5)) RESULTS=$(1) \
+	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(5)/xbf_part.slow.lib" \
 	  $(PNR) flow/common/finish.tcl > $(1)/final.log 2>&1 || (tail -30 $(1)/final.log; false)
 
 $(1)/final.def $(1)/final.v $(TOP_CORNERS:%=$(1)/final.%.spef): $(1)/final.odb
 
-$(1)/final.timing.%.rpt: $(1)/final.odb $(1)/final.%.spef $(METAL_PART_DIR)/xbf_part.%.lib \
+$(1)/final.timing.%.rpt: $(1)/final.odb $(1)/final.%.spef $(5)/xbf_part.%.lib \
   flow/common/final_timing.tcl $(FLOW_BASE) flow/xbf_top/setup.tcl $(TOP_ROUTE)
-	DESIGN=xbf_top STAGE=final_timing STAGE_INPUT=$$< $(METAL_ENV) RESULTS=$(1) CORNERS=$$* \
-	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(METAL_PART_DIR)/xbf_part.$$*.lib" \
+	DESIGN=xbf_top STAGE=final_timing STAGE_INPUT=$$< $(call metal_env,$(4),$(5)) RESULTS=$(1) CORNERS=$$* \
+	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(5)/xbf_part.$$*.lib" \
 	  $(PNR) flow/common/final_timing.tcl > $(1)/final.timing.$$*.log 2>&1 || (tail -30 $(1)/final.timing.$$*.log; false)
 	@! grep -E '$(PNR_UNMATCHED)' $(1)/final.timing.$$*.log
 	@grep '^timing:' $(1)/final.timing.$$*.log
 
 $(1)/final.checked: $(1)/final.odb flow/common/final_checks.tcl flow/xbf_top/setup.tcl
 	CHECK_SETUP=flow/xbf_top/setup.tcl CHECK_DEF=$(1)/final.def CHECK_RESULTS=$(1) \
-	  TOP_MACRO_LEFS="$(METAL_LEFS)" \
+	  TOP_MACRO_LEFS="$(4)" \
 	  $(FINAL_CHECK) > $(1)/final.checks.log 2>&1 || (grep -E '^FAIL|Error' $(1)/final.checks.log; false)
 	@grep -E '^(PASS|final checks)' $(1)/final.checks.log
 	@touch $$@
