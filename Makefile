@@ -278,6 +278,7 @@ include scripts/checks.mk
 -include rev/rev.mk
 -include rev/tb.mk
 -include flow/xbf_top_rev/release.mk
+-include flow/xbf_top_rev/trial.mk
 -include scripts/reset_stages.mk
 
 # ----------------------------------------------------------------------------

@@ -493,7 +493,7 @@ check-cases-rev:
 	$(call expect_failure,feed_points_moved,$(MAKE) --no-print-directory -f scripts/checks.mk check-feed-points \
 	  CHECK_DIR=$(CHECK_DIR)/cases/feed_points_moved CHECK_TOP_DEF=tests/cases/feed_points_moved/final.def,feed_points: FAIL: the supply pins)
 	$(call expect_failure,spare_reach_bad,$(SPARE_REACH_CHECK) --def tests/cases/spare_reach_bad/final.def \
-	  --record tests/cases/spare_reach_bad/spares.txt,FAIL: 1 flip-flops beyond 300.0 um of a sufficient cluster$(COMMA) 1 flip-flops beyond 120.0 um)
+	  --record tests/cases/spare_reach_bad/spares.txt,FAIL: 1 flip-flops beyond 300.0 um of a sufficient cluster$(COMMA) 1 flip-flops beyond 120.0 um of a spare buf_4$(COMMA) 1 spare tie nets routed above met2)
 	@echo "cases: 3 passed, 0 failed"
 
 .PHONY: checks-rev check-macros-held check-feed-points check-cases-rev check-spare-reach

@@ -528,6 +528,36 @@ lassign [cover $open rep $repeater_cells [dbu $repeater_pitch] $reach $windows $
 puts "spares: $cluster_cells cells in $clusters clusters, $repeater_cells cells in $repeaters repeaters,\
   [llength $ordered] flip-flops"
 
+# ----------------------------------------------------------------------------
+# spare tie nets
+# ----------------------------------------------------------------------------
+# A metal-only change leaves the wires of a tie net above met2 in place, as
+# the upper masks must not change, and those wires cover the spare pins that
+# the change has to reach. Every tie net of the clusters and repeaters is
+# therefore held to met1 and met2. Without the hook the flow stops.
+if {![info exists ::env(PNR_HOOKS)]} {
+  error "spares: PNR_HOOKS not set, the tie nets cannot be held below met3"
+}
+source $::env(PNR_HOOKS)
+if {[info procs keep_net_layers] eq ""} {
+  error "spares: $::env(PNR_HOOKS) has no keep_net_layers"
+}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_tie_* [$inst getName]] && [[$inst getMaster] getName] eq $spare_tie} {
+    set net [[$inst findITerm LO] getNet]
+    if {$net eq "NULL"} {
+      error "spares: [$inst getName] drives no tie net"
+    }
+    lappend tie_nets [$net getName]
+  }
+}
+set held [keep_net_layers met1-met2 $tie_nets]
+if {$held != [llength $tie_nets] || $held == 0} {
+  error "spares: $held of [llength $tie_nets] tie nets held to met1-met2"
+}
+puts "spares: $held tie nets held to met1-met2"
+
 set revision [place_revision_cells $revision_cells [cells_center $revision_anchor] [dbu $revision_pitch] \
   [dbu $spare_halo] $record]
 close $record

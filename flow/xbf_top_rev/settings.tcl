@@ -40,8 +40,9 @@ set repeater_reach      100.0
 set spare_grid          {40.0 16}
 set repeater_grid       {10.0 4}
 
-# A repeater row holds its tie and buffer on a pitch of six sites, so that
-# it fits the strips beside the macros.
+# A repeater row holds its tie and two buffers on a pitch of six sites, so
+# that it fits the strips beside the macros. Two buffers let one repeater
+# serve two size 1 taps of a change.
 set repeater_pitch      2.76
 
 set spare_cells_cover {
@@ -57,7 +58,7 @@ set spare_cells_cover {
 }
 
 set repeater_cells {
-  sky130_fd_sc_hd__buf_4      1
+  sky130_fd_sc_hd__buf_4      2
 }
 
 # group, registers
