@@ -1089,15 +1089,15 @@ global placement, the register groups giving only the order in which
 uncovered flip-flops are taken: vector inputs, beam lanes 0 and 1, dump
 output, AXI, the slices, the bank controllers, the weight store and updater,
 the register block and the hand-over. Each cluster stands in a free window
-clear of macro halos and channel mouths. Repeaters then cover the flip-flops
-that no cluster's ``buf_4`` reaches. The cover uses 275 um and 100 um,
-because repair, the clock tree and detailed placement moved flip-flops by up
-to 16 um and cluster centres by up to 7 um in the first layout of the
-revision. The mixes are listed below.
+clear of macro halos and channel mouths. Repeater sites then cover the
+flip-flops that no cluster's ``buf_4`` reaches. The cover uses 275 um and
+100 um, because repair, the clock tree and detailed placement moved
+flip-flops by up to 16 um and cluster centres by up to 7 um in the first
+layout of the revision. The mixes are listed below.
 
-==========================  ==========  ==========
-Cell                        Cluster     Repeater
-==========================  ==========  ==========
+==========================  ==========  ==============
+Cell                        Cluster     Repeater site
+==========================  ==========  ==============
 ``nand2_2``                 3           0
 ``nor2_2``                  4           0
 ``inv_2``                   3           0
@@ -1105,17 +1105,24 @@ Cell                        Cluster     Repeater
 ``o21ai_2``                 2           0
 ``mux2_2``                  2           0
 ``xor2_2``                  1           0
-``buf_4``                   2           1
+``buf_4``                   2           2
 ``dfrtp_2``                 1           0
 ``conb_1`` (row ties)       3           1
-==========================  ==========  ==========
+==========================  ==========  ==============
 
-Run 021 gives 23 clusters and 66 repeaters, 661 cells, 2.8% of the
-revision's 23,830 standard cells (taps and fill aside), against 1.1% in
-release 1.1. The bank controllers' registers run along every SRAM's sides,
-and covering them within 300 um takes most of the clusters, so the share is
-above the 1 to 2% first estimated. An own check measures both distances on
-the final layout (section 12.2).
+A repeater site holds two ``buf_4``, because a change that taps several size
+1 outputs of one register group needs a repeater for each, and the first
+trial of the plan found one ``buf_4`` a site too few (run 022). The tie nets
+of every spare are held to met1 and met2 in layout. In the first trial the
+router had taken some of them up to met3, and their stubs, which a metal
+change must keep to leave the upper masks alone, shut seven spare pins in.
+
+The revision holds 24 clusters and 66 repeater sites, 750 cells, 2.7% of the
+top's 27,563 cells without fill, decap and taps (run 021), against 240 cells
+and 1.1% in release 1.1. The bank controllers' registers run along every
+SRAM's sides, and covering them within 300 um takes most of the clusters, so
+the share is above the 1 to 2% first estimated. An own check measures both
+distances and the tie nets' layers on the final layout (section 12.2).
 
 8.7 Revision cells
 ------------------
@@ -1819,7 +1826,8 @@ They are listed below.
      - On the revision's final DEF, the distance from every top flip-flop to
        the nearest cluster with the whole mix of section 8.6, which fails
        beyond 300 um, and to the nearest spare ``buf_4``, which fails beyond
-       120 um. Spares come from the placement record alone.
+       120 um, and a spare tie net with wire or vias on met3 or above.
+       Spares come from the placement record alone.
      - 50, 51, 58
    * - reset stages (revision)
      - Traces, in the synthesized and the routed netlist, every asynchronous

@@ -97,3 +97,23 @@ xbf_top_metal,setup_slack_ns,0.483939
 xbf_top_metal,synth_cells,13806
 xbf_top_metal,timed_endpoints,21006
 xbf_top_metal,wire_length_um,2.13548e+06
+xbf_top_rev,bench_beam_latency_cycles,6
+xbf_top_rev,bench_busy_end_ns,395169
+xbf_top_rev,bench_busy_start_ns,299169
+xbf_top_rev,bench_cycles,40365
+xbf_top_rev,bench_idle_end_ns,498981
+xbf_top_rev,bench_idle_start_ns,473981
+xbf_top_rev,bench_mvectors_per_s,160
+xbf_top_rev,cell_area_um2,287807
+xbf_top_rev,core_area_um2,3.01434e+06
+xbf_top_rev,die_area_um2,5.16258e+06
+xbf_top_rev,excepted_endpoints,3230
+xbf_top_rev,exceptions,8
+xbf_top_rev,hold_slack_ns,0.12488
+xbf_top_rev,max_delays_ns,10
+xbf_top_rev,period_ns,12.5
+xbf_top_rev,power_mw,90.2601
+xbf_top_rev,setup_slack_ns,1.57232
+xbf_top_rev,synth_cells,13870
+xbf_top_rev,timed_endpoints,21097
+xbf_top_rev,wire_length_um,2.12808e+06
