@@ -557,7 +557,9 @@ partitions enter and leave reset two cycles after the top.
 In releases 1.0 to 1.2 the synchronized core reset reached the top's own
 flip-flops through one buffer tree across the die. Its recovery path, from
 the synchronizer's second stage through 15 buffers to distributor slice 0,
-arrived at 8.84 ns and was the top's worst setup path from run 015 on. The
+arrived at 8.84 ns. Run 015 took it for the top's worst setup path, but
+sign-off gave it 6.65 ns of slack, and the worst setup path of 1.1 is the
+``dump_ready`` input to the weight store's clock gate (+0.488 ns). The
 base-layer revision (release 2.0, section 15) replaces that tree with local
 reset stages. ``core_rst_n`` feeds one stage register for each region of the
 top, a flip-flop without reset that is placed beside the registers it

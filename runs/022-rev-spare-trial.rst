@@ -213,5 +213,4 @@ a register group within reach of one cluster.
 The change was not checked for equivalence, simulated, compared mask by mask
 or signed off, and the typical corner was not reported for it. Setup and hold
 at the fast corner were read from the stage's timing only. The revision's
-sign-off and ``make checks-rev`` were not run on the rebuilt layout, so the
-sign-off copies of its netlist and parasitics still hold the first layout.
+sign-off and own checks on the rebuilt layout are in run 021.

@@ -92,4 +92,13 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   passed, the metal
                   change failed on
                   the lane 1 slew
+021    top        base-layer revision   +1.572    0.000     +0.125    0           0        die 5.16 mm2, cells 0.288 mm2,
+                  (2.0), whole                                                    (decks)  750 spares
+                  sign-off passed
+022    top        metal-only trial of   +1.533    0.000     +0.129    n/a         0        die 5.16 mm2, unchanged; 15
+                  the revision's spare                                                     logic spares and 5 buf_4
+                  plan, first map shut                                                     used
+                  in by tie stubs,
+                  second within the
+                  slew limit
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
