@@ -101,4 +101,11 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   in by tie stubs,
                   second within the
                   slew limit
+023    all six    make signoff from a   +0.484    0.000     +0.087    0           0        as runs 016, 019 and 021
+                  clean checkout of                                               (decks)
+                  83cdad9, five
+                  passed, the metal
+                  change failed on
+                  the lane 1 slew;
+                  release 2.0
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
