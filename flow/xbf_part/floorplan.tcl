@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
 # A square core of whole rows, with the die a site-aligned margin larger.
 set core_side [expr {sqrt($cell_area * $growth / ($utilization - $tap_share))}]
 set core_side [expr {ceil($core_side / $row_height) * $row_height}]
+if {[info exists core_rows]} {
+  set core_side [expr {$core_rows * $row_height}]
+}
 set die_side  [expr {ceil(($core_side + 2 * $core_margin) / 0.46) * 0.46}]
 puts [format "floorplan: cell area %.0f um2, die %.2f um square" $cell_area $die_side]
 

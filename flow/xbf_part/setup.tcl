@@ -87,3 +87,11 @@ set spare_cells {
   sky130_fd_sc_hd__buf_2      4
   sky130_fd_sc_hd__dfrtp_1    12
 }
+
+# ----------------------------------------------------------------------------
+# configuration
+# ----------------------------------------------------------------------------
+# Another configuration of the partition reads its own settings after these.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
