@@ -10,7 +10,7 @@ T100_PART_VIEWS = $(PART_CORNERS:%=$(T100_PART_DIR)/xbf_part.%.lib)
 T100_LEFS       = $(SRAM_LEFS) $(T100_PART_LEF)
 T100_VIEWS      = $(T100_SDC) $(T100_LEFS) $(SRAM_LIBS) $(T100_PART_DIR)/xbf_part.slow.lib
 T100_LATE       = $(T100_VIEWS) $(T100_PART_VIEWS) flow/xbf_top/open.tcl flow/xbf_top/arrival.tcl
-T100_BASE       = $(FLOW_BASE) flow/xbf_top/setup.tcl $(REV_SETTINGS) $(T100_SETTINGS)
+T100_BASE       = $(FLOW_BASE) flow/xbf_top/setup.tcl $(REV_SETTINGS) $(T100_SETTINGS) flow/xbf_top_100/flow.sdc
 T100_ENV        = FLOW_SETTINGS=$(T100_SETTINGS) TOP_MACRO_LEFS="$(T100_LEFS)" TOP_PART_VIEW_DIR=$(T100_PART_DIR) \
   TOP_SRAM_LIBS="$(SRAM_LIBS)"
 
@@ -70,7 +70,8 @@ $(eval $(call t100_stage,3_pins,$(T100_DIR)/2_grid.odb,flow/xbf_top_rev/pins.tcl
 $(T100_DIR)/3_pins.odb: export PIN_SOURCE_DEF = $(T100_PIN_SOURCE)
 $(eval $(call t100_stage,4_place,$(T100_DIR)/3_pins.odb,$(T100_PLACE),flow/common/scan.tcl flow/xbf_top/scan_domains.tcl \
   flow/xbf_top/spares.tcl $(T100_VIEWS)))
-$(eval $(call t100_stage,5_resize,$(T100_DIR)/4_place.odb,flow/common/resize.tcl,$(T100_VIEWS)))
+$(eval $(call t100_stage,4_bypass,$(T100_DIR)/4_place.odb,flow/xbf_top_100/bypass.tcl,$(T100_VIEWS)))
+$(eval $(call t100_stage,5_resize,$(T100_DIR)/4_bypass.odb,flow/common/resize.tcl,$(T100_VIEWS)))
 $(eval $(call t100_stage,6_detail,$(T100_DIR)/5_resize.odb,flow/common/detail.tcl,$(T100_VIEWS)))
 $(eval $(call t100_stage,7_clock,$(T100_DIR)/6_detail.odb,flow/xbf_top/clock.tcl,$(T100_LATE)))
 $(eval $(call t100_stage,8_global,$(T100_DIR)/7_clock.odb,flow/xbf_top/global.tcl,$(T100_LATE) $(TOP_ROUTE)))

@@ -3,4 +3,6 @@
 # ============================================================================
 source flow/xbf_top_rev/settings.tcl
 
-set sdc_file            constraints/xbf_top_100.func.sdc
+# The functional constraints, with the layout's own exception on the test
+# inputs.
+set sdc_file            flow/xbf_top_100/flow.sdc
