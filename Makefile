@@ -281,6 +281,7 @@ include scripts/checks.mk
 -include flow/xbf_top_rev/trial.mk
 -include scripts/reset_stages.mk
 -include speed/speed.mk
+-include speed/tb.mk
 -include flow/xbf_part_100/rules.mk
 -include flow/xbf_top_100/rules.mk
 
