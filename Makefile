@@ -284,6 +284,7 @@ include scripts/checks.mk
 -include speed/tb.mk
 -include flow/xbf_part_100/rules.mk
 -include flow/xbf_top_100/rules.mk
+-include speed/checks.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -292,7 +293,7 @@ include scripts/checks.mk
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
 CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top ci-source-eco \
-  ci-source-rev
+  ci-source-rev ci-speed
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)
@@ -332,7 +333,18 @@ REV_CI_STEPS ?= check-cases-rev
 ci-source-rev: $(BUILD_DIR)/rev/src/applied $(REV_CI_STEPS)
 	$(SIGNOFF) run signoff/xbf_top_rev.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_rev
 
-.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early
+# The speed grade: its partition laid out to its views, which take seconds,
+# the early sign-off of both levels, the failing cases of its own checks, and
+# the lock, design and bench groups of both configurations.
+SPEED_CI_STEPS ?= speed-check-cases check-cases-100
+
+ci-speed: part100-views $(T100_DIR)/synth.v $(T100_PART_LEF) $(SPEED_CI_STEPS)
+	$(SIGNOFF) run signoff/xbf_part_100.toml --early $(P100_DIR)/2_place.def --out $(SIGNOFF_OUT)/xbf_part_100.early
+	$(SIGNOFF) run signoff/xbf_top_100.toml --early $(T100_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100.early
+	$(SIGNOFF) run signoff/xbf_part_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_100
+	$(SIGNOFF) run signoff/xbf_top_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100
+
+.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed
 
 # The partition at 12 units, which the sign-off bench cannot set.
 PART12_DIR = $(BUILD_DIR)/tests/xbf_part12

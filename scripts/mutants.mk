@@ -219,6 +219,7 @@ MUTANT_STICKY_BOXES = xbf_beam_tree xbf_beam_products xbf_mac xbf_part_dump xbf_
 $(eval $(call mutant_proof,slice-channel,slice-channel,rtl,xbf_part,equivalent))
 $(eval $(call mutant_proof,slice-channel-metal,slice-channel,$(METAL_SRC)/rtl,xbf_part,equivalent))
 $(eval $(call mutant_proof,slice-channel-rev,slice-channel,$(BUILD_DIR)/rev/src/rtl,xbf_part,equivalent))
+$(eval $(call mutant_proof,slice-channel-speed,slice-channel,$(BUILD_DIR)/speed/src/rtl,xbf_part,equivalent))
 $(eval $(call mutant_proof,broadcast-phase,broadcast-phase,rtl,$(MUTANT_PHASE_BOXES),equivalent))
 $(eval $(call mutant_proof,sticky-bit7,sticky-bit7,$(ECO_SRC)/rtl,$(MUTANT_STICKY_BOXES),equivalent))
 $(eval $(call mutant_proof,sticky-bit5,sticky-bit5,$(ECO_SRC)/rtl,$(MUTANT_STICKY_BOXES),not equivalent))
@@ -226,8 +227,9 @@ $(eval $(call mutant_proof,sticky-bit5,sticky-bit5,$(ECO_SRC)/rtl,$(MUTANT_STICK
 $(MUTANT_DIR)/sticky-bit7/proof.log $(MUTANT_DIR)/sticky-bit5/proof.log: $(ECO_SRC)/applied
 $(MUTANT_DIR)/slice-channel-metal/proof.log: $(METAL_SRC)/applied
 $(MUTANT_DIR)/slice-channel-rev/proof.log: $(BUILD_DIR)/rev/src/applied
+$(MUTANT_DIR)/slice-channel-speed/proof.log: $(BUILD_DIR)/speed/src/applied
 
-mutant-proofs: mutant-slice-channel mutant-slice-channel-metal mutant-slice-channel-rev mutant-broadcast-phase \
-  mutant-sticky-bit7 mutant-sticky-bit5
+mutant-proofs: mutant-slice-channel mutant-slice-channel-metal mutant-slice-channel-rev mutant-slice-channel-speed \
+  mutant-broadcast-phase mutant-sticky-bit7 mutant-sticky-bit5
 
 .PHONY: mutant-proofs

@@ -66,7 +66,9 @@ $(eval $(call t100_stage,2_grid,$(T100_DIR)/1_floorplan.odb,flow/xbf_top/grid.tc
 # The pins are those of the routed 1.1 ECO top, which make builds first.
 T100_PIN_SOURCE ?= $(BUILD_DIR)/xbf_top_eco/final.def
 
-$(eval $(call t100_stage,3_pins,$(T100_DIR)/2_grid.odb,flow/xbf_top_rev/pins.tcl,$(T100_VIEWS) $(T100_PIN_SOURCE)))
+T100_PINS ?= flow/xbf_top_rev/pins.tcl
+
+$(eval $(call t100_stage,3_pins,$(T100_DIR)/2_grid.odb,$(T100_PINS),$(T100_VIEWS) $(T100_PIN_SOURCE)))
 $(T100_DIR)/3_pins.odb: export PIN_SOURCE_DEF = $(T100_PIN_SOURCE)
 $(eval $(call t100_stage,4_place,$(T100_DIR)/3_pins.odb,$(T100_PLACE),flow/common/scan.tcl flow/xbf_top/scan_domains.tcl \
   flow/xbf_top/spares.tcl $(T100_VIEWS)))
