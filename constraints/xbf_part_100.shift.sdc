@@ -36,10 +36,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # vectors from the west skid buffer, up to 2.5 mm away
-set vector_inputs [get_ports {vec_valid vec_data[*] vec_channel[*] vec_first vec_tag[*]}]
+set vector_inputs [get_ports {vec_data[*] vec_channel[*] vec_first vec_tag[*]}]
 set_input_delay  {*}$outside -max 4.800 $vector_inputs
 set_input_delay  {*}$outside -min 0.000 $vector_inputs
-set_output_delay {*}$outside -max 6.400 [get_ports vec_ready]
+
+# The wires to the slices do not shorten with the period. The valid and
+# ready pins keep the top's measured share at the worst placement.
+set_input_delay  {*}$outside -max 5.300 [get_ports vec_valid]
+set_input_delay  {*}$outside -min 0.000 [get_ports vec_valid]
+set_output_delay {*}$outside -max 7.000 [get_ports vec_ready]
 set_output_delay {*}$outside -min 0.000 [get_ports vec_ready]
 
 # weight loads from the weight store
@@ -56,7 +61,7 @@ set_input_delay  {*}$outside -min 0.000 [get_ports sum_ready]
 
 # beam samples to the merger at the east end
 set beam_outputs [get_ports {beam_valid beam_data[*] beam_channel[*] beam_first}]
-set_output_delay {*}$outside -max 5.600 $beam_outputs
+set_output_delay {*}$outside -max 6.800 $beam_outputs
 set_output_delay {*}$outside -min 0.000 $beam_outputs
 
 # configuration from the register block

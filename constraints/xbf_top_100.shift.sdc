@@ -104,5 +104,5 @@ set_output_delay {*}$core_outside -min 0.000  [get_ports {scan_out[*]}]
 # them straight to the reset pins, where they stand still while the chains
 # shift. The bound keeps their wires short, and their hold check is left out
 # because no clock edge launches them.
-set_max_delay 8.000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 10.000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

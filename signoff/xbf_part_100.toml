@@ -39,7 +39,14 @@ load_ff   = 10
 [[timing.port]]
 name      = "vec_*"
 input_ns  = [0.0, 4.8]
-output_ns = [0.0, 6.4]
+
+[[timing.port]]
+name      = "vec_valid"
+input_ns  = [0.0, 5.3]
+
+[[timing.port]]
+name      = "vec_ready"
+output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name     = "wgt_*"
@@ -51,7 +58,7 @@ output_ns = [0.0, 5.6]
 
 [[timing.port]]
 name      = "beam_*"
-output_ns = [0.0, 5.6]
+output_ns = [0.0, 6.8]
 
 [[timing.port]]
 name     = "cfg_*"

@@ -34,20 +34,41 @@ proc from_port {net port_name} {
   return 0
 }
 
-set held 0
+set held {}
 foreach inst [$block getInsts] {
   if {![string match *__mux2* [[$inst getMaster] getName]]} {
     continue
   }
   set select [$inst findITerm S]
   if {$select ne "NULL" && [from_port [$select getNet] test_mode]} {
-    set_dont_touch [get_cells [$inst getName]]
-    incr held
+    lappend held $inst
   }
 }
-puts "bypass: $held muxes selected by test_mode held"
-if {$held == 0} {
+if {[llength $held] == 0} {
   error "no mux is selected by test_mode"
 }
+
+# ----------------------------------------------------------------------------
+# port buffers
+# ----------------------------------------------------------------------------
+# Port buffering leaves out a port with a held cell among its loads, so a
+# reset port that feeds a bypass directly gets its buffer here.
+set port_nets {}
+foreach inst $held {
+  foreach pin {A0 A1} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [$net getName] ni $port_nets} {
+      lappend port_nets [$net getName]
+    }
+  }
+}
+foreach net_name $port_nets {
+  insert_buffer -net [get_nets $net_name] -buffer_cell $port_buffer -buffer_name bypass_input
+}
+
+foreach inst $held {
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "bypass: [llength $held] muxes selected by test_mode held, [llength $port_nets] ports buffered ahead of them"
 
 source flow/common/close.tcl
