@@ -894,3 +894,179 @@ The cases below were worked through the revision's plan without a fault.
    * - Merger split
      - The output register is split by lane, with the beat's valid on lane
        0, so lane 1's reset tree stays at lane 1's logic.
+
+The review of the 100 MHz speed grade's plan was made before any RTL change,
+against the requirements, the specification and the plan with the trial's
+figures (run 024). Its figures come from the first routed databases at
+10 ns, with setup at the slow corner and hold at the fast one. It gave items
+59 to 64 below. Items 65 and 66 were found by layout, in the trial and the
+first full pass, and are listed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 59
+     - The partition's port budgets were scaled by 0.8, but the wires
+       between the top's logic and the partition pins are as long as at
+       80 MHz. The top used 5.00, 4.94 and 4.84 ns of the 4.8 ns on
+       ``vec_valid`` (``u_part0``, ``u_part1``, ``u_part3``), 6.23 and
+       5.83 ns of the 5.6 ns on ``beam_*`` (``u_part1``, ``u_part3``) and
+       6.72 ns of the 6.4 ns on ``vec_ready`` (``u_part0``). Flat timing
+       passed only because the partition's own paths were shorter than
+       their budgets. A partition that used its whole budget would miss by
+       up to 0.63 ns.
+     - serious
+     - The three budgets take the top's measured share at the worst
+       placement: ``vec_valid`` 5.3 ns in, ``vec_ready`` 7.0 ns out and
+       ``beam_*`` 6.8 ns out. The others stay at 0.8 of 2.0's
+       (Specification 16.2).
+     - partition sign-off at the new budgets, flat timing across all four
+       placements, run 026
+   * - 60
+     - The routed partition placed 50.04% of the 2.0 core, against the
+       limit of 50%. The outline rule would then give a larger partition,
+       and the top's pins, grid, spares and die area would all move.
+     - serious
+     - The first pass at the final budgets placed 49.8% in the 2.0 core,
+       so the 2.0 outline is kept. The 238-row outline is derived from the
+       speed grade's own growth, for closure should the cells pass 50%
+       (Specification 16.5).
+     - own utilization check, run 026
+   * - 61
+     - The shift constraints scaled the reset ports' bound to 8.0 ns,
+       although scan shift still runs at 50 ns. In ``shift`` the bound
+       covers the bypass to every reset pin, and ``rst_n`` to
+       ``u_bank3.out_valid`` kept only +0.476 ns.
+     - minor
+     - ``shift`` keeps the 10.0 ns bound of 2.0. The functional bound is
+       8.0 ns (Specification 16.2).
+     - sign-off timing of ``shift``
+   * - 62
+     - Interface specification 7.1 and Specification 1, 2.2, 6.1, 9.9,
+       9.10 and 11.2 give the 80 MHz part's clocks and the budgets derived
+       from 12.5 ns. The neighbours' shares of
+       5.0, 5.6 and 12.5 ns become 4.0, 4.48 and 10.0 ns, and the top
+       cannot return the old ones. ``dump_ready`` to the weight store's
+       clock gate has +0.589 ns at 4.48 ns and would have -0.53 ns at
+       5.6 ns.
+     - minor
+     - Specification 16 gives the speed grade's clocks and budgets,
+       Interface specification 7.4 its clocks, and the integration notes,
+       section 13, the 0.8 shares of the clock controller, the corner-turn
+       block, the packetizer and the register master.
+     - top port budgets at sign-off
+   * - 63
+     - The spare reach rule was set by the transition limit alone. A change
+       through a cluster 300 um away adds about 1.5 to 2.5 ns (run 019 lost
+       at least 2.3 ns over 480 to 690 um). At 10 ns, 1,336 of the top's
+       10,346 register data pins have less than 2.0 ns of slack and 1,738
+       less than 2.5 ns, against 74 and 382 in 2.0.
+     - minor
+     - Specification 16.7 states that a metal change at 10 ns reaches only
+       endpoints with enough slack. The spare rule of Specification 8.6 is
+       kept.
+     - none beyond the spare reach check, which measures distance and not
+       slack
+   * - 64
+     - The SRAMs have typical views only. With the 10% derate the read data
+       keeps +1.93 ns into the weight store's cache load and +2.63 to
+       +3.35 ns in the banks, the address +1.11 ns, the read-modify-write
+       adder +1.30 ns and the hold into the SRAMs +0.257 ns. The views give
+       a minimum period of 1.956 ns and a pulse width of 0.978 ns, against
+       10 and 5 ns.
+     - unavoidable
+     - No other view exists. The figures are estimates. With a late derate
+       of 1.83 on the SRAMs (the ratio of slow to typical clock latency in
+       the partition) the read slack stays at +1.66 ns or more.
+     - sign-off slack with the 10% derate
+   * - 65
+     - In the trial and the first pass the top's placement repair
+       rebuffered paths that had met. The flow frees ``test_mode``, and the
+       paths launched at it through the reset bypasses stood within 25 ps
+       of the repair's aim at 12.5 ns and failed it at 10 ns (-2.545 ns at
+       ``u_part0/rst_n``). The sizing step was taken back and the repair
+       went on buffering, 7,968 buffers in the revision and 7,219 in the
+       speed grade.
+     - minor
+     - The layout's own constraints declare paths launched at
+       ``test_mode`` and ``scan_en`` false. The sign-off constraints are
+       unchanged, and every sign-off mode holds both ports constant. The
+       speed grade's repair then inserts 4,156 buffers (Specification
+       16.4).
+     - own check ``test_inputs_held`` and its failing case, the repair
+       counts in run 025
+   * - 66
+     - The placement repair rebuilt the bypass mux of partition 3's reset
+       into an and-or of ``test_mode``, ``rst_n`` and the reset register.
+       The function was kept, but ``rst_n`` reached ``u_part3.rst_n`` in
+       ``func``, where only the case analysis on ``test_mode`` had cut it,
+       and sign-off's crossings check failed.
+     - serious
+     - A bypass stage ahead of the repair keeps the repair off the 20 muxes
+       whose select comes from ``test_mode`` through buffers or inverters,
+       and buffers ``axi_rst_n``, which feeds such a mux directly
+       (Specification 16.4).
+     - sign-off crossings check, run 025
+
+The cases below were worked through the speed grade's plan without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - MAC and beam product paths
+     - The trial placed the beam products at +0.339 ns and the broadcast to
+       the MAC products at +0.437 ns (run 024), and the partition signed off
+       with +0.515 ns of setup in the final pass (run 026). No RTL change is
+       needed. Should a later layout go negative, each group of units can
+       take its own copy of the broadcast phase register, which changes no
+       cycle.
+   * - Beam latency
+     - The bench reports 6 cycles at 10 ns (limit 8) with no RTL change. A
+       later fix may move logic only within stages 3 to 5 and may add no
+       stage. The output stage has about 2.5 ns free (9.65 - 0.70 - 6.43,
+       Specification 11.2), so it can take the tree's last adder level. The
+       cache read must never move to the pin cycle, because a released
+       burst start reads the cache one cycle after the last weight word is
+       written (Specification 3.11), and an earlier read would get the old
+       word.
+   * - Register hand-over
+     - On the layout of run 011 the path from ``cfg_update_shift`` to the
+       updater's queue had +1.257 ns at 12.5 ns and would have -1.24 ns at
+       10 ns. Synthesized and laid out at 10 ns it has +0.882 ns placed and
+       +0.657 ns routed. Hold across the clocks is +0.242 ns with the
+       0.10 ns port skew included. No exception is needed.
+   * - Reset recovery and removal
+     - At the top the synchronizer to a stage has +5.70 ns, recovery
+       +5.92 ns or more, a stage to a partition register +6.82 ns and
+       ``rst_n`` to the synchronizer +4.28 ns of its 8.0 ns bound. Removal
+       has +0.160 ns at the fast corner and +0.561 ns at the slow one. In
+       the partition recovery has +5.72 ns and removal +0.449 ns. The
+       minimum lengths are counted in cycles (16 and 8, 160 ns each), and
+       Specification 6.3 holds because the divide ratio is unchanged.
+   * - Exceptions
+     - The sign-off constraints hold no multicycle path and no false path
+       within a clock. Their only exceptions are on the two reset ports, as
+       in 2.0. The layout's false paths from ``test_mode`` and ``scan_en``
+       remove nothing that sign-off times, because every sign-off mode
+       holds both ports constant.
+   * - Power and IR drop
+     - The partition takes 11.84 mW (1.27 times 2.0's) and the top
+       113.5 mW, with 6.25 mW for each SRAM (estimates). The static drop is
+       0.42% at the top (limit 2.0%) and 0.009% in the partition (limit
+       1.0%). The idle ratio (9.3% in 2.0) has not been measured at 10 ns.
+   * - Other items
+     - The weight store's clock gate enable has +0.589 ns, the bank gates
+       +3.36 ns or more and the partition's root gate +0.57 ns. The
+       ``axi_clk`` registers sit +0.062 and -0.047 ns from the ``clk``
+       mean (limit 0.30 ns). Synthesis gives 13,510 partition cells (limit
+       36,000) and 14,031 top cells (limit 22,000). The throughput is 200 M
+       vectors/s.

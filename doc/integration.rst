@@ -818,3 +818,190 @@ of them is among the top's worst setup paths (specification, section 6.1).
 The reset ports themselves stay short nets into the synchronizers and the
 partition registers. The integrator's view of the reset ports is otherwise
 that of section 4.
+
+13. Speed grade
+===============
+
+The 100 MHz speed grade is release 2.0 with ``clk`` at 10.0 ns and
+``axi_clk`` at 20.0 ns. Its RTL, ports, pins, outline, supply pins and feed
+points are those of section 12, and it behaves cycle for cycle as release
+2.0 (interface specification, section 7.4). Its sign-off configurations are
+``xbf_part_100`` and ``xbf_top_100``.
+
+13.1 Clocks
+-----------
+
+The chip's clock controller divides ``axi_clk`` from ``clk`` by two,
+synchronously, so that every rising edge of ``axi_clk`` coincides with a
+rising edge of ``clk``. The two ports must stay within 0.10 ns of each other
+as in section 3.2, and in ``shift`` both clocks still run at 20 MHz in
+phase. The periods are listed below.
+
+=============  ============  =============  ====================================
+Clock          ``func``      ``shift``      Loads
+=============  ============  =============  ====================================
+``clk``        10.0 ns       50.0 ns        top registers, partitions, SRAMs
+``axi_clk``    20.0 ns       50.0 ns        register block only
+=============  ============  =============  ====================================
+
+13.2 Budgets of the neighbours
+------------------------------
+
+The clock controller, the corner-turn block, the packetizer and the register
+master move to the new clock with the block, so each keeps the 80 MHz part's
+share of the period, 0.8 of its budget at 80 MHz. The block cannot return
+the old shares, because its path from ``dump_ready`` to the weight store's
+clock gate, with +0.589 ns at 4.48 ns, would miss by 0.53 ns at 5.6 ns
+(design review record, item 62). The functional budgets at the top's ports
+are listed below. Every minimum delay is 0.0 ns, and the drivers and loads
+are those of section 5.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 14 14 12
+
+   * - Port group
+     - Neighbour
+     - 80 MHz (ns)
+     - Speed grade (ns)
+     - Direction
+   * - ``vec0_*``, ``vec1_*``
+     - corner-turn block
+     - 5.0
+     - 4.0
+     - both
+   * - ``beam_*``
+     - packetizer
+     - 5.6
+     - 4.48
+     - both
+   * - ``dump_*``
+     - packetizer
+     - 5.6
+     - 4.48
+     - both
+   * - ``s_axi_*``
+     - register master
+     - 12.5
+     - 10.0
+     - both
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - the chip
+     - 3.0
+     - 2.4
+     - both
+   * - ``rst_n``, ``axi_rst_n``
+     - the chip
+     - 10.0 max
+     - 8.0 max
+     - in
+
+In ``shift`` the data ports keep their functional budgets, the scan ports
+have 20.0 ns each way of the 50 ns cycle and the reset ports keep the bound
+of 10.0 ns, all as at 80 MHz.
+
+13.3 Partition budgets
+----------------------
+
+The partition's budgets are 0.8 of those of section 5.2, except on three
+pin groups. The wires between the top's logic and the partition pins keep
+their length at the new period, so ``vec_valid``, ``vec_ready`` and
+``beam_*`` take the top's measured share at the worst of the four
+placements. The budgets are listed below. They hold at all four placements
+and in both modes, and every minimum delay is 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 10 10 16
+
+   * - Ports
+     - ``func`` in (ns)
+     - ``func`` out (ns)
+     - ``shift`` in (ns)
+     - ``shift`` out (ns)
+     - From or to
+   * - ``vec_data``, ``vec_channel``, ``vec_first``, ``vec_tag``
+     - 4.8
+     -
+     - 4.8
+     -
+     - slice
+   * - ``vec_valid``
+     - 5.3
+     -
+     - 5.3
+     -
+     - slice
+   * - ``vec_ready``
+     -
+     - 7.0
+     -
+     - 7.0
+     - slice
+   * - ``wgt_*``
+     - 4.8
+     -
+     - 4.8
+     -
+     - weight store
+   * - ``cfg_beam_shift``
+     - 4.8
+     -
+     - 4.8
+     -
+     - register block
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - 4.8
+     -
+     - 4.8
+     -
+     - north of the top
+   * - ``scan_in``
+     - 4.8
+     -
+     - 25.0
+     -
+     - north of the top
+   * - ``scan_out``
+     -
+     - 4.8
+     -
+     - 25.0
+     - north of the top
+   * - ``sum_ready``
+     - 3.2
+     -
+     - 3.2
+     -
+     - bank controller
+   * - ``sum_*`` outputs
+     -
+     - 5.6
+     -
+     - 5.6
+     - bank controller
+   * - ``beam_*``
+     -
+     - 6.8
+     -
+     - 6.8
+     - merger
+
+The top's share of the three wider budgets at the scaled values is given in
+the specification, section 16.2.
+
+13.4 Power
+----------
+
+Each SRAM is taken at 6.25 mW for the top's power and IR analysis, its 5 mW
+at 80 MHz scaled to 100 MHz, so the five take 31.25 mW. The top's power and
+IR drop therefore remain estimates (section 9). The IR drop limits are those
+of section 6.2.
+
+13.5 Hand-off files
+-------------------
+
+The speed grade's hand-off is the set of section 10, built from the routed
+partition in ``build/xbf_part_100`` and the routed top in
+``build/xbf_top_100``. Its hand-off views have not been built yet, and no
+make target writes them.

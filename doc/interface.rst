@@ -524,6 +524,29 @@ With ``test_mode`` high the reset synchronizers are bypassed. With
 the top, and chains 4p+4 to 4p+7 in partition p (0 to 3). In the RTL ``scan_out`` is
 driven low; the chains are stitched during layout.
 
+7.4 Speed grade
+---------------
+
+The 100 MHz speed grade runs the design of release 2.0 at the clocks listed
+below.
+
+============  ====================  ==========  ==============================
+Port          ``func``              Scan shift  Source
+============  ====================  ==========  ==============================
+clk           100 MHz (10.0 ns)     20 MHz      chip's clock controller
+axi_clk       50 MHz (20.0 ns)      20 MHz      ``clk`` divided by two, in
+                                                phase with ``clk`` in shift
+============  ====================  ==========  ==============================
+
+``axi_clk`` is divided from ``clk`` synchronously, so every rising edge of
+``axi_clk`` still coincides with a rising edge of ``clk``, and the skew
+between the two ports must stay within 0.10 ns as above. The ports, the
+registers, the ID value (0x1808_1203), the reset lengths and first cycles of
+section 7.2 and the beam latency of 6 cycles are those of release 2.0. Every
+event at the ports falls in the same cycle as in release 2.0, so only the
+length of a cycle changes, and the full rate of two vectors a cycle is
+200 M vectors/s.
+
 8. Partition ports
 ==================
 

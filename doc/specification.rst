@@ -2142,3 +2142,252 @@ on a size 1 register output reaches a repeater within the transition limit.
 The plan is tried once on the routed revision by the layout stage of
 section 14.4, at the register group that stands farthest from its cluster.
 The trial is not released. Its change and figures are given in run 022.
+
+16. 100 MHz speed grade
+=======================
+
+The 100 MHz speed grade is release 2.0 run at a 10 ns core clock, for
+stations whose receivers sample at 200 Msps. The core clock is half the
+station rate, and at two vectors a cycle the subsystem takes 200 M
+vectors/s. The speed grade fits the socket of release 2.0. Its ports, pins,
+register map, ID value (0x1808_1203), reset lengths and beam latency are
+those of 2.0, and it behaves cycle for cycle as 2.0. Only the clocks, the
+port budgets and the layout differ. It is signed off as ``xbf_part_100`` and
+``xbf_top_100``. The main figures of the two are compared below.
+
+=============================  =====================  =====================
+Item                           Release 2.0            Speed grade
+=============================  =====================  =====================
+core clock                     80 MHz (12.5 ns)       100 MHz (10.0 ns)
+register clock                 40 MHz                 50 MHz
+scan shift                     20 MHz                 20 MHz
+sustained throughput           160 M vectors/s        200 M vectors/s
+beam latency                   6 cycles               6 cycles
+RTL                            commit 83cdad9         the same, unpatched
+=============================  =====================  =====================
+
+16.1 Clocks
+-----------
+
+``axi_clk`` is divided from ``clk`` by two in the chip's clock controller,
+synchronously, so its rising edges still coincide with every second rising
+edge of ``clk`` and the two clocks stay one timing domain. In ``shift`` both
+run at 20 MHz in phase, as in 2.0. The periods are listed below.
+
+=============  ============  =============  ======================================
+Clock          ``func``      ``shift``      Declared as
+=============  ============  =============  ======================================
+``clk``        10.0 ns       50.0 ns        clock at its port
+``axi_clk``    20.0 ns       50.0 ns        generated from ``clk``, divided by 2
+                                            in ``func`` and by 1 in ``shift``
+=============  ============  =============  ======================================
+
+The uncertainties, the 0.10 ns skew allowed between the clock ports and the
+derates are those of section 2.2 (0.35 ns setup and 0.05 ns hold, 0.45 ns and
+0.15 ns between the clocks, 5% on cells and nets, 10% on the SRAMs).
+
+16.2 Port budgets
+-----------------
+
+The corner-turn block, the packetizer, the register master and the clock
+controller move to the new clock with the subsystem, so each budget at the
+top's ports keeps the 80 MHz part's share of the period. Every functional
+budget is therefore scaled by 10 / 12.5 = 0.8. The top cannot give back the
+80 MHz shares. The path from ``dump_ready`` to the weight store's clock
+gate has +0.589 ns at 4.48 ns and would have -0.53 ns at 5.6 ns (design
+review record, item 62). The top's budgets are listed below.
+
+============================  ===========  ============  ============  ===========================
+Ports                         Mode         Release 2.0   Speed grade   Direction
+                                           (ns)          (ns)
+============================  ===========  ============  ============  ===========================
+``vec0_*``, ``vec1_*``        ``func``     5.0           4.0           in, ``vec*_ready`` out
+``beam_*``, ``dump_*``        ``func``     5.6           4.48          out, ``*_ready`` in
+``s_axi_*``                   ``func``     12.5          10.0          both
+``test_mode``, ``scan_en``,   ``func``     3.0           2.4           in, ``scan_out`` out
+``scan_in``, ``scan_out``
+``scan_in``, ``scan_out``     ``shift``    20.0          20.0          both
+``rst_n``, ``axi_rst_n``      ``func``     10.0 max      8.0 max       in, to the synchronizer
+``rst_n``, ``axi_rst_n``      ``shift``    10.0 max      10.0 max      in, to the reset pins
+============================  ===========  ============  ============  ===========================
+
+The reset bound in ``shift`` stays at 10.0 ns. Scan shift still runs at
+50 ns, and in ``shift`` the bound covers the bypass from each reset port to
+every reset pin, where the scaled bound of 8.0 ns left only +0.476 ns from
+``rst_n`` to ``u_bank3.out_valid`` (design review record, item 61). The data
+ports keep their functional budgets in ``shift``, as in 2.0.
+
+The partition's budgets start from 0.8 of those of section 9.10 as well. The
+wires from the top's logic to the partition pins do not shorten with the
+period, though, and at the scaled budgets the top's paths to three of the
+pins took more than the share left to the top. The top's use at each
+placement, at the scaled budgets, is listed below.
+
+===================  =========  ========  ========  ========  ========
+Pins                 Scaled     u_part0   u_part1   u_part2   u_part3
+                     (ns)       (ns)      (ns)      (ns)      (ns)
+===================  =========  ========  ========  ========  ========
+``vec_valid`` in     4.8        5.00      4.94      4.73      4.84
+``beam_*`` out       5.6        4.96      6.23      4.68      5.83
+``vec_ready`` out    6.4        6.72      6.30      6.07      6.03
+===================  =========  ========  ========  ========  ========
+
+Flat timing passed with these figures only because the partition's own
+paths were shorter than their budgets, and a partition that used its whole
+budget would miss by up to 0.63 ns (design review record, item 59). These
+three budgets are set from the top's measured share at the worst placement
+instead. The partition's budgets are listed below. They hold in both modes at
+all four placements, except the scan ports, which have 25.0 ns each way in
+``shift``.
+
+=========================================  =====  ===========  ===========  ===========
+Ports                                      Dir    Release 2.0  Scaled       Speed grade
+                                                  (ns)         (ns)         (ns)
+=========================================  =====  ===========  ===========  ===========
+``vec_data``, ``vec_channel``,             in     6.0          4.8          4.8
+``vec_first``, ``vec_tag``
+``vec_valid``                              in     6.0          4.8          5.3
+``vec_ready``                              out    8.0          6.4          7.0
+``wgt_*``                                  in     6.0          4.8          4.8
+``cfg_beam_shift``                         in     6.0          4.8          4.8
+``rst_n``, ``test_mode``, ``scan_en``,     in     6.0          4.8          4.8
+``scan_in``
+``sum_ready``                              in     4.0          3.2          3.2
+``sum_*`` outputs                          out    7.0          5.6          5.6
+``beam_*``                                 out    7.0          5.6          6.8
+``scan_out``                               out    6.0          4.8          4.8
+=========================================  =====  ===========  ===========  ===========
+
+16.3 SRAM power and IR drop
+---------------------------
+
+Each SRAM is taken at 6.25 mW for power and IR analysis, its assumed 5 mW at
+80 MHz (section 9.7) scaled by 100 / 80. The five SRAMs then take 31.25 mW.
+The figure remains an assumption, and the top's power and IR drop that rest
+on it are estimates. The IR drop limits are those of section 9.7, 1.0% for
+the partition and 2.0% for the top, of the 3% allowed on each supply. The
+measured drops are in the run table.
+
+16.4 Changes from release 2.0
+-----------------------------
+
+The speed grade changes no RTL. Before any change both levels of release 2.0
+were synthesized and placed unchanged at 10 ns (run 024). Every class of
+path met 10 ns at placement. The partition's longest were the beam products
+(+0.339 ns) and the broadcast to the MAC products (+0.437 ns). The top's
+longest ran from the register hand-over into the updater's queue
+(+0.882 ns). Routed with the 2.0 flows, the partition kept +0.168 ns of
+setup and +0.116 ns of hold and the top +0.101 ns and +0.128 ns. A pipeline stage on the MAC or beam path
+would have had to keep every port-visible cycle and the beam latency of 6,
+at a cost in registers and verification, for a margin that the flow reached
+without it. In the first full pass the partition signed off with +0.515 ns
+of setup and +0.097 ns of hold, and its bench gave 200 M vectors/s and a beam
+latency of 6 cycles (run 026).
+
+The speed grade adds the constraints of sections 16.1 and 16.2 for both
+levels and modes, its two sign-off configurations and its partition and top
+flows. The flows are the 2.0 scripts with settings of their own, and the
+final DEFs of 1.1 and 2.0 stay byte for byte as released.
+
+The top's layout also reads an exception of its own. Paths launched at
+``test_mode`` and ``scan_en`` are false in every stage of the layout, while
+the sign-off constraints stay as listed. The flow frees both ports, so that
+both legs of the bypass and scan muxes are timed, and the placement repair
+then took the ``test_mode`` paths through the reset bypasses as failing and
+rebuffered paths that had met (7,219 buffers, 4,156 with the exception, run
+025). Every sign-off mode holds both ports constant, which an own check
+confirms, so the exception removes nothing that sign-off times. The same
+repair rebuilt partition 3's reset bypass mux into and-or logic, through
+which ``rst_n`` reached the partition's reset in ``func``. A bypass stage
+ahead of the repair therefore keeps the repair off the 20 muxes whose
+select comes from ``test_mode`` through buffers or inverters. It also
+buffers a reset port that feeds such a mux directly (``axi_rst_n``), which
+the port buffering leaves out.
+
+Everything else carries over from release 2.0, as listed below.
+
+=============================  ==================================================
+Item                           As in release 2.0
+=============================  ==================================================
+partition                      6 channels and 18 MAC units, the ECO output stage
+memories                       five SRAMs, 4 banks of 512 x 32 and one weight
+                               store of 256 x 32
+scan                           full scan, 20 chains, 4 in the top and 4 in each
+                               partition (section 7.1)
+clock gating                   section 7.2
+resets                         19 local stages (section 6.1), minimum lengths of
+                               16 ``clk`` and 8 ``axi_clk`` cycles (section 6.3)
+spare cells                    the rule of section 8.6
+floorplan                      the 2.0 outline, pins, macros, grid and feed points
+                               (section 16.5)
+=============================  ==================================================
+
+Every count of the design is given in cycles, so the dump deadlines, the
+weight feedback, the reset lengths and the beam latency are unchanged. At
+10 ns the minimum reset lengths last 160 ns each.
+
+16.5 Outline
+------------
+
+The outline rule of section 8.1.1 sets the partition's core side to
+sqrt(scan cell area x growth / (0.495 - tap share)), rounded up to whole rows
+of 2.72 um, with 5.44 um between core and die and the die rounded up to whole
+sites of 0.46 um. The top's width and height follow from the partition's side
+as in that section. At 80 MHz the locked goal of 427,000 um2 is 235 rows at
+50% and one row more.
+
+The speed grade keeps the 2.0 floorplan. Its routed partition in the first
+full pass, at the final budgets, places 205,278 um2 of cells, taps (6,849
+um2) included, in the 2.0 core of 642.2 x 641.9 um, which is 49.8% against
+the limit of 50% (run 026). Cells at exactly 50% would need a square core of
+235.6 rows, so the 236 rows leave 0.4 row (0.2 points, about 840 um2 of
+cells), where 80 MHz had about one row. The first layout at the scaled
+budgets used 50.04% (run 026). The dies of the speed grade are listed below.
+
+===========  ===================================  ====================  ==========
+Level        Arithmetic                           Die (um)              Area (um2)
+===========  ===================================  ====================  ==========
+xbf_part     236 rows + 2 x 5.44, whole sites     653.20 x 653.20       426,670
+xbf_top      4 x 653.20 + 3 x 30 + 2 x 40.02      2,783.00 x 1,855.04   5,162,576
+             wide, 652 rows + 2 x 40.80 high
+===========  ===================================  ====================  ==========
+
+If closure grows the cells past 50%, the rule is taken with the speed
+grade's own figures. The scan netlist's cells take 187,307 um2, the placed
+cells without taps took 199,438 um2 at 50.04%, a growth of 1.0648, and the
+taps take 1.66% of the core. The side is then
+
+    sqrt(187,307 x 1.0648 / (0.495 - 0.0166)) = 645.7 um,
+
+which rounds up to 238 rows (647.36 um). The outline that results is listed
+below. A trial layout of it (``make speed-outline-trial``: partition routed, top
+placed with the pin placer's rules) gave exactly these dies and +0.989 ns of
+setup slack at the top's placement (run 026).
+
+===========  ===================================  ====================  ==========
+Level        Arithmetic                           Die (um)              Area (um2)
+===========  ===================================  ====================  ==========
+xbf_part     238 rows + 2 x 5.44, whole sites     658.26 x 658.26       433,306
+xbf_top      4 x 658.26 + 3 x 30 + 2 x 40.02      2,803.24 x 1,868.64   5,238,247
+             wide, 657 rows + 2 x 40.80 high
+===========  ===================================  ====================  ==========
+
+16.6 RTL freeze
+---------------
+
+The speed grade's RTL is frozen with its outline. It is the RTL of release
+2.0 at commit 83cdad9, as the speed grade's sources have copied it without a
+patch since commit 515bd63. A later change to it needs a reason from a run
+report, a design review finding or a failing test.
+
+16.7 Metal changes at 10 ns
+---------------------------
+
+The spare cells follow the rule of section 8.6, whose reach was set by the
+transition limit alone. A change through a cluster 300 um away adds about
+1.5 to 2.5 ns to its path, and the lane 1 clamp trials lost at least 2.3 ns
+over 480 to 690 um (run 019). At 10 ns, 1,336 of the top's 10,346 register
+data pins have less than 2.0 ns of setup slack, against 74 at 12.5 ns
+(design review record, item 63). A metal change at 10 ns can therefore reach
+only endpoints whose slack covers the added delay. The spare rule stays as
+it is, but its use at 10 ns is limited to those endpoints.

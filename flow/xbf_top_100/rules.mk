@@ -206,3 +206,22 @@ $(T100_DIR)/trial.txt: $(T100_DIR)/6_detail.odb flow/xbf_top_100/trial_paths.tcl
 speed-trial-paths: $(P100_DIR)/trial.txt $(T100_DIR)/trial.txt
 
 .PHONY: speed-trial-paths
+
+# ----------------------------------------------------------------------------
+# trial of the 238-row outline
+# ----------------------------------------------------------------------------
+# The partition at 238 rows, routed to its views, and the top placed around
+# it with the pin placer's rules, each in a folder of its own.
+SPEED_OUTLINE_PART = $(BUILD_DIR)/xbf_part_100_238
+SPEED_OUTLINE_TOP  = $(BUILD_DIR)/xbf_top_100_238
+
+speed-outline-trial:
+	$(MAKE) --no-print-directory P100_DIR=$(SPEED_OUTLINE_PART) P100_SETTINGS=flow/xbf_part_100/outline.tcl \
+	  part100-final part100-views
+	$(MAKE) --no-print-directory P100_DIR=$(SPEED_OUTLINE_PART) P100_SETTINGS=flow/xbf_part_100/outline.tcl \
+	  T100_DIR=$(SPEED_OUTLINE_TOP) T100_PART_DIR=$(SPEED_OUTLINE_PART) T100_PINS=flow/xbf_top/pins.tcl top100-detail
+	@grep -h '^floorplan:' $(SPEED_OUTLINE_PART)/1_floorplan.log
+	@grep -h 'DIEAREA' $(SPEED_OUTLINE_PART)/final.def $(SPEED_OUTLINE_TOP)/6_detail.def
+	@grep -h 'worst slack max' $(SPEED_OUTLINE_TOP)/6_detail.log
+
+.PHONY: speed-outline-trial
