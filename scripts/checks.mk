@@ -41,7 +41,9 @@ BENCH_OPTIONS       = -I tb
 # design
 PART_INSTANCES      = u_part0 u_part1 u_part2 u_part3
 CLOCK_LEVELS        = top:axi_clk $(PART_INSTANCES:%=%:clk)
-TOP_MODES           = func constraints/xbf_top.func.sdc shift constraints/xbf_top.shift.sdc
+TOP_FUNC_SDC       ?= constraints/xbf_top.func.sdc
+TOP_SHIFT_SDC      ?= constraints/xbf_top.shift.sdc
+TOP_MODES           = func $(TOP_FUNC_SDC) shift $(TOP_SHIFT_SDC)
 SPARE_CLUSTERS      = regs=40 weights=40 merger=40 dump=24 slice0=24 slice1=24 slice2=24 slice3=24
 VERSION_FIELD       = 0x01
 
@@ -170,10 +172,10 @@ check-timing-flat: SESSION_PART_SPEF = $(PART_SPEF_DIR)/CORNER.spef
 check-timing-flat: SESSION_MODES     = $(TOP_MODES)
 check-timing-flat: SESSION_RESULTS   = $(CHECK_DIR)/flat
 check-timing-flat: $(CHECK_SRAM_LIBS)
-	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS),func,constraints/xbf_top.func.sdc)
-	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS),shift,constraints/xbf_top.shift.sdc)
-	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS),func,constraints/xbf_top.func.sdc)
-	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS),shift,constraints/xbf_top.shift.sdc)
+	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS),func,$(TOP_FUNC_SDC))
+	$(call flat_session,ss_100C_1v60,$(LIB_SLOW) $(CHECK_SRAM_LIBS),shift,$(TOP_SHIFT_SDC))
+	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS),func,$(TOP_FUNC_SDC))
+	$(call flat_session,ff_n40C_1v95,$(LIB_FAST) $(CHECK_SRAM_LIBS),shift,$(TOP_SHIFT_SDC))
 	$(call flat_verdict)
 
 # ----------------------------------------------------------------------------
@@ -230,7 +232,7 @@ check-spares:
 # The workload runs on the final netlists, and its dump times both windows
 # with the typical parasitics of both levels.
 POWER_ENV = POWER_LIBS="$(LIB_TYPICAL) $(CHECK_SRAM_LIBS)" POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(CHECK_SRAM_LEFS)" \
-  POWER_NETLISTS="$(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)" POWER_TOP=xbf_top POWER_SDC=constraints/xbf_top.func.sdc \
+  POWER_NETLISTS="$(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)" POWER_TOP=xbf_top POWER_SDC=$(TOP_FUNC_SDC) \
   POWER_TOP_SPEF=$(TOP_SPEF_DIR)/tt_025C_1v80.spef POWER_PART_SPEF=$(PART_SPEF_DIR)/tt_025C_1v80.spef
 
 check-idle-power: $(CHECK_SRAM_LIBS)
