@@ -997,7 +997,7 @@ first full pass, and are listed with them.
      - The layout's own constraints declare paths launched at
        ``test_mode`` and ``scan_en`` false. The sign-off constraints are
        unchanged, and every sign-off mode holds both ports constant. The
-       speed grade's repair then inserts 4,156 buffers (Specification
+       speed grade's repair then inserts 3,580 buffers (Specification
        16.4).
      - own check ``test_inputs_held`` and its failing case, the repair
        counts in run 025

@@ -2294,7 +2294,7 @@ The top's layout also reads an exception of its own. Paths launched at
 the sign-off constraints stay as listed. The flow frees both ports, so that
 both legs of the bypass and scan muxes are timed, and the placement repair
 then took the ``test_mode`` paths through the reset bypasses as failing and
-rebuffered paths that had met (7,219 buffers, 4,156 with the exception, run
+rebuffered paths that had met (7,219 buffers, 3,580 with the exception, run
 025). Every sign-off mode holds both ports constant, which an own check
 confirms, so the exception removes nothing that sign-off times. The same
 repair rebuilt partition 3's reset bypass mux into and-or logic, through

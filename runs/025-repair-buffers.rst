@@ -115,30 +115,28 @@ The worst ends were ``test_mode`` paths into the partition reset pins
 (-2.545 ns at ``u_part0/rst_n``), which sizing could not mend, so the sizing
 step was taken back and the repair rebuffered from there.
 
-The table below gives the stage before and after the fix. Cells are counted
-without taps. The speed grade's columns after the fix are those of the build
-of run 026.
+The table below gives the stage before and after the fix. The speed grade's
+column after the fix is that of the build of run 026, whose partition
+budgets and spare cover differ from those of the stock column.
 
 ==============================  =========  =========  =========  =========
 Figure                          Revision   Revision   Speed      Speed
                                 12.5 ns    12.5 ns    grade      grade
                                 stock      fixed      stock      fixed
 ==============================  =========  =========  =========  =========
-start of the setup repair (ns)  +0.263     +0.307     -2.545     -1.327
+start of the setup repair (ns)  +0.263     +0.307     -2.545     -0.947
 sizing step                     taken      taken      taken      kept
                                 back       back       back
-buffers inserted                7,968      22         7,219      4,156
-buffers removed                 2,441      0          718        1,383
-cells after                     25,756     20,368     26,853     23,326
-worst slack after (ns)          +1.813     +1.770     +0.390     +0.892
+buffers inserted                7,968      22         7,219      3,580
+buffers removed                 2,441      0          718        610
+worst slack after (ns)          +1.813     +1.770     +0.390     +0.534
 ==============================  =========  =========  =========  =========
 
-The 4,156 buffers that stay at 10 ns are the speed grade's own repair. Its
-functional paths miss by up to 1.327 ns at placement, most of them into the
-partition pins ``vec_*`` from the west skid buffers and from ``beam_ready``
-into the merger's lane buffers. Sizing brings them to +0.135 ns with 26 ends
-still under the aim, and the buffering steps lift the worst slack until the
-enable of the weight store's clock gate holds it. On the trial database,
+The 3,580 buffers that stay at 10 ns are the speed grade's own repair. Its
+functional paths miss by up to 0.947 ns at placement, most of them from
+``beam_ready`` into the merger's lane buffers and into the partition pins
+``vec_*`` from the west skid buffers. Sizing brings them to -0.055 ns with
+117 ends still failing, and the buffering steps close them. On the trial database,
 sizing alone inserted no buffer and ended at +0.212 ns, and buffering without
 removal inserted 1,930 and ended at +0.726 ns. The 1.1 top's placement script
 on the same netlist gave 3,323 buffers at +0.962 ns.
@@ -160,8 +158,8 @@ The repair itself is unchanged. A sizing step that is taken back with ends
 below the aim still starts the buffering steps. On the revision with the fix
 the sizing step keeps only 14 ps above the aim, and at a setup margin of
 0.07 ns the buffering returns (7,963 buffers). The speed grade's placement
-repair keeps about 4,200 buffers that buy slack beyond its margin. No limit
-binds on them, and they were left.
+repair keeps about 3,600 buffers, some of which buy slack beyond its margin.
+No limit binds on them, and they were left.
 
 The 2.0 flow and its databases were not changed, and the revision's
 README line on the buffers now names the cause. Sign-off of the revision was
