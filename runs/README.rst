@@ -108,4 +108,14 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   change failed on
                   the lane 1 slew;
                   release 2.0
+024    both       100 MHz trial: 2.0    +0.339    0.000     n/a       n/a         n/a      die 0.427 mm2 and 5.16 mm2, as
+                  RTL placed at 10 ns,                                                     2.0
+                  paths by class
+025    top        placement repair's    +0.534    0.000     n/a       n/a         n/a      3,580 buffers inserted at 10
+                  buffers, cause and                                                       ns (7,219 before), 22 at 12.5
+                  fix at 10 ns                                                             ns (7,968 before)
+026    both       100 MHz first full    +0.515    0.000     +0.097    0           0        die 0.427 mm2, 49.8% used; top
+                  pass, partition                                                 (decks)  5.16 mm2, 809 spares
+                  passed, top failed
+                  on 1 slew pin
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================

@@ -18,6 +18,25 @@ xbf_part,setup_slack_ns,0.99193
 xbf_part,synth_cells,12823
 xbf_part,timed_endpoints,17616
 xbf_part,wire_length_um,578159
+xbf_part_100,bench_beam_latency_cycles,6
+xbf_part_100,bench_busy_end_ns,316135
+xbf_part_100,bench_busy_start_ns,239335
+xbf_part_100,bench_cycles,40365
+xbf_part_100,bench_idle_end_ns,399185
+xbf_part_100,bench_idle_start_ns,379185
+xbf_part_100,bench_mvectors_per_s,160
+xbf_part_100,cell_area_um2,198429
+xbf_part_100,core_area_um2,412215
+xbf_part_100,die_area_um2,426670
+xbf_part_100,excepted_endpoints,0
+xbf_part_100,exceptions,4
+xbf_part_100,hold_slack_ns,0.09654
+xbf_part_100,period_ns,10
+xbf_part_100,power_mw,11.6984
+xbf_part_100,setup_slack_ns,0.514658
+xbf_part_100,synth_cells,13784
+xbf_part_100,timed_endpoints,17616
+xbf_part_100,wire_length_um,596388
 xbf_part_eco,bench_beam_latency_cycles,6
 xbf_part_eco,bench_busy_end_ns,372569
 xbf_part_eco,bench_busy_start_ns,276569
@@ -57,6 +76,27 @@ xbf_top,setup_slack_ns,0.488002
 xbf_top,synth_cells,13785
 xbf_top,timed_endpoints,21006
 xbf_top,wire_length_um,2.11866e+06
+xbf_top_100,bench_beam_latency_cycles,6
+xbf_top_100,bench_busy_end_ns,316135
+xbf_top_100,bench_busy_start_ns,239335
+xbf_top_100,bench_cycles,40365
+xbf_top_100,bench_idle_end_ns,399185
+xbf_top_100,bench_idle_start_ns,379185
+xbf_top_100,bench_mvectors_per_s,160
+xbf_top_100,cell_area_um2,289652
+xbf_top_100,core_area_um2,3.01434e+06
+xbf_top_100,die_area_um2,5.16258e+06
+xbf_top_100,excepted_endpoints,3234
+xbf_top_100,exceptions,8
+xbf_top_100,hold_slack_ns,0.130194
+xbf_top_100,max_delays_ns,18
+xbf_top_100,mvectors_per_s_at_clock,200
+xbf_top_100,period_ns,10
+xbf_top_100,power_mw,113.442
+xbf_top_100,setup_slack_ns,0.591433
+xbf_top_100,synth_cells,14031
+xbf_top_100,timed_endpoints,21099
+xbf_top_100,wire_length_um,2.1585e+06
 xbf_top_eco,bench_beam_latency_cycles,6
 xbf_top_eco,bench_busy_end_ns,372569
 xbf_top_eco,bench_busy_start_ns,276569

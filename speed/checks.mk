@@ -69,3 +69,20 @@ check-cases-100:
 	@echo "cases: 1 passed, 0 failed"
 
 .PHONY: checks-100 check-test-inputs-held check-cases-100
+
+# ----------------------------------------------------------------------------
+# full pass of the speed grade
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off of the partition before the top, whose
+# level check reads the partition's run, then the own checks on the final
+# netlists of both runs and the function checks. A sign-off run that fails
+# ends the pass, since the own checks read its netlists and parasitics.
+SPEED_PART_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_part_100
+SPEED_TOP_SIGNOFF_OUT  ?= $(BUILD_DIR)/signoff/xbf_top_100
+
+speed-pass: part100 part100-gds top100 top100-gds
+	$(SIGNOFF) run signoff/xbf_part_100.toml --out $(SPEED_PART_SIGNOFF_OUT) -j 8
+	$(SIGNOFF) run signoff/xbf_top_100.toml --out $(SPEED_TOP_SIGNOFF_OUT) -j 8
+	scripts/run_steps.sh checks-100 speed-function mutant-slice-channel-speed
+
+.PHONY: speed-pass
