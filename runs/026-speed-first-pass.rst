@@ -22,7 +22,12 @@ placement with a tighter cover. ``make speed-pass`` repeats the whole pass.
 
 Each level took under two minutes to lay out (the partition 35 s, the top
 75 s on 8 threads). The sign-off runs took 5.4 and 12.9 minutes, the own
-checks 3.4 minutes and the function checks 34 s.
+checks 3.4 minutes and the function checks 34 s. ``make speed-pass`` on a
+clean clone of commit 593e609, which also built the 1.1 databases whose
+pins and macro places the top keeps, took 29.9 minutes and gave the same
+layouts. Its partition run passed with the record check, and its top run
+ended SIGNOFF OPEN with the slew pin below as its only open item. The own
+checks, the function checks and the mutant proof passed there as well.
 
 2. Sign-off
 ===========

@@ -116,6 +116,6 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   fix at 10 ns                                                             ns (7,968 before)
 026    both       100 MHz first full    +0.515    0.000     +0.097    0           0        die 0.427 mm2, 49.8% used; top
                   pass, partition                                                 (decks)  5.16 mm2, 809 spares
-                  passed, top failed
-                  on 1 slew pin
+                  passed, top open on
+                  1 listed slew pin
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
