@@ -17,12 +17,27 @@ set route_options [list \
 detailed_route {*}$route_options
 
 # antenna rounds on the routed wires
-set antennas [check_antennas]
+# A configuration that sets antenna_check_share also repairs the pins above
+# that share of their limit, since the router takes nets up to the limit.
+# Each round takes its own repair options, the last list for later rounds.
+if {![info exists antenna_round_options]} {
+  set antenna_round_options {{}}
+}
+proc antennas_to_repair {} {
+  set count [check_antennas]
+  if {[info exists ::antenna_check_share]} {
+    incr count [antenna_pins_over $::antenna_check_share]
+  }
+  return $count
+}
+
+set antennas [antennas_to_repair]
 for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
   puts "antennas: round $round on $antennas nets"
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  set options [lindex $antenna_round_options [expr {min($round, [llength $antenna_round_options]) - 1}]]
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin {*}$options
   detailed_route {*}$route_options
-  set antennas [check_antennas]
+  set antennas [antennas_to_repair]
 }
 puts "antennas: $antennas nets left after detailed routing"
 

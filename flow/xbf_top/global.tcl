@@ -30,7 +30,10 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # antennas
 # ----------------------------------------------------------------------------
-repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+if {![info exists antenna_repair_options]} {
+  set antenna_repair_options {}
+}
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin {*}$antenna_repair_options
 
 # The side-area rule on met3 allows an SRAM input, with its gate area of
 # 0.06 um2, about 14 um of met3, and sign-off credited no diode on nets that

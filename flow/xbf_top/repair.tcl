@@ -8,6 +8,12 @@ source flow/$design/route.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+
+# A configuration whose sign-off reads slews above the flow's own extraction
+# repairs here against a lower limit.
+if {[info exists post_route_slew_limit]} {
+  set_max_transition $post_route_slew_limit [current_design]
+}
 set_placement_padding -masters $tie_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------------

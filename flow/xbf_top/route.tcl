@@ -72,3 +72,12 @@ set extraction_rules {
 
 # sign-off limit on register clock pins at the typical corner
 set clock_pin_slew_limit 0.150
+
+# ----------------------------------------------------------------------------
+# configuration
+# ----------------------------------------------------------------------------
+# Another configuration of the top reads its own routing settings after
+# these.
+if {[info exists ::env(FLOW_ROUTE_SETTINGS)]} {
+  source $::env(FLOW_ROUTE_SETTINGS)
+}

@@ -10,8 +10,9 @@ T100_PART_VIEWS = $(PART_CORNERS:%=$(T100_PART_DIR)/xbf_part.%.lib)
 T100_LEFS       = $(SRAM_LEFS) $(T100_PART_LEF)
 T100_VIEWS      = $(T100_SDC) $(T100_LEFS) $(SRAM_LIBS) $(T100_PART_DIR)/xbf_part.slow.lib
 T100_LATE       = $(T100_VIEWS) $(T100_PART_VIEWS) flow/xbf_top/open.tcl flow/xbf_top/arrival.tcl
-T100_BASE       = $(FLOW_BASE) flow/xbf_top/setup.tcl $(REV_SETTINGS) $(T100_SETTINGS) flow/xbf_top_100/flow.sdc
-T100_ENV        = FLOW_SETTINGS=$(T100_SETTINGS) TOP_MACRO_LEFS="$(T100_LEFS)" TOP_PART_VIEW_DIR=$(T100_PART_DIR) \
+T100_ROUTE      = flow/xbf_top_100/route.tcl
+T100_BASE       = $(FLOW_BASE) flow/xbf_top/setup.tcl $(REV_SETTINGS) $(T100_SETTINGS) flow/xbf_top_100/flow.sdc $(T100_ROUTE)
+T100_ENV        = FLOW_SETTINGS=$(T100_SETTINGS) FLOW_ROUTE_SETTINGS=$(T100_ROUTE) TOP_MACRO_LEFS="$(T100_LEFS)" TOP_PART_VIEW_DIR=$(T100_PART_DIR) \
   TOP_SRAM_LIBS="$(SRAM_LIBS)"
 
 # patched sources, made by speed/speed.mk
@@ -226,3 +227,39 @@ speed-outline-trial:
 	@grep -h 'worst slack max' $(SPEED_OUTLINE_TOP)/6_detail.log
 
 .PHONY: speed-outline-trial
+
+# ----------------------------------------------------------------------------
+# flow and sign-off extraction
+# ----------------------------------------------------------------------------
+# Slews at the slow corner of every pin over 0.25 ns, on the flow's final
+# parasitics, on a sign-off run's and on the routed wires extracted with the
+# kit's contact resistances. The sign-off run is named by T100_CORRELATE_RUN.
+T100_CORRELATE_RUN ?= $(BUILD_DIR)/signoff/xbf_top_100
+
+$(T100_DIR)/correlate.txt: $(T100_DIR)/final.odb $(T100_DIR)/final.slow.spef flow/xbf_top_100/correlate.tcl \
+  $(T100_BASE) FORCE
+	DESIGN=xbf_top STAGE=correlate STAGE_INPUT=$< RESULTS=$(T100_DIR) CORNERS=slow $(T100_ENV) \
+	  TOP_MACRO_LIBS="$(SRAM_LIBS) $(T100_PART_DIR)/xbf_part.slow.lib" \
+	  CORRELATE_SETS="flow $(T100_DIR)/final.slow.spef signoff $(T100_CORRELATE_RUN)/parasitics/ss_100C_1v60.spef \
+	  cuts $(T100_DIR)/correlate.cuts.spef" CORRELATE_OUT=$@ \
+	  $(PNR) flow/xbf_top_100/correlate.tcl > $(T100_DIR)/correlate.log 2>&1 || (tail -20 $(T100_DIR)/correlate.log; false)
+	@grep '^correlate:' $(T100_DIR)/correlate.log
+
+# Antenna ratios of every pin of the final DEF, read by the flow's checker
+# and by OpenROAD's, which sign-off runs.
+T100_RATIO_ENV = RATIO_LEFS="$(T100_LEFS)" RATIO_DEF=$(T100_DIR)/final.def
+T100_MACROS    = xbf_part $(SRAMS)
+
+$(T100_DIR)/antenna_ratios.txt: $(T100_DIR)/final.def flow/xbf_top_100/antenna_ratios.tcl scripts/antenna_ratios.py
+	$(T100_RATIO_ENV) RATIO_REPORT=$(T100_DIR)/ratios.flow.rpt \
+	  $(PNR) flow/xbf_top_100/antenna_ratios.tcl > $(T100_DIR)/ratios.flow.log 2>&1 || (tail -20 $(T100_DIR)/ratios.flow.log; false)
+	$(T100_RATIO_ENV) RATIO_REPORT=$(T100_DIR)/ratios.signoff.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/xbf_top_100/antenna_ratios.tcl > $(T100_DIR)/ratios.signoff.log 2>&1 \
+	  || (tail -20 $(T100_DIR)/ratios.signoff.log; false)
+	python3 scripts/antenna_ratios.py $(T100_DIR)/ratios.flow.rpt $(T100_DIR)/ratios.signoff.rpt --macros $(T100_MACROS) > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
+.PHONY: top100-correlate
+top100-correlate: $(T100_DIR)/correlate.txt $(T100_DIR)/antenna_ratios.txt
+	python3 scripts/slew_correlation.py $(T100_DIR)/correlate.txt
