@@ -285,6 +285,7 @@ include scripts/checks.mk
 -include flow/xbf_part_100/rules.mk
 -include flow/xbf_top_100/rules.mk
 -include speed/checks.mk
+-include speed/release.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -372,20 +373,22 @@ clean-part:
 # because the top's level check reads the partition's passing run. The ECO
 # databases follow from the frozen ones, the metal change from the ECO top,
 # and the revision, laid out anew with the ECO partition, last. Each of the
-# six sign-off runs here is a release run, which adds the release bars to
+# eight sign-off runs here is a release run, which adds the release bars to
 # every check. The project's own checks follow the sign-off runs of each
 # database, whose final netlists and parasitics they read, then the function
 # checks of the metal change and of the revision, and the hand-off views of
-# all four databases come last.
+# all four databases. The speed grade follows on its own databases, its top
+# with the pins of the ECO top, in the same order.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
 SIGNOFF_BARS     = --release
 
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/xbf_part_eco $(BUILD_DIR)/xbf_top_eco $(BUILD_DIR)/xbf_top_metal \
 	  $(BUILD_DIR)/xbf_top_rev $(BUILD_DIR)/eco $(BUILD_DIR)/rev $(BUILD_DIR)/kit $(BUILD_DIR)/signoff \
-	  $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/checks-metal $(BUILD_DIR)/checks-rev $(BUILD_DIR)/handoff
+	  $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/checks-metal $(BUILD_DIR)/checks-rev $(BUILD_DIR)/handoff \
+	  $(BUILD_DIR)/speed $(BUILD_DIR)/xbf_part_100 $(BUILD_DIR)/xbf_top_100 $(BUILD_DIR)/checks-100
 	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release top-metal-release top-rev-release \
-	  checks checks-eco checks-metal checks-rev metal-function rev-function handoff
+	  checks checks-eco checks-metal checks-rev metal-function rev-function handoff $(SPEED_RELEASE_STEPS)
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
