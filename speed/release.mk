@@ -19,7 +19,8 @@ top100-release: top100 top100-gds $(T100_PART_LEF)
 # ----------------------------------------------------------------------------
 # The set holds the files of the hand-off section of the integration notes,
 # from the speed grade's databases and constraints.
-SPEED_HANDOFF = $(HANDOFF_DIR)/speed
+SPEED_HANDOFF       = $(BUILD_DIR)/handoff/speed
+SPEED_HANDOFF_MODES = func shift
 
 # The top's views read its functional constraints without driving cells and
 # the partition's view of the same corner.
@@ -39,14 +40,14 @@ $(T100_DIR)/xbf_top.lef: $(T100_DIR)/xbf_top.slow.lib
 define speed_handoff_level
 SPEED_HANDOFF_FILES += $(SPEED_HANDOFF)/$(1)/$(1).gds $(SPEED_HANDOFF)/$(1)/$(1).lef $(SPEED_HANDOFF)/$(1)/$(1).v \
   $(PART_CORNERS:%=$(SPEED_HANDOFF)/$(1)/$(1).%.lib) $(PART_CORNERS:%=$(SPEED_HANDOFF)/$(1)/$(1).%.spef) \
-  $(HANDOFF_MODES:%=$(SPEED_HANDOFF)/$(1)/$(1).%.sdc)
+  $(SPEED_HANDOFF_MODES:%=$(SPEED_HANDOFF)/$(1)/$(1).%.sdc)
 
 $(SPEED_HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
 $(SPEED_HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef
 $(SPEED_HANDOFF)/$(1)/$(1).v: $(2)/final.v
 $(PART_CORNERS:%=$(SPEED_HANDOFF)/$(1)/$(1).%.lib): $(SPEED_HANDOFF)/$(1)/$(1).%.lib: $(2)/$(1).%.lib
 $(PART_CORNERS:%=$(SPEED_HANDOFF)/$(1)/$(1).%.spef): $(SPEED_HANDOFF)/$(1)/$(1).%.spef: $(2)/final.%.spef
-$(HANDOFF_MODES:%=$(SPEED_HANDOFF)/$(1)/$(1).%.sdc): $(SPEED_HANDOFF)/$(1)/$(1).%.sdc: constraints/$(3).%.sdc
+$(SPEED_HANDOFF_MODES:%=$(SPEED_HANDOFF)/$(1)/$(1).%.sdc): $(SPEED_HANDOFF)/$(1)/$(1).%.sdc: constraints/$(3).%.sdc
 endef
 
 $(eval $(call speed_handoff_level,xbf_part,$(P100_DIR),xbf_part_100))
