@@ -83,20 +83,20 @@ xbf_top_100,bench_cycles,40365
 xbf_top_100,bench_idle_end_ns,399185
 xbf_top_100,bench_idle_start_ns,379185
 xbf_top_100,bench_mvectors_per_s,160
-xbf_top_100,cell_area_um2,289652
+xbf_top_100,cell_area_um2,293833
 xbf_top_100,core_area_um2,3.01434e+06
 xbf_top_100,die_area_um2,5.16258e+06
-xbf_top_100,excepted_endpoints,3234
+xbf_top_100,excepted_endpoints,3262
 xbf_top_100,exceptions,8
-xbf_top_100,hold_slack_ns,0.130194
+xbf_top_100,hold_slack_ns,0.130717
 xbf_top_100,max_delays_ns,18
 xbf_top_100,mvectors_per_s_at_clock,200
 xbf_top_100,period_ns,10
-xbf_top_100,power_mw,113.442
-xbf_top_100,setup_slack_ns,0.591433
+xbf_top_100,power_mw,113.488
+xbf_top_100,setup_slack_ns,0.613919
 xbf_top_100,synth_cells,14031
-xbf_top_100,timed_endpoints,21099
-xbf_top_100,wire_length_um,2.1585e+06
+xbf_top_100,timed_endpoints,21113
+xbf_top_100,wire_length_um,2.16e+06
 xbf_top_eco,bench_beam_latency_cycles,6
 xbf_top_eco,bench_busy_end_ns,372569
 xbf_top_eco,bench_busy_start_ns,276569
