@@ -900,7 +900,8 @@ against the requirements, the specification and the plan with the trial's
 figures (run 024). Its figures come from the first routed databases at
 10 ns, with setup at the slow corner and hold at the fast one. It gave items
 59 to 64 below. Items 65 and 66 were found by layout, in the trial and the
-first full pass, and are listed with them.
+first full pass, and items 67 to 69 by the closure of the top (run 027). All
+are listed together.
 
 .. list-table::
    :header-rows: 1
@@ -1013,6 +1014,46 @@ first full pass, and are listed with them.
        and buffers ``axi_rst_n``, which feeds such a mux directly
        (Specification 16.4).
      - sign-off crossings check, run 025
+   * - 67
+     - The top's routed repair held pins to the slew limit itself, on the
+       flow's own extraction. Sign-off's extraction of the same wires reads
+       up to 11.3% higher on pins at 0.35 ns or more (run 027), so
+       ``antbuf54907/A`` passed the flow at 0.497 ns and failed sign-off at
+       0.529 ns in run 026. Contact resistance, which the technology LEF
+       leaves out, explains under 0.5% of it.
+     - serious
+     - The routed repair and the hold stage hold pins to 0.425 ns, 15%
+       under the limit, and clock drivers to 0.43 ns. The cut layers take
+       the kit's contact resistances before each extraction.
+     - ``make top100-correlate`` and sign-off electrical check, run 027
+   * - 68
+     - The net into the output buffer of ``dump_data[60]`` runs 1,030 um
+       from x = 1,708 um to 2,735 um over ``u_bank2`` and ``u_bank3``. The
+       repair at global routing could place its buffer only beside the
+       driver, and the antenna repair loaded the far end with two repeaters
+       (``buf_8`` and ``buf_6``) in place of diodes.
+     - serious
+     - At the lower limit of item 67 the routed repair finds the pin and
+       puts a buffer in the 100 um gap between the two SRAMs. Antenna
+       repair adds diodes alone at global routing and in the first routed
+       round, and repeaters on the top fell from 151 to 87 (those that the
+       router adds itself).
+     - sign-off electrical check, run 027
+   * - 69
+     - The router takes nets up to the antenna limit, and the routed rounds
+       started only on a violation, so the repair's 30% margin never
+       applied after detailed routing. In run 026, 128 pins stood over 90%
+       of their limit and 10 over 99%. The flow's checker and sign-off's
+       read standard-cell pins alike, but partition and SRAM inputs up to
+       0.097 of the limit apart (``u_part0/vec_valid``). An earlier build
+       failed sign-off on ``u_part1/vec_valid`` at 400.67 against 400.
+     - serious
+     - Macro inputs over 85% of their limit start a routed round as a
+       violation does. The first round adds diodes and the next bridges to
+       an upper layer, where no diode fits beside a partition pin. Run 027
+       leaves 5 pins over 90%, the worst at 96.4%, and no macro input over
+       72.7%.
+     - ``make top100-correlate`` and sign-off antenna check, run 027
 
 The cases below were worked through the speed grade's plan without a fault.
 
@@ -1063,6 +1104,14 @@ The cases below were worked through the speed grade's plan without a fault.
        113.5 mW, with 6.25 mW for each SRAM (estimates). The static drop is
        0.42% at the top (limit 2.0%) and 0.009% in the partition (limit
        1.0%). The idle ratio (9.3% in 2.0) has not been measured at 10 ns.
+   * - Clock buffers on data nets
+     - The layout's repair may take any buffer of the library, and about
+       2,600 of the top's 2,665 ``clkbuf`` cells sit on data nets (run
+       027). They are used as intended. ``clkbuf_16`` takes 7.5 fF at its
+       input and 25.0 um2 against ``buf_16``'s 13.3 fF and 27.5 um2, so the
+       repair prefers it on long nets. The flow and the own checks find
+       clock nets by their type, not by cell, and the fault of item 68 lay
+       in the net's length, not in its driver.
    * - Other items
      - The weight store's clock gate enable has +0.589 ns, the bank gates
        +3.36 ns or more and the partition's root gate +0.57 ns. The

@@ -118,4 +118,9 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   pass, partition                                                 (decks)  5.16 mm2, 809 spares
                   passed, top open on
                   1 listed slew pin
+027    top        speed top's slew and  +0.614    0.000     +0.131    0           0        die 5.16 mm2, 87,812 cells in
+                  antenna closure from                                            (decks)  all, 1,934 diodes
+                  flow and sign-off
+                  correlation, both
+                  levels passed
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
