@@ -2304,6 +2304,16 @@ select comes from ``test_mode`` through buffers or inverters. It also
 buffers a reset port that feeds such a mux directly (``axi_rst_n``), which
 the port buffering leaves out.
 
+The top's routed stages keep margins measured against sign-off (run 027).
+Sign-off's extraction reads slews at the slow corner up to 15% above the
+flow's on pins of 0.35 ns or more, so the routed repair and the hold stage
+keep every pin under 0.425 ns (0.5 ns / 1.15 is 0.435 ns) and clock drivers
+under 0.43 ns. The flow's antenna checker and sign-off's read standard-cell
+pins alike but macro inputs up to 0.097 of the limit apart, so macro inputs
+are kept under 85% of their limit. The flow's antenna repair adds diodes
+first and bridges to an upper layer next, and no repeater, though the
+router still adds repeaters of its own (87 in run 027).
+
 Everything else carries over from release 2.0, as listed below.
 
 =============================  ==================================================
