@@ -998,10 +998,117 @@ at 80 MHz scaled to 100 MHz, so the five take 31.25 mW. The top's power and
 IR drop therefore remain estimates (section 9). The IR drop limits are those
 of section 6.2.
 
+The power figures of the release run of 3.0 (run 028) are listed below.
+
+==================  ====================  ======================================
+Figure              ``xbf_part_100``      ``xbf_top_100``
+==================  ====================  ======================================
+power               11.70 mW              113.5 mW (estimate, the five SRAMs
+                                          at 6.25 mW each)
+static IR drop      0.007% (limit 1.0%)   0.43% (estimate, limit 2.0%)
+idle cell power                           9.5% of the busy window's (limit 15%)
+==================  ====================  ======================================
+
 13.5 Hand-off files
 -------------------
 
-The speed grade's hand-off is the set of section 10, built from the routed
-partition in ``build/xbf_part_100`` and the routed top in
-``build/xbf_top_100``. Its hand-off views have not been built yet, and no
-make target writes them.
+``make handoff-speed`` writes the set ``speed`` in ``build/handoff/speed/``,
+with the file names of section 10. It holds the GDS, LEF and netlist of
+``xbf_top`` and ``xbf_part``, their Liberty views at the slow, typical and
+fast corners (ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, functional mode
+only), their SPEF at the three corners, the SDC of ``func`` and ``shift`` and
+the flat netlist ``xbf_top_flat.v``. The set is built from the routed
+databases in ``build/xbf_part_100`` and ``build/xbf_top_100``, and its SDC
+files are taken from ``constraints/xbf_part_100.*.sdc`` and
+``constraints/xbf_top_100.*.sdc``. ``make signoff`` built the set, 23 files,
+in run 028.
+
+13.6 Socket
+-----------
+
+The speed grade keeps the pins, macro places, supply pins, feed points and
+outline of release 2.0 (specification, section 16.5), and an own check
+compares them with the 1.1 top (run 028). The dies are listed below. The
+speed grade's limits carry the outline as die-area goals, which both
+release runs met.
+
+=============  ======================  ============  =====================
+Level          Die (um)                Area (um2)    Goal (um2)
+=============  ======================  ============  =====================
+``xbf_part``   653.20 x 653.20         426,670       at most 427,000
+``xbf_top``    2,783.00 x 1,855.04     5,162,576     at most 5,170,000
+=============  ======================  ============  =====================
+
+The routed partition fills 49.8% of the 2.0 core, 0.4 row inside the limit
+of 50% (run 028). A partition that grows past 50% needs the 238-row outline
+of the specification, section 16.5, which changes the socket.
+
+13.7 Checks run and not run
+---------------------------
+
+The checks of the release run (run 028) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - sign-off of ``xbf_part_100``
+     - SIGNOFF PASS as a release run, die-area goal and record included
+   * - sign-off of ``xbf_top_100``
+     - SIGNOFF PASS as a release run, die-area goal and record included.
+       The worst slew at the slow corner is 0.443 ns against 0.5 ns, and
+       the worst antenna ratio 96.4% of its limit
+   * - own checks (``make checks-100``)
+     - 19 of 19 on the final netlists and parasitics of both release runs
+   * - function at 10 ns (``make speed-function``)
+     - every target passed, among them the workload at 200 M vectors/s and
+       a beam latency of 6 cycles, the random start at six seeds and the
+       clamp and workload runs on the routed netlists
+   * - mutant proof
+     - slice 2's ``burst_end`` proved equivalent at the top on the speed
+       grade's sources
+   * - second build
+     - ``make speed-pass`` on another clean clone of the same commit gave
+       byte-identical final DEFs and the same verdicts
+
+The checks below were not run, or rest on less than a full check.
+
+- The sign-off decks' density rules were not run.
+- The SRAM timing, power and IR figures rest on the SRAMs' typical-only
+  views and are estimates (section 9).
+- The top's equivalence check holds ``scan_en`` and ``test_mode`` at 0,
+  counts no clock tick in its reset and leaves crossings to sign-off.
+- The layout declares paths from ``test_mode`` and ``scan_en`` false.
+  Sign-off does not read that exception, and the own check
+  ``test_inputs_held`` shows that both sign-off modes hold the two ports
+  constant.
+- The antenna checkers of the flow and of sign-off read macro inputs up to
+  0.097 of the limit apart, measured on three databases of one floorplan
+  (run 027). The flow keeps macro inputs under 85% of their limit for that
+  reason.
+
+13.8 Metal changes at 10 ns
+---------------------------
+
+The spares follow the rule of release 2.0 (section 12), whose reach was set
+by the transition limit alone. The top holds 809 spares in 103 clusters, and
+its worst flip-flop stands 249.0 um from a sufficient cluster and 92.2 um
+from a spare ``buf_4`` (run 028). A change through a cluster 300 um away
+adds about 1.5 to 2.5 ns to its path, and the lane 1 clamp trials lost at
+least 2.3 ns over 480 to 690 um (run 019). The register data pins of the
+top with little setup slack are counted below (design review record, item
+63).
+
+=====================  =====================  =====================
+Setup slack            Pins at 12.5 ns (2.0)  Pins at 10 ns
+=====================  =====================  =====================
+below 2.0 ns           74                     1,336
+below 2.5 ns           382                    1,738
+=====================  =====================  =====================
+
+The top has 10,346 register data pins. A metal change at 10 ns can
+therefore reach only the endpoints whose slack covers the added delay. The
+spare rule stays as it is, but its use at 10 ns is limited to those
+endpoints (specification, section 16.7).

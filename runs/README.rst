@@ -123,4 +123,11 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   flow and sign-off
                   correlation, both
                   levels passed
+028    all eight  make signoff from a   +0.484    0.000     +0.087    0           0        as runs 016, 019, 021 and 027
+                  clean checkout of                                               (decks)
+                  107d6b1, seven
+                  passed, the metal
+                  change failed on
+                  the lane 1 slew;
+                  release 3.0
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
