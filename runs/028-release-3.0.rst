@@ -74,8 +74,8 @@ power                           11.70 mW            113.49 mW
 static IR drop                  0.007%              0.43%
 coverage, lines and branches    100%, 100%          100%, 100%
 mutants, all and control        86.7%, 95%          100%, 85%
-worst slew, slow corner                             0.443 ns (0.5 ns)
-worst antenna ratio                                 96.4% of the limit
+worst slew, slow corner                             0.443 ns, 0.057 under
+worst antenna ratio                                 96.4%, 3.6% under
 ==============================  ==================  ==================
 
 3. Own checks, function and views
@@ -97,5 +97,8 @@ files and ``make handoff-speed`` 23.
 Release 3.0 is declared at commit 107d6b1. Both speed grade configurations
 gave SIGNOFF PASS as release runs and their own checks passed. Releases 1.0,
 1.1 and 2.0 rebuilt with the verdicts of run 023, and the metal change on
-1.1 stays a listed miss. The density rules were not run, and the SRAM
+1.1 stays a listed miss. The 1.0 partition's files equal their release
+digests, and the revision's run passed its record check, but the
+revision's final DEF was not compared byte for byte with that of run 023,
+whose files were not kept. The density rules were not run, and the SRAM
 figures are estimates.
