@@ -8,7 +8,7 @@ set_placement_padding -masters $tie_cells -left 1 -right 1
 
 # Sign-off holds the registers on port paths near the mean arrival, so the
 # tree may not trade skew for slack beyond that.
-clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones
+clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones {*}$clock_tree_options
 
 # The port budgets count from the mean arrival at the registers, which only
 # the built tree gives, so the constraints are read again.

@@ -70,6 +70,7 @@ set place_density    0.60
 set setup_margin     0.05
 set hold_margin      0.05
 set clock_max_skew   0.25
+set clock_tree_options {}
 
 # spare cells for the beam output stage, beside its registers
 set spare_anchor     {beam_valid beam_first beam_channel[*] beam_data[*]}

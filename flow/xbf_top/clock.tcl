@@ -14,7 +14,7 @@ set_placement_padding -masters $tie_cells -left 1 -right 1
 # The builder balances the partition clock pins against the registers by the
 # insertion delay of the partition views, and the SRAM clock pins behind the
 # bank gates as registers.
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones {*}$clock_tree_options
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
