@@ -286,6 +286,12 @@ include scripts/checks.mk
 -include flow/xbf_top_100/rules.mk
 -include speed/checks.mk
 -include speed/release.mk
+-include scripts/power.mk
+-include lp/tb.mk
+-include flow/xbf_part_100_lp/rules.mk
+-include flow/xbf_top_100_lp/rules.mk
+-include lp/checks.mk
+-include lp/release.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -294,7 +300,7 @@ include scripts/checks.mk
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
 CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top ci-source-eco \
-  ci-source-rev ci-speed
+  ci-source-rev ci-speed ci-lp
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)
@@ -345,7 +351,13 @@ ci-speed: part100-views $(T100_DIR)/synth.v $(T100_PART_LEF) $(SPEED_CI_STEPS)
 	$(SIGNOFF) run signoff/xbf_part_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_100
 	$(SIGNOFF) run signoff/xbf_top_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100
 
-.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed
+# The power-recovered grade shares the speed grade's sources, benches and
+# cases, which ci-speed runs, so only its two configurations are read here.
+ci-lp:
+	$(SIGNOFF) validate signoff/xbf_part_100_lp.toml
+	$(SIGNOFF) validate signoff/xbf_top_100_lp.toml
+
+.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed ci-lp
 
 # The partition at 12 units, which the sign-off bench cannot set.
 PART12_DIR = $(BUILD_DIR)/tests/xbf_part12
@@ -373,12 +385,13 @@ clean-part:
 # because the top's level check reads the partition's passing run. The ECO
 # databases follow from the frozen ones, the metal change from the ECO top,
 # and the revision, laid out anew with the ECO partition, last. Each of the
-# eight sign-off runs here is a release run, which adds the release bars to
+# ten sign-off runs here is a release run, which adds the release bars to
 # every check. The project's own checks follow the sign-off runs of each
 # database, whose final netlists and parasitics they read, then the function
 # checks of the metal change and of the revision, and the hand-off views of
 # all four databases. The speed grade follows on its own databases, its top
-# with the pins of the ECO top, in the same order.
+# with the pins of the ECO top, in the same order, and its power-recovered
+# copy last, in the same way on databases of its own.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
 SIGNOFF_BARS     = --release
 
@@ -386,9 +399,11 @@ signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD_DIR)/xbf_part_eco $(BUILD_DIR)/xbf_top_eco $(BUILD_DIR)/xbf_top_metal \
 	  $(BUILD_DIR)/xbf_top_rev $(BUILD_DIR)/eco $(BUILD_DIR)/rev $(BUILD_DIR)/kit $(BUILD_DIR)/signoff \
 	  $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/checks-metal $(BUILD_DIR)/checks-rev $(BUILD_DIR)/handoff \
-	  $(BUILD_DIR)/speed $(BUILD_DIR)/xbf_part_100 $(BUILD_DIR)/xbf_top_100 $(BUILD_DIR)/checks-100
+	  $(BUILD_DIR)/speed $(BUILD_DIR)/xbf_part_100 $(BUILD_DIR)/xbf_top_100 $(BUILD_DIR)/checks-100 \
+	  $(BUILD_DIR)/lp $(BUILD_DIR)/xbf_part_100_lp $(BUILD_DIR)/xbf_top_100_lp $(BUILD_DIR)/checks-100-lp
 	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release top-metal-release top-rev-release \
-	  checks checks-eco checks-metal checks-rev metal-function rev-function handoff $(SPEED_RELEASE_STEPS)
+	  checks checks-eco checks-metal checks-rev metal-function rev-function handoff $(SPEED_RELEASE_STEPS) \
+	  $(LP_RELEASE_STEPS)
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
