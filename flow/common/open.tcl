@@ -41,6 +41,12 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
   read_db $::env(STAGE_INPUT)
 }
 
+# Settings that steer the repairs are held in the session, so each stage
+# gives them again.
+if {[llength $opt_config]} {
+  set_opt_config {*}$opt_config
+}
+
 # ----------------------------------------------------------------------------
 # constraints
 # ----------------------------------------------------------------------------

@@ -37,6 +37,12 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 read_db $::env(STAGE_INPUT)
 
+# Settings that steer the repairs are held in the session, so each stage
+# gives them again.
+if {[llength $opt_config]} {
+  set_opt_config {*}$opt_config
+}
+
 set ::clock_tree_built [expr {$stage ni {7_clock}}]
 read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
