@@ -287,6 +287,7 @@ include scripts/checks.mk
 -include speed/checks.mk
 -include speed/release.mk
 -include scripts/power.mk
+-include lp/lp.mk
 -include lp/tb.mk
 -include flow/xbf_part_100_lp/rules.mk
 -include flow/xbf_top_100_lp/rules.mk
@@ -389,9 +390,10 @@ clean-part:
 # every check. The project's own checks follow the sign-off runs of each
 # database, whose final netlists and parasitics they read, then the function
 # checks of the metal change and of the revision, and the hand-off views of
-# all four databases. The speed grade follows on its own databases, its top
-# with the pins of the ECO top, in the same order, and its power-recovered
-# copy last, in the same way on databases of its own.
+# all four databases. The speed grade runs in the same order on its own
+# databases, its top with the pins of the ECO top, and so does its
+# power-recovered copy. The three run as lanes side by side once the shared
+# inputs are built.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
 SIGNOFF_BARS     = --release
 
@@ -401,9 +403,15 @@ signoff:
 	  $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/checks-metal $(BUILD_DIR)/checks-rev $(BUILD_DIR)/handoff \
 	  $(BUILD_DIR)/speed $(BUILD_DIR)/xbf_part_100 $(BUILD_DIR)/xbf_top_100 $(BUILD_DIR)/checks-100 \
 	  $(BUILD_DIR)/lp $(BUILD_DIR)/xbf_part_100_lp $(BUILD_DIR)/xbf_top_100_lp $(BUILD_DIR)/checks-100-lp
-	scripts/run_steps.sh part-release top-release part-eco-release top-eco-release top-metal-release top-rev-release \
-	  checks checks-eco checks-metal checks-rev metal-function rev-function handoff $(SPEED_RELEASE_STEPS) \
-	  $(LP_RELEASE_STEPS)
+	scripts/run_steps.sh --lanes $(BUILD_DIR)/lanes signoff-shared "$(FROZEN_RELEASE_STEPS)" "$(SPEED_RELEASE_STEPS)" \
+	  "$(LP_RELEASE_STEPS)"
+
+# What more than one lane reads: the patched sources, the SRAM views and the
+# routed ECO top, whose pins the revision and both speed grade tops take.
+signoff-shared: $(BUILD_DIR)/xbf_top_eco/final.def $(SPEED_SRC)/applied $(LP_SRC)/applied $(SRAM_LIBS) $(SRAM_LEFS)
+
+FROZEN_RELEASE_STEPS = part-release top-release part-eco-release top-eco-release top-metal-release top-rev-release \
+  checks checks-eco checks-metal checks-rev metal-function rev-function handoff
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
@@ -427,7 +435,7 @@ top-eco-release: top-eco-signoff
 metal-function: eco-metal-unit eco-metal-test-checks eco-metal-netlist-runs top-metal-equiv top-metal-equiv-case \
   top-metal-electrical
 
-.PHONY: signoff top-signoff-run part-release top-release part-eco-release top-eco-release metal-function
+.PHONY: signoff signoff-shared top-signoff-run part-release top-release part-eco-release top-eco-release metal-function
 
 # ----------------------------------------------------------------------------
 # hand-off views

@@ -35,6 +35,56 @@ run_steps() {
 }
 
 # ----------------------------------------------------------------------------
+# shared steps, then lanes side by side
+# ----------------------------------------------------------------------------
+# The shared steps build what more than one lane reads, so that no two make
+# calls build the same file at once. Each lane then runs its steps in turn,
+# in the background, with its output in a log of its own, which is printed
+# whole once every lane has ended. A lane whose log has no count line counts
+# as one failed step.
+run_lanes() {
+  local shared="$1"
+  shift
+  local passed=0
+  local failed=0
+  local lane
+  local count=0
+  local counts
+
+  mkdir -p "$lanes_dir"
+  # shellcheck disable=SC2086
+  counts=$(run_steps $shared | tee /dev/stderr | tail -1)
+  passed=$(echo "$counts" | sed -nE 's/^steps: ([0-9]+) passed, ([0-9]+) failed$/\1/p')
+  failed=$(echo "$counts" | sed -nE 's/^steps: ([0-9]+) passed, ([0-9]+) failed$/\2/p')
+  if [ -z "$passed" ]; then
+    passed=0
+    failed=1
+  fi
+
+  for lane in "$@"; do
+    count=$((count + 1))
+    # shellcheck disable=SC2086
+    run_steps $lane > "$lanes_dir/lane-$count.log" 2>&1 &
+  done
+  wait
+
+  for ((lane = 1; lane <= count; lane++)); do
+    echo "=== lane $lane"
+    cat "$lanes_dir/lane-$lane.log"
+    counts=$(tail -1 "$lanes_dir/lane-$lane.log")
+    if [[ "$counts" =~ ^steps:\ ([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+      passed=$((passed + BASH_REMATCH[1]))
+      failed=$((failed + BASH_REMATCH[2]))
+    else
+      failed=$((failed + 1))
+    fi
+  done
+
+  echo "steps: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
+
+# ----------------------------------------------------------------------------
 # one line a step, NAME:LEVEL:TARGET
 # ----------------------------------------------------------------------------
 # Each step's output goes to a log of its own. A step passes only when make
@@ -114,16 +164,20 @@ run_lines() {
 # ----------------------------------------------------------------------------
 main() {
   lines_dir=""
+  lanes_dir=""
   info_steps=""
   while [ $# -gt 0 ]; do
     case "$1" in
       --lines) lines_dir="$2"; shift 2 ;;
+      --lanes) lanes_dir="$2"; shift 2 ;;
       --info)  info_steps="$2"; shift 2 ;;
       *)       break ;;
     esac
   done
 
-  if [ -n "$lines_dir" ]; then
+  if [ -n "$lanes_dir" ]; then
+    run_lanes "$@"
+  elif [ -n "$lines_dir" ]; then
     run_lines "$@"
   else
     run_steps "$@"
