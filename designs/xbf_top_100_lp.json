@@ -1,34 +1,35 @@
 {
   "top": "xbf_top",
   "files": [
-    "build/speed/src/rtl/xbf_bank.sv",
-    "build/speed/src/rtl/xbf_bank_ram.sv",
-    "build/speed/src/rtl/xbf_beam_output.sv",
-    "build/speed/src/rtl/xbf_beam_products.sv",
-    "build/speed/src/rtl/xbf_beam_tree.sv",
-    "build/speed/src/rtl/xbf_clock_gate.sv",
-    "build/speed/src/rtl/xbf_dump.sv",
-    "build/speed/src/rtl/xbf_fifo.sv",
-    "build/speed/src/rtl/xbf_mac.sv",
-    "build/speed/src/rtl/xbf_merger.sv",
-    "build/speed/src/rtl/xbf_metal_tie.sv",
-    "build/speed/src/rtl/xbf_part.sv",
-    "build/speed/src/rtl/xbf_part_broadcast.sv",
-    "build/speed/src/rtl/xbf_part_dump.sv",
-    "build/speed/src/rtl/xbf_part_input.sv",
-    "build/speed/src/rtl/xbf_part_weights.sv",
-    "build/speed/src/rtl/xbf_regs.sv",
-    "build/speed/src/rtl/xbf_reset.sv",
-    "build/speed/src/rtl/xbf_reset_stage.sv",
-    "build/speed/src/rtl/xbf_reset_sync.sv",
-    "build/speed/src/rtl/xbf_skid.sv",
-    "build/speed/src/rtl/xbf_slice.sv",
-    "build/speed/src/rtl/xbf_sync.sv",
-    "build/speed/src/rtl/xbf_top.sv",
-    "build/speed/src/rtl/xbf_updater.sv",
-    "build/speed/src/rtl/xbf_weight_ram.sv",
-    "build/speed/src/rtl/xbf_weights.sv",
-    "build/speed/src/rtl/xbf_west.sv"
+    "build/lp/src/rtl/xbf_bank.sv",
+    "build/lp/src/rtl/xbf_bank_ram.sv",
+    "build/lp/src/rtl/xbf_beam_output.sv",
+    "build/lp/src/rtl/xbf_beam_products.sv",
+    "build/lp/src/rtl/xbf_beam_tree.sv",
+    "build/lp/src/rtl/xbf_clock_gate.sv",
+    "build/lp/src/rtl/xbf_dump.sv",
+    "build/lp/src/rtl/xbf_fifo.sv",
+    "build/lp/src/rtl/xbf_mac.sv",
+    "build/lp/src/rtl/xbf_merger.sv",
+    "build/lp/src/rtl/xbf_metal_tie.sv",
+    "build/lp/src/rtl/xbf_part.sv",
+    "build/lp/src/rtl/xbf_part_broadcast.sv",
+    "build/lp/src/rtl/xbf_part_dump.sv",
+    "build/lp/src/rtl/xbf_part_input.sv",
+    "build/lp/src/rtl/xbf_part_weights.sv",
+    "build/lp/src/rtl/xbf_regs.sv",
+    "build/lp/src/rtl/xbf_reset.sv",
+    "build/lp/src/rtl/xbf_reset_stage.sv",
+    "build/lp/src/rtl/xbf_reset_sync.sv",
+    "build/lp/src/rtl/xbf_skid.sv",
+    "build/lp/src/rtl/xbf_slot_fifo.sv",
+    "build/lp/src/rtl/xbf_slice.sv",
+    "build/lp/src/rtl/xbf_sync.sv",
+    "build/lp/src/rtl/xbf_top.sv",
+    "build/lp/src/rtl/xbf_updater.sv",
+    "build/lp/src/rtl/xbf_weight_ram.sv",
+    "build/lp/src/rtl/xbf_weights.sv",
+    "build/lp/src/rtl/xbf_west.sv"
   ],
   "inc": [],
   "clocks": [
@@ -58,11 +59,11 @@
   "bench": {
     "top": "xbf_tb",
     "files": [
-      "build/speed/src/model/xbf_model_pkg.sv",
-      "build/speed/src/tb/xbf_tb.sv"
+      "build/lp/src/model/xbf_model_pkg.sv",
+      "build/lp/src/tb/xbf_tb.sv"
     ],
     "inc": [
-      "build/speed/src/tb"
+      "build/lp/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -82,7 +83,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/speed/src/model/xbf_model_pkg.sv",
+  "model": "build/lp/src/model/xbf_model_pkg.sv",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8",

@@ -17,8 +17,8 @@ LP_SIGNOFF_CONFIG = signoff/xbf_top_100_lp.toml
 # The folders and the configuration are given on the command line, which
 # every make below inherits, so that the spare clusters and the test input
 # check read this grade's as well.
-checks-100-lp:
-	@$(MAKE) --no-print-directory checks-100 SPEED_CHECK_DIR=$(LP_CHECK_DIR) \
+checks-100-lp: $(LP_SRC)/applied
+	@$(MAKE) --no-print-directory checks-100 SPEED_CHECK_DIR=$(LP_CHECK_DIR) SPEED_CHECK_SOURCES=$(LP_SRC) \
 	  SPEED_PART_DIR=$(P100LP_DIR) SPEED_TOP_DIR=$(T100LP_DIR) \
 	  SPEED_PART_SIGNOFF=$(LP_PART_SIGNOFF) SPEED_TOP_SIGNOFF=$(LP_TOP_SIGNOFF) \
 	  SPEED_SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG)
@@ -28,14 +28,13 @@ checks-100-lp:
 # ----------------------------------------------------------------------------
 # full pass
 # ----------------------------------------------------------------------------
-# As speed-pass, on this grade's databases and sign-off runs. The mutant
-# proof is the speed grade's, whose RTL this grade shares.
+# As speed-pass, on this grade's databases and sign-off runs.
 LP_PART_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_part_100_lp
 LP_TOP_SIGNOFF_OUT  ?= $(BUILD_DIR)/signoff/xbf_top_100_lp
 
 lp-pass: part100lp part100lp-gds top100lp top100lp-gds
 	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --out $(LP_PART_SIGNOFF_OUT) -j 8
 	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --out $(LP_TOP_SIGNOFF_OUT) -j 8
-	scripts/run_steps.sh checks-100-lp lp-function mutant-slice-channel-speed
+	scripts/run_steps.sh checks-100-lp lp-function
 
 .PHONY: lp-pass

@@ -110,27 +110,28 @@ reason = "scan flip-flops and chains are added in layout"
 # design, so these probes run here.
 [[extra_bench]]
 top      = "xbf_tb"
-files    = ["build/speed/src/rtl/xbf_bank.sv",
-            "build/speed/src/rtl/xbf_bank_ram.sv",
-            "build/speed/src/rtl/xbf_dump.sv",
-            "build/speed/src/rtl/xbf_fifo.sv",
-            "build/speed/src/rtl/xbf_merger.sv",
-            "build/speed/src/tb/models/xbf_metal_tie.sv",
-            "build/speed/src/rtl/xbf_regs.sv",
-            "build/speed/src/rtl/xbf_reset.sv",
-            "build/speed/src/rtl/xbf_reset_sync.sv",
-            "build/speed/src/rtl/xbf_skid.sv",
-            "build/speed/src/rtl/xbf_slice.sv",
-            "build/speed/src/rtl/xbf_sync.sv",
-            "build/speed/src/rtl/xbf_top.sv",
-            "build/speed/src/rtl/xbf_updater.sv",
-            "build/speed/src/rtl/xbf_weight_ram.sv",
-            "build/speed/src/rtl/xbf_weights.sv",
-            "build/speed/src/rtl/xbf_west.sv",
-            "build/speed/src/model/xbf_model_pkg.sv",
-            "build/speed/src/tb/xbf_tb.sv",
+files    = ["build/lp/src/rtl/xbf_bank.sv",
+            "build/lp/src/rtl/xbf_bank_ram.sv",
+            "build/lp/src/rtl/xbf_dump.sv",
+            "build/lp/src/rtl/xbf_fifo.sv",
+            "build/lp/src/rtl/xbf_merger.sv",
+            "build/lp/src/tb/models/xbf_metal_tie.sv",
+            "build/lp/src/rtl/xbf_regs.sv",
+            "build/lp/src/rtl/xbf_reset.sv",
+            "build/lp/src/rtl/xbf_reset_sync.sv",
+            "build/lp/src/rtl/xbf_skid.sv",
+            "build/lp/src/rtl/xbf_slot_fifo.sv",
+            "build/lp/src/rtl/xbf_slice.sv",
+            "build/lp/src/rtl/xbf_sync.sv",
+            "build/lp/src/rtl/xbf_top.sv",
+            "build/lp/src/rtl/xbf_updater.sv",
+            "build/lp/src/rtl/xbf_weight_ram.sv",
+            "build/lp/src/rtl/xbf_weights.sv",
+            "build/lp/src/rtl/xbf_west.sv",
+            "build/lp/src/model/xbf_model_pkg.sv",
+            "build/lp/src/tb/xbf_tb.sv",
             "tests/xbf_idle_clock_check.sv"]
-inc      = ["build/speed/src/tb"]
+inc      = ["build/lp/src/tb"]
 plusargs = ["+test=rounding"]
 
 # ----------------------------------------------------------------------------

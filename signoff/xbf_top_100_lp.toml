@@ -152,10 +152,10 @@ reason = "scan flip-flops and chains are added in layout"
 # design, so these probes run here.
 [[extra_bench]]
 top      = "xbf_tb"
-files    = ["build/speed/src/model/xbf_model_pkg.sv",
-            "build/speed/src/tb/xbf_tb.sv",
+files    = ["build/lp/src/model/xbf_model_pkg.sv",
+            "build/lp/src/tb/xbf_tb.sv",
             "tests/xbf_idle_clock_check.sv"]
-inc      = ["build/speed/src/tb"]
+inc      = ["build/lp/src/tb"]
 plusargs = ["+test=rounding"]
 
 # ----------------------------------------------------------------------------

@@ -13,6 +13,7 @@ SPEED_TOP_SIGNOFF    = $(SIGNOFF_DIR)/xbf_top_100
 SPEED_CHECK_SPARES   = $(SPEED_TOP_DIR)/spares.txt
 SPEED_START_DEF      = $(BUILD_DIR)/xbf_top_eco/final.def
 SPEED_SIGNOFF_CONFIG = signoff/xbf_top_100.toml
+SPEED_CHECK_SOURCES  = $(SPEED_SRC)
 
 # Spare clusters are placed by the revision's query, so their names and sizes
 # come from the speed top's own record.
@@ -36,7 +37,7 @@ checks-100:
 	@$(MAKE) --no-print-directory checks CHECK_DIR=$(SPEED_CHECK_DIR) \
 	  FINAL_PART_NETLIST=$(SPEED_PART_SIGNOFF)/layout/final.v FINAL_TOP_NETLIST=$(SPEED_TOP_SIGNOFF)/layout/final.v \
 	  PART_SPEF_DIR=$(SPEED_PART_SIGNOFF)/parasitics TOP_SPEF_DIR=$(SPEED_TOP_SIGNOFF)/parasitics \
-	  CHECK_RTL="$(sort $(wildcard $(SPEED_SRC)/rtl/*.sv))" \
+	  CHECK_RTL="$(sort $(wildcard $(SPEED_CHECK_SOURCES)/rtl/*.sv))" \
 	  CHECK_PART_SYNTH=$(SPEED_PART_DIR)/synth.v CHECK_TOP_SYNTH=$(SPEED_TOP_DIR)/synth.v \
 	  CHECK_PART_DEF=$(SPEED_PART_DIR)/final.def CHECK_TOP_DEF=$(SPEED_TOP_DIR)/final.def \
 	  CHECK_TOP_SPARES=$(SPEED_CHECK_SPARES) CHECK_PART_LEF=$(SPEED_PART_DIR)/xbf_part.lef \

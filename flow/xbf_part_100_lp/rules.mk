@@ -6,14 +6,14 @@ P100LP_SETTINGS = flow/xbf_part_100_lp/settings.tcl
 P100LP_SDC      = constraints/xbf_part_100.func.sdc
 P100LP_BASE     = $(FLOW_BASE) flow/xbf_part/setup.tcl flow/xbf_part_100/settings.tcl $(P100LP_SETTINGS) $(P100LP_SDC)
 P100LP_ENV      = FLOW_SETTINGS=$(P100LP_SETTINGS)
-P100LP_RTL_DIR  = $(SPEED_SRC)/rtl
+P100LP_RTL_DIR  = $(LP_SRC)/rtl
 
 # ----------------------------------------------------------------------------
 # synthesis
 # ----------------------------------------------------------------------------
-$(P100LP_DIR)/synth.sum: $(SPEED_SRC)/applied $(P100LP_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(P100LP_DIR)/synth.sum: $(LP_SRC)/applied $(P100LP_SDC) tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D)
-	@STAMP_TEXT="$(P100LP_RTL_DIR) $$(cat $(SPEED_SRC)/rtl/*.sv | sha256sum)" $(STAMP) $@ $(filter-out FORCE,$^)
+	@STAMP_TEXT="$(P100LP_RTL_DIR) $$(cat $(LP_SRC)/rtl/*.sv | sha256sum)" $(STAMP) $@ $(filter-out FORCE,$^)
 
 $(P100LP_DIR)/synth.v: $(P100LP_DIR)/synth.sum
 	SYNTH_TOP=xbf_part SYNTH_RTL=$(P100LP_RTL_DIR)/xbf_part.sv SYNTH_LIBRARY=$(P100LP_RTL_DIR) SYNTH_SDC=$(P100LP_SDC) SYNTH_KEEP= \

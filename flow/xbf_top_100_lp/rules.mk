@@ -17,7 +17,7 @@ T100LP_ENV        = FLOW_SETTINGS=$(T100LP_SETTINGS) FLOW_ROUTE_SETTINGS=$(T100L
   TOP_PART_VIEW_DIR=$(T100LP_PART_DIR) TOP_SRAM_LIBS="$(SRAM_LIBS)"
 
 # patched sources of the speed grade, made by speed/speed.mk
-T100LP_SYNTH_RTL  = $(SPEED_SRC)/rtl
+T100LP_SYNTH_RTL  = $(LP_SRC)/rtl
 
 $(T100LP_PART_LEF): $(T100LP_PART_DIR)/xbf_part.lef flow/xbf_top/gate_area.awk
 	@mkdir -p $(@D)
@@ -26,7 +26,7 @@ $(T100LP_PART_LEF): $(T100LP_PART_DIR)/xbf_part.lef flow/xbf_top/gate_area.awk
 # ----------------------------------------------------------------------------
 # synthesis
 # ----------------------------------------------------------------------------
-$(T100LP_DIR)/synth.sum: $(SPEED_SRC)/applied $(T100LP_SDC) $(SRAM_LIBS) \
+$(T100LP_DIR)/synth.sum: $(LP_SRC)/applied $(T100LP_SDC) $(SRAM_LIBS) \
   tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D)
 	@STAMP_TEXT="$(T100LP_SYNTH_RTL) $$(cat $(T100LP_SYNTH_RTL)/*.sv | sha256sum)" $(STAMP) $@ $(filter-out FORCE,$^)
