@@ -35,6 +35,6 @@ LP_TOP_SIGNOFF_OUT  ?= $(BUILD_DIR)/signoff/xbf_top_100_lp
 lp-pass: part100lp part100lp-gds top100lp top100lp-gds
 	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --out $(LP_PART_SIGNOFF_OUT) -j 8
 	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --out $(LP_TOP_SIGNOFF_OUT) -j 8
-	scripts/run_steps.sh checks-100-lp lp-function
+	scripts/run_steps.sh checks-100-lp lp-function mutant-slice-channel-lp
 
 .PHONY: lp-pass

@@ -74,6 +74,15 @@ handoff-lp: $(LP_HANDOFF_FILES) $(LP_HANDOFF)/xbf_top_flat.v
 # ----------------------------------------------------------------------------
 # release of the power-recovered grade
 # ----------------------------------------------------------------------------
-# The order of the speed grade's release, without its mutant proof, whose
-# slice RTL this grade has changed.
-LP_RELEASE_STEPS = part100lp-release top100lp-release checks-100-lp lp-function handoff-lp
+# The order of the speed grade's release, with the mutant proof on this
+# grade's slice.
+LP_RELEASE_STEPS = part100lp-release top100lp-release checks-100-lp lp-function mutant-slice-channel-lp handoff-lp
+
+# ----------------------------------------------------------------------------
+# mutant proof
+# ----------------------------------------------------------------------------
+# Slice 2's completion channel loaded while burst_end is low survives the
+# bench on this grade's RTL as on the speed grade's, and is proven equal on
+# this grade's slice.
+$(eval $(call mutant_proof,slice-channel-lp,slice-channel,$(LP_SRC)/rtl,xbf_part,equivalent))
+$(MUTANT_DIR)/slice-channel-lp/proof.log: $(LP_SRC)/applied

@@ -161,8 +161,8 @@ plusargs = ["+test=rounding"]
 # ----------------------------------------------------------------------------
 # layout
 # ----------------------------------------------------------------------------
-# The top is synthesized and laid out from the speed grade's RTL, with the
-# floorplan, pins and grid of the 1.1 top.
+# The top is synthesized and laid out from the patched copy of the speed
+# grade's RTL, with the floorplan, pins and grid of the 1.1 top.
 [files]
 synth = "build/xbf_top_100_lp/synth.v"
 def   = "build/xbf_top_100_lp/final.def"

@@ -16,7 +16,7 @@ T100LP_BASE       = $(FLOW_BASE) flow/xbf_top/setup.tcl $(REV_SETTINGS) flow/xbf
 T100LP_ENV        = FLOW_SETTINGS=$(T100LP_SETTINGS) FLOW_ROUTE_SETTINGS=$(T100LP_ROUTE) TOP_MACRO_LEFS="$(T100LP_LEFS)" \
   TOP_PART_VIEW_DIR=$(T100LP_PART_DIR) TOP_SRAM_LIBS="$(SRAM_LIBS)"
 
-# patched sources of the speed grade, made by speed/speed.mk
+# patched sources of this grade, made by lp/lp.mk
 T100LP_SYNTH_RTL  = $(LP_SRC)/rtl
 
 $(T100LP_PART_LEF): $(T100LP_PART_DIR)/xbf_part.lef flow/xbf_top/gate_area.awk
