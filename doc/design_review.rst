@@ -1103,7 +1103,8 @@ The cases below were worked through the speed grade's plan without a fault.
      - The partition takes 11.84 mW (1.27 times 2.0's) and the top
        113.5 mW, with 6.25 mW for each SRAM (estimates). The static drop is
        0.42% at the top (limit 2.0%) and 0.009% in the partition (limit
-       1.0%). The idle ratio (9.3% in 2.0) has not been measured at 10 ns.
+       1.0%). The idle ratio is 9.5% at 10 ns (run 026) against 9.3% in
+       2.0.
    * - Clock buffers on data nets
      - The layout's repair may take any buffer of the library, and about
        2,600 of the top's 2,665 ``clkbuf`` cells sit on data nets (run

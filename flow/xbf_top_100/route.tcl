@@ -26,9 +26,9 @@ if {$tech ne "NULL"} {
 # ----------------------------------------------------------------------------
 # repair after routing
 # ----------------------------------------------------------------------------
-# Sign-off's extraction reads slews at the slow corner up to 11.3% above the
-# flow's on pins over 0.35 ns (run 027), so the routed repair holds every pin
-# to 0.425 ns, 0.5 ns less 15%.
+# Sign-off's extraction reads slews at the slow corner up to 15% above the
+# flow's on pins of 0.35 ns or more (run 027), so the routed repair holds
+# every pin to 0.425 ns, under 0.5 ns / 1.15.
 set post_route_slew_limit  0.425
 set clock_slew_margin      0.07
 
