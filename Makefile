@@ -352,11 +352,14 @@ ci-speed: part100-views $(T100_DIR)/synth.v $(T100_PART_LEF) $(SPEED_CI_STEPS)
 	$(SIGNOFF) run signoff/xbf_part_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_100
 	$(SIGNOFF) run signoff/xbf_top_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100
 
-# The power-recovered grade shares the speed grade's sources, benches and
-# cases, which ci-speed runs, so only its two configurations are read here.
-ci-lp:
-	$(SIGNOFF) validate signoff/xbf_part_100_lp.toml
-	$(SIGNOFF) validate signoff/xbf_top_100_lp.toml
+# The power-recovered grade: its lint, the failing cases of its socket and
+# power checks, its partition laid out to its views, the early sign-off of
+# both levels and the lock, design and bench groups of its top, whose bench
+# runs the patched RTL of both levels.
+ci-lp: lp-lint check-cases-lp check-cases-power part100lp-views $(T100LP_DIR)/synth.v $(T100LP_PART_LEF)
+	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --early $(P100LP_DIR)/2_place.def --out $(SIGNOFF_OUT)/xbf_part_100_lp.early
+	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --early $(T100LP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_lp.early
+	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100_lp
 
 .PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed ci-lp
 
@@ -403,7 +406,7 @@ signoff:
 	  $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/checks-metal $(BUILD_DIR)/checks-rev $(BUILD_DIR)/handoff \
 	  $(BUILD_DIR)/speed $(BUILD_DIR)/xbf_part_100 $(BUILD_DIR)/xbf_top_100 $(BUILD_DIR)/checks-100 \
 	  $(BUILD_DIR)/lp $(BUILD_DIR)/xbf_part_100_lp $(BUILD_DIR)/xbf_top_100_lp $(BUILD_DIR)/checks-100-lp
-	scripts/run_steps.sh --lanes $(BUILD_DIR)/lanes signoff-shared "$(FROZEN_RELEASE_STEPS)" "$(SPEED_RELEASE_STEPS)" \
+	scripts/run_steps.sh --lanes $(BUILD_DIR)/lanes --after socket-lp signoff-shared "$(FROZEN_RELEASE_STEPS)" "$(SPEED_RELEASE_STEPS)" \
 	  "$(LP_RELEASE_STEPS)"
 
 # What more than one lane reads: the patched sources, the SRAM views and the

@@ -38,3 +38,22 @@ lp-pass: part100lp part100lp-gds top100lp top100lp-gds
 	scripts/run_steps.sh checks-100-lp lp-function mutant-slice-channel-lp
 
 .PHONY: lp-pass
+
+# ----------------------------------------------------------------------------
+# socket
+# ----------------------------------------------------------------------------
+# Both levels against release 3.0's final DEFs: the partition's outline,
+# rows and pins, and the top's outline, rows, pins (supply pins among them)
+# and macro places.
+socket-lp:
+	@python3 scripts/def_unchanged.py --pins-only $(P100_DIR)/final.def $(P100LP_DIR)/final.def
+	@python3 scripts/def_unchanged.py --macros-only $(T100_DIR)/final.def $(T100LP_DIR)/final.def
+	@echo "socket: PASS: both levels keep release 3.0's socket"
+
+check-cases-lp: CHECK_DIR = $(LP_CHECK_DIR)
+check-cases-lp:
+	$(call expect_failure,def_pin_moved,python3 scripts/def_unchanged.py --pins-only \
+	  tests/cases/def_pin_moved/start.def tests/cases/def_pin_moved/final.def,pins: 2 entries differ)
+	@echo "cases: 1 passed, 0 failed"
+
+.PHONY: socket-lp check-cases-lp

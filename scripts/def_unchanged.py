@@ -38,6 +38,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--macros-only", action="store_true")
+    parser.add_argument("--pins-only", action="store_true")
     parser.add_argument("--cell-prefix", default=CELL_PREFIX)
     args = parser.parse_args()
 
@@ -60,6 +61,18 @@ def main():
             print(f"def_unchanged: FAIL: no macros in {args.start}")
             sys.exit(1)
 
+    # outline and pins alone, in any order
+    # A layout of the same block with other cells keeps only its outline,
+    # rows and pins.
+    if args.pins_only:
+        keys = ("outline", "pins")
+        for found in (start, final):
+            found["outline"] = sorted(found["outline"])
+            found["pins"] = sorted(found["pins"])
+        if not start["pins"]:
+            print(f"def_unchanged: FAIL: no pins in {args.start}")
+            sys.exit(1)
+
     failures = []
     for key in keys:
         before = start[key]
@@ -71,9 +84,12 @@ def main():
         changed = sorted(set(before) ^ set(after))
         print(f"def_unchanged: {key}: {len(changed)} entries differ, first {changed[0][:100]}")
     if failures:
-        named = f" ({', '.join(failures)})" if args.macros_only else ""
-        print(f"def_unchanged: FAIL: {args.final} differs from {args.start} in {len(failures)} of 3 parts{named}")
+        named = f" ({', '.join(failures)})" if args.macros_only or args.pins_only else ""
+        print(f"def_unchanged: FAIL: {args.final} differs from {args.start} in {len(failures)} of {len(keys)} parts{named}")
         sys.exit(1)
+    if args.pins_only:
+        print(f"def_unchanged: PASS: {args.final} keeps the outline and pins of {args.start}")
+        return
     kept = "macro placement" if args.macros_only else "placement"
     print(f"def_unchanged: PASS: {args.final} keeps the outline, pins and {kept} of {args.start}")
 

@@ -80,6 +80,19 @@ run_lanes() {
     fi
   done
 
+  # steps that compare the lanes' results
+  if [ -n "$after_steps" ]; then
+    echo "=== after the lanes"
+    # shellcheck disable=SC2086
+    counts=$(run_steps $after_steps | tee /dev/stderr | tail -1)
+    if [[ "$counts" =~ ^steps:\ ([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
+      passed=$((passed + BASH_REMATCH[1]))
+      failed=$((failed + BASH_REMATCH[2]))
+    else
+      failed=$((failed + 1))
+    fi
+  fi
+
   echo "steps: $passed passed, $failed failed"
   [ "$failed" -eq 0 ]
 }
@@ -165,11 +178,13 @@ run_lines() {
 main() {
   lines_dir=""
   lanes_dir=""
+  after_steps=""
   info_steps=""
   while [ $# -gt 0 ]; do
     case "$1" in
       --lines) lines_dir="$2"; shift 2 ;;
       --lanes) lanes_dir="$2"; shift 2 ;;
+      --after) after_steps="$2"; shift 2 ;;
       --info)  info_steps="$2"; shift 2 ;;
       *)       break ;;
     esac
