@@ -72,6 +72,7 @@ set hold_margin      0.05
 set clock_max_skew   0.25
 set clock_tree_options {}
 set opt_config       {}
+set route_setup_options {}
 
 # spare cells for the beam output stage, beside its registers
 set spare_anchor     {beam_valid beam_first beam_channel[*] beam_data[*]}

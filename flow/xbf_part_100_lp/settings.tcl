@@ -12,7 +12,8 @@ source flow/xbf_part_100/settings.tcl
 # 204 ps there.
 set clock_tree_options {-max_slew 0.19}
 
-# Setup repair gives the slack beyond its aim to area and power. The gates
-# of the load enables take 0.2% of the core, and the partition must stay
-# within 50% of its outline.
-set opt_config {-spend_slack 1}
+# The repair on global routes changes the cells of failing paths alone. Run
+# for run, it sized some 750 cells of paths that met, and with the gates of
+# the load enables the routed partition then filled 50.02% of its outline
+# against 50% (run 030).
+set route_setup_options {-few_cells}
