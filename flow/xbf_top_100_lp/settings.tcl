@@ -6,7 +6,7 @@ source flow/xbf_top_100/settings.tcl
 # ----------------------------------------------------------------------------
 # power recovery
 # ----------------------------------------------------------------------------
-# The register tree aims at 0.22 ns where the speed grade's aimed at 0.20 ns.
-# Sign-off holds clock pins to 150 ps at the typical corner, and an aim of
-# 0.30 ns read 178 ps there (run 029).
-set clock_max_slew      0.22
+# The register tree keeps the speed grade's aim of 0.20 ns. An aim of
+# 0.30 ns read 178 ps at the clock pins at the typical corner against
+# sign-off's 150 ps, and one of 0.22 ns left the root of the axi_clk tree at
+# 0.539 ns at the slow corner and took 0.5 mW more than 0.20 ns (run 030).
