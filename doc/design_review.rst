@@ -1120,3 +1120,129 @@ The cases below were worked through the speed grade's plan without a fault.
        mean (limit 0.30 ns). Synthesis gives 13,510 partition cells (limit
        36,000) and 14,031 top cells (limit 22,000). The throughput is 200 M
        vectors/s.
+
+The power-recovered speed grade was reviewed after its RTL patches and first
+layouts, by reviewers who had no part in its plan, against the speed
+grade's RTL, the locked bench and the layouts of run 030. Items 70 and 71
+come from that review, items 72 to 76 from the layouts and the breakdown of
+run 029.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 70
+     - A RESTART written while a stream has stopped inside a burst keeps
+       ``restart_req`` high until that burst ends (Specification 5), and a
+       slice counter window of ``restart_req`` then ran all four counter
+       gates through the idle stretch. The bench writes no RESTART in that
+       state, but ``malformed`` and ``random`` leave bursts open at idle,
+       and a restart forced there ran each gate in 100 of 100 cycles.
+     - minor
+     - The window takes the restart that is taken (``restart_now``, no
+       burst open), from the same registers. The ports stay the same in
+       all runs and the forced case leaves the gates still.
+     - idle clock check, restart forced at idle in ``malformed`` and
+       ``random``
+   * - 71
+     - Edits that widen a window or drop a load enable keep every port the
+       same, fail no assertion and leave the idle run clean, because the
+       new partition gates lie behind the partition's closed root gate.
+       Of 27 such mutants of the top windows and the partition enables,
+       only an enable tied high is caught, by the idle run. Sign-off's
+       mutant check proves the others equivalent and drops them.
+     - minor
+     - None in the RTL. Such an edit shows only in the power figure and in
+       the gate count after synthesis (239 partition gates against 203).
+     - function-keeping mutants under the bench and the partition-alone
+       bench, sign-off mutant check
+   * - 72
+     - Clock trees aimed at 0.30 ns at the register pins read 204 ps
+       (partition) and 178 ps (top) at the typical corner against
+       sign-off's 150 ps, and the top had 9 clock pins over 0.5 ns at the
+       slow corner.
+     - serious
+     - The partition aims at 0.19 ns. At the top an aim of 0.22 ns left
+       the root net of the ``axi_clk`` tree at 0.539 ns at the slow
+       corner, so the top keeps the speed grade's 0.20 ns.
+     - sign-off clocks and electrical checks, run 030
+   * - 73
+     - With the gates of the load enables the routed partition filled
+       50.02% of its outline against the 50% target. The repair on global
+       routes sized some 750 cells on paths that met.
+     - serious
+     - That repair changes the cells of failing paths alone (49.7%).
+     - own utilization check, run 030
+   * - 74
+     - Giving the partition's spare slack to area and power (its
+       placement repair's own setting) slowed its ports, and the routed
+       top then missed setup by 1.828 ns on ``beam_data`` from ``u_part0``
+       through a repair chain of 25 small buffers.
+     - serious
+     - Not used. The fix of item 73 keeps the partition's repair as in
+       3.0 up to global routing.
+     - final timing of the top, run 030
+   * - 75
+     - The stage estimate prices a register behind a new gate at the rate
+       that the timer propagates, which sets no activity at clock pins. It
+       gave 1.2 mW for the top's gating where sign-off gave 4.3 mW.
+     - minor
+     - RTL changes were judged by sign-off runs of whole layouts, and the
+       estimate only for layout settings of the same netlist.
+     - run 029, run 030
+   * - 76
+     - Synthesis gates no top register beyond the speed grade's five
+       gates: 654 enable bits come late (``beam_ready``, ``vec_ready``)
+       and 138 lie in small sets. A power-weighted synthesis found one
+       gate of 70 bits.
+     - unavoidable
+     - Windows from registers in the RTL (Specification 17.1).
+     - run 029
+
+The cases below were worked on the power-recovered grade without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Windows against the bench
+     - In the 14 bench runs at 10 ns neither ``a_index_window`` nor
+       ``a_push_window`` fails, with assertions on and in the four-state
+       simulator. A window without its restart term, one count early, or
+       narrowed to arrivals while the beat is held, fails its assertion,
+       and the bench alone fails in 3, 13 and 5 of the 14 runs.
+   * - Ports of the top
+     - Traces of every top port at both clock edges equal the speed grade's
+       RTL in the 14 runs and in ten more ``random`` seeds, in both
+       simulators. From a random start they differ only up to the third
+       edge, before the core reset reaches the merger's lanes.
+   * - Ports of the partition
+     - Both partition versions side by side under the partition-alone
+       bench (seeds 1 and 2) give equal ports in every cycle, while their
+       stage registers differ in some 180 cycles. The MAC enable is exact
+       (``accumulate`` is ``|phase`` registered), which a proof of one
+       broadcast register with both MAC versions confirms for 2, 3 and 4
+       phases by induction. A MAC enable of ``phase[0]`` alone differs at
+       cycle 149.
+   * - Idle
+     - The idle clock check passes with 45 probes, 36 more than the speed
+       grade, and no gated edge while the ports idle. A burst left open at
+       count 63 cannot open a window, because it also needs a waiting head,
+       which drains within the settle time.
+   * - Scan
+     - With ``scan_en`` high each new gate passes every edge. All 1,056
+       registers behind the top's new gates are scan flip-flops on chains
+       0 to 3, and the own scan check flushes all 20 top chains. A gate
+       with its test enable tied low leaves chain 0 unflushed.
+   * - Hold across the partition boundary
+     - On the second layout of run 030 the top's register clock came
+       0.04 ns later at the fast corner, and the worst hold out of the
+       partitions was +0.284 ns (+0.325 ns in 3.0), into them +0.403 ns.
+       The release's figures are the own flat timing check of run 031.

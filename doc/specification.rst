@@ -2401,3 +2401,74 @@ data pins have less than 2.0 ns of setup slack, against 74 at 12.5 ns
 (design review record, item 63). A metal change at 10 ns can therefore reach
 only endpoints whose slack covers the added delay. The spare rule stays as
 it is, but its use at 10 ns is limited to those endpoints.
+
+17. Power-recovered speed grade
+===============================
+
+The power-recovered speed grade is the speed grade of section 16 with fewer
+clock edges on registers that hold their value. Its ports, pins, register
+map, ID value, reset lengths, budgets, beam latency and throughput are the
+speed grade's, every output of the top is the same in every cycle under the
+locked bench, and it fits the same socket. It is signed off as
+``xbf_part_100_lp`` and ``xbf_top_100_lp`` with the speed grade's limits.
+The RTL is the speed grade's with three patches (``lp/rtl``), which make
+applies to a copy, and the layout is the speed grade's flow with settings
+of its own.
+
+17.1 Clock gates of the top
+---------------------------
+
+The speed grade gates only the banks, the weight store and the updater.
+Synthesis gates no other register of the top, because their enables come
+late in the cycle, from ``beam_ready`` or a partition's ``vec_ready``
+(design review record, item 76). Two groups get gates from the RTL, each
+opened by a window that comes from registers alone and holds every cycle in
+which a register of the group loads. The register's own enable stays in
+front of its data input, so a window that is open too often costs power and
+never function. An assertion in the RTL states each window.
+
+=====================  ==========  ===========================================
+Group                  Bits        Window
+=====================  ==========  ===========================================
+slice burst counters   4 x 96      restart taken (``restart_req``, no burst
+                                   open), or a head waiting on the open burst
+                                   at count 63
+merger lane slots      2 x 16 x    a sample arriving from either partition of
+                       21          the lane, at the slot of the write pointer
+=====================  ==========  ===========================================
+
+The 36 gates are ``sdlclkp_4`` cells behind ``xbf_clock_gate``, with
+``scan_en`` at their test enable, so every gated register shifts in scan
+mode. All are closed while the ports idle. The partition's sign-off runs
+an extra bench (``tests/xbf_idle_clock_check.sv``) that probes every such
+gate and fails on a gated clock edge after 256 quiet cycles at the ports.
+
+17.2 Load enables of the partition
+----------------------------------
+
+Three register groups of the partition load only in the cycles whose
+contents a later stage reads, and synthesis turns the enables into 36 more
+clock gates behind the partition's root gate.
+
+=======================  ==========  =========================================
+Group                    Bits        Loads when
+=======================  ==========  =========================================
+MAC product registers    18 x 18     ``|phase``, the cycles whose product the
+                                     next cycle accumulates
+beam products stage      204         a vector enters (``in_valid``)
+beam adder tree stage    35          a valid product enters
+=======================  ==========  =========================================
+
+The MAC enable is exact: ``accumulate`` is ``|phase`` registered. The beam
+stages keep stale contents between vectors, which no later stage reads,
+because the output stage zeroes its fields in cycles without a valid sample.
+
+17.3 Layout
+-----------
+
+The partition's clock tree aims at 0.19 ns at its register pins, against
+the builder's own 0.16 ns, and the top's keeps the speed grade's 0.20 ns.
+Sign-off holds every clock pin to 150 ps at the typical corner, and aims of
+0.30 ns read 204 ps and 178 ps there (run 030). The partition's repair on
+global routes changes the cells of failing paths alone, which keeps the
+gates of section 17.2 within 50% of the outline.
