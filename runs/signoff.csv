@@ -37,6 +37,25 @@ xbf_part_100,setup_slack_ns,0.514658
 xbf_part_100,synth_cells,13784
 xbf_part_100,timed_endpoints,17616
 xbf_part_100,wire_length_um,596388
+xbf_part_100_lp,bench_beam_latency_cycles,6
+xbf_part_100_lp,bench_busy_end_ns,316135
+xbf_part_100_lp,bench_busy_start_ns,239335
+xbf_part_100_lp,bench_cycles,40365
+xbf_part_100_lp,bench_idle_end_ns,399185
+xbf_part_100_lp,bench_idle_start_ns,379185
+xbf_part_100_lp,bench_mvectors_per_s,160
+xbf_part_100_lp,cell_area_um2,197947
+xbf_part_100_lp,core_area_um2,412215
+xbf_part_100_lp,die_area_um2,426670
+xbf_part_100_lp,excepted_endpoints,0
+xbf_part_100_lp,exceptions,4
+xbf_part_100_lp,hold_slack_ns,0.0921
+xbf_part_100_lp,period_ns,10
+xbf_part_100_lp,power_mw,10.8134
+xbf_part_100_lp,setup_slack_ns,0.149186
+xbf_part_100_lp,synth_cells,13817
+xbf_part_100_lp,timed_endpoints,17688
+xbf_part_100_lp,wire_length_um,603536
 xbf_part_eco,bench_beam_latency_cycles,6
 xbf_part_eco,bench_busy_end_ns,372569
 xbf_part_eco,bench_busy_start_ns,276569
@@ -97,6 +116,27 @@ xbf_top_100,setup_slack_ns,0.613919
 xbf_top_100,synth_cells,14031
 xbf_top_100,timed_endpoints,21113
 xbf_top_100,wire_length_um,2.16e+06
+xbf_top_100_lp,bench_beam_latency_cycles,6
+xbf_top_100_lp,bench_busy_end_ns,316135
+xbf_top_100_lp,bench_busy_start_ns,239335
+xbf_top_100_lp,bench_cycles,40365
+xbf_top_100_lp,bench_idle_end_ns,399185
+xbf_top_100_lp,bench_idle_start_ns,379185
+xbf_top_100_lp,bench_mvectors_per_s,160
+xbf_top_100_lp,cell_area_um2,294983
+xbf_top_100_lp,core_area_um2,3.01434e+06
+xbf_top_100_lp,die_area_um2,5.16258e+06
+xbf_top_100_lp,excepted_endpoints,3266
+xbf_top_100_lp,exceptions,8
+xbf_top_100_lp,hold_slack_ns,0.116197
+xbf_top_100_lp,max_delays_ns,18
+xbf_top_100_lp,mvectors_per_s_at_clock,200
+xbf_top_100_lp,period_ns,10
+xbf_top_100_lp,power_mw,103.805
+xbf_top_100_lp,setup_slack_ns,0.741997
+xbf_top_100_lp,synth_cells,14230
+xbf_top_100_lp,timed_endpoints,21187
+xbf_top_100_lp,wire_length_um,2.16562e+06
 xbf_top_eco,bench_beam_latency_cycles,6
 xbf_top_eco,bench_busy_end_ns,372569
 xbf_top_eco,bench_busy_start_ns,276569
