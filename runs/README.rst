@@ -130,4 +130,12 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   change failed on
                   the lane 1 slew;
                   release 3.0
+029    both       3.0's power by class  n/a       n/a       n/a       n/a         n/a      82.24 mW of standard cells and
+                  and unit, stage                                                          SRAM Liberty power, 1,896
+                  trials of the clock                                                      free-running top registers
+                  tree and placement                                                       (7.95 mW)
+                  repair
+030    both       power-recovered       +0.149    0.000     +0.092    0           0        top 103.81 mW, partition
+                  grade, five passes,                                             (decks)  10.81 mW, 49.7% used
+                  the last signed off
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
