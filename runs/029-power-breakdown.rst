@@ -179,8 +179,9 @@ top setup repair on failing paths alone         --           34.014
 The partition at 0.30 ns and the top at 0.30 ns were laid out in full and
 signed off: clock-pin slew at the typical corner read 204 ps and 178 ps
 against sign-off's 150 ps, and the top had 9 pins over 0.5 ns at the slow
-corner. The aims were set to 0.19 ns and 0.22 ns, which the placed trees
-read about 0.10 ns at the typical corner for. The repair on failing paths
+corner. The partition's aim was set to 0.19 ns, for which its placed tree
+reads about 0.10 ns at the typical corner, and the top kept 0.20 ns (run
+030). The repair on failing paths
 alone left the top at -0.947 ns, and giving slack to power inserted 7,783
 buffers for 0.38 mW, so the placement repair was left as in 3.0. Power
 recovery on the placed top and partition (``repair_timing -recover_power``)
