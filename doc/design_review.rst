@@ -1124,7 +1124,7 @@ The cases below were worked through the speed grade's plan without a fault.
 The power-recovered speed grade was reviewed after its RTL patches and first
 layouts, by reviewers who had no part in its plan, against the speed
 grade's RTL, the locked bench and the layouts of run 030. Items 70 and 71
-come from that review, items 72 to 76 from the layouts and the breakdown of
+come from that review, items 72 to 77 from the layouts and the breakdown of
 run 029.
 
 .. list-table::
@@ -1203,6 +1203,20 @@ run 029.
      - unavoidable
      - Windows from registers in the RTL (Specification 17.1).
      - run 029
+   * - 77
+     - On the power-recovered top the routed antenna rounds leave two
+       macro-input nets over the 85% share of Specification 16.4, the worst
+       partition input ``u_part3/wgt_channel[2]`` at 97.4% of its limit in
+       both checkers. Five rounds, the last three with bridges only, left
+       the same two nets. The worst standard-cell pin, the hold buffer on
+       ``vec0_data[20]``, reads 99.3% at sign-off (96.4% in 3.0). One
+       clock-tree pin, on the root net of a gated
+       branch driven by a ``clkbuf_16``, reads 0.433 ns in the flow
+       against the 0.43 ns aim and 0.459 ns at sign-off.
+     - minor
+     - None. Both checks pass at sign-off, and both checkers read the
+       macro input alike. The misses of the aims are listed as open.
+     - ``make top100lp-correlate``, run 030
 
 The cases below were worked on the power-recovered grade without a fault.
 

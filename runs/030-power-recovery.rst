@@ -101,7 +101,29 @@ partition utilization  49.8%               49.7%
 
 The partition spends 0.366 ns of setup slack, mostly on the looser tree and
 on the repair on global routes, which now stops at its aim. Pass E's own
-checks and function checks are those of run 031.
+checks (19 of 19) and function checks passed in the working build, and run
+031 repeats them.
+
+``make top100lp-correlate`` read the routed margins of the specification,
+section 16.4, on pass E's top. They are listed below against 3.0 (run 027).
+
+================================  ==================  ==================
+Figure                            3.0                 3.1 (pass E)
+================================  ==================  ==================
+worst slew, flow                  0.426 ns            0.433 ns (clock)
+worst slew, sign-off              0.443 ns            0.459 ns (clock)
+pins of 0.35 ns or more, sign-    up to 1.093         up to 1.110
+off over flow
+worst antenna ratio, sign-off     96.4%               99.3%
+worst macro input, sign-off       72.7%               97.4%
+================================  ==================  ==================
+
+Two aims are missed. The worst pin is the input of a ``clkbuf_16`` on the
+root net of a gated branch, whose driver is already the largest clock
+buffer, 3 ps over the flow's 0.43 ns for clock nets. Two macro inputs
+stay over 85% of their antenna limit after the routed rounds, and a layout
+with five rounds (two more, with bridges only) left the same two nets
+(design review record, item 77). Sign-off passes both checks.
 
 5. Not checked
 ==============
