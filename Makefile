@@ -353,13 +353,12 @@ ci-speed: part100-views $(T100_DIR)/synth.v $(T100_PART_LEF) $(SPEED_CI_STEPS)
 	$(SIGNOFF) run signoff/xbf_top_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100
 
 # The power-recovered grade: its lint, the failing cases of its socket and
-# power checks, its partition laid out to its views, the early sign-off of
-# both levels and the lock, design and bench groups of its top, whose bench
-# runs the patched RTL of both levels.
+# power checks, its partition laid out to its views and the early sign-off
+# of both levels. Its bench on the patched RTL runs in the release steps,
+# which keeps CI within its time.
 ci-lp: lp-lint check-cases-lp check-cases-power part100lp-views $(T100LP_DIR)/synth.v $(T100LP_PART_LEF)
 	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --early $(P100LP_DIR)/2_place.def --out $(SIGNOFF_OUT)/xbf_part_100_lp.early
 	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --early $(T100LP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_lp.early
-	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100_lp
 
 .PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed ci-lp
 
