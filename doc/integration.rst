@@ -1112,3 +1112,122 @@ The top has 10,346 register data pins. A metal change at 10 ns can
 therefore reach only the endpoints whose slack covers the added delay. The
 spare rule stays as it is, but its use at 10 ns is limited to those
 endpoints (specification, section 16.7).
+
+14. Power-recovered speed grade (release 3.1)
+=============================================
+
+Release 3.1 is the speed grade of section 13 with clock gates on the top's
+slice counters and merger slots and load enables in the partition
+(specification, section 17). Its ports, pins, register map, ID value,
+budgets, reset lengths, beam latency and throughput are those of section
+13, and every output of the top is the same in every cycle under the
+locked bench. Its sign-off configurations are ``xbf_part_100_lp`` and
+``xbf_top_100_lp``, with the speed grade's limits. The RTL is the speed
+grade's with three patches in ``lp/rtl``.
+
+14.1 What changed
+-----------------
+
+The changes are listed below. The clock trees, the placement and the
+routing of the top otherwise follow the speed grade's flow.
+
+==========================  ==============================================
+Item                        Change from release 3.0
+==========================  ==============================================
+top clock gates             36 more (``sdlclkp_4``), 41 in all, each with
+                            ``scan_en`` at its test enable
+partition clock gates       36 more from load enables, 239 in all
+partition clock tree        aim of 0.19 ns at the register pins
+partition repair on global  changes the cells of failing paths alone
+routes
+new RTL file                ``xbf_slot_fifo.sv``, the merger's lane FIFO
+==========================  ==============================================
+
+14.2 Power
+----------
+
+The power figures of the release run of 3.1 (run 031) are compared below
+with 3.0 (run 028). The SRAMs stay at 6.25 mW each (section 13.4), so the
+top's figures are estimates. The standard cells of both levels with the
+SRAMs' Liberty power take 72.56 mW against 82.24 mW, 11.8% less.
+
+==================  ====================  ====================
+Figure              3.0                   3.1
+==================  ====================  ====================
+partition power     11.70 mW              10.81 mW
+top power           113.49 mW (estimate)  103.81 mW (estimate)
+static IR drop,     0.007%, 0.43%         0.007%, 0.41%
+partition and top   (estimate)            (estimate)
+idle cell power     9.5% of busy          5.6% of busy
+==================  ====================  ====================
+
+The idle ratio falls with the busy power because the new gates are closed
+while the ports idle.
+
+14.3 Hand-off files
+-------------------
+
+``make handoff-lp`` writes the set ``lp`` in ``build/handoff/lp/``, with the
+23 files of the speed grade's set (section 13.5) from the databases in
+``build/xbf_part_100_lp`` and ``build/xbf_top_100_lp``. The SDC files are
+the speed grade's, which 3.1 shares.
+
+14.4 Socket
+-----------
+
+Release 3.1 keeps the socket of 3.0. ``make socket-lp``, the last step of
+``make signoff``, compares the final DEFs of both grades from the same run:
+the partition's outline, rows and pins, and the top's outline, rows, pins
+(supply pins among them) and the places of its four partitions and five
+SRAMs, entry by entry. The own check ``macros_held`` compares the top with
+the 1.1 ECO top and ``feed_points`` its supply pins with the feed points of
+sign-off's power configuration. The partition fills 49.7% of its outline
+(run 031).
+
+14.5 Checks run and not run
+---------------------------
+
+The checks of the release run (run 031) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - sign-off of ``xbf_part_100_lp``
+     - SIGNOFF PASS as a release run, die-area goal and record included,
+       setup +0.149 ns, hold +0.092 ns
+   * - sign-off of ``xbf_top_100_lp``
+     - SIGNOFF PASS as a release run, die-area goal and record included,
+       setup +0.742 ns, hold +0.116 ns
+   * - own checks (``make checks-100-lp``)
+     - 19 of 19 on the final netlists and parasitics of both release runs,
+       among them the scan shift of all 24 chains, the four-state reset
+       check and flat timing across both levels
+   * - function at 10 ns (``make lp-function``)
+     - every target passed on the patched RTL and on both routed
+       netlists, among them the workload at 200 M vectors/s and a beam
+       latency of 6 cycles
+   * - mutant proof
+     - slice 2's ``burst_end`` proved equivalent at the top on this
+       grade's slice (``make mutant-slice-channel-lp``)
+   * - socket
+     - ``make socket-lp`` passed against 3.0's final DEFs of the same run
+   * - second build
+     - ``make lp-pass`` on another clean clone of the same commit gave
+       byte-identical final DEFs of both levels and the same verdicts and
+       figures
+
+The checks below were not run, or rest on less than a full check.
+
+- The sign-off decks' density rules were not run, and the SRAM figures
+  rest on typical-only views.
+- Edits that widen a gate's window or drop a load enable change no output,
+  so neither the bench nor sign-off's mutant check can catch them. Only the
+  power figure and the gate count show them (design review record, item
+  71).
+- The equivalence checks hold ``scan_en`` and ``test_mode`` at 0, and the
+  layout declares paths from both false, as in 3.0.
+- The partition keeps +0.149 ns of setup at the slow corner, against
+  +0.515 ns in 3.0.

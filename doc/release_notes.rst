@@ -593,47 +593,106 @@ The items below are open at 3.0.
 - The density rules were not run, and the SRAM figures rest on typical
   views.
 
-8. Figures of the releases
-==========================
+8. Release 3.1
+==============
 
-The table below gives each target of the specification against the frozen
-and the ECO figures of 1.1 (run 016), the metal change's (run 020), the
-revision's (run 021) and release 3.0's (run 028).
+Release 3.1 is commit ab4d371, the power recovery of the 100 MHz speed
+grade, signed off as ``xbf_part_100_lp`` and ``xbf_top_100_lp`` with the
+speed grade's limits. A breakdown of 3.0's power (run 029) found 1,896 top
+registers clocked in every cycle while their data barely moved (7.95 mW),
+a top clock tree of 8.48 mW and partitions whose stage registers loaded in
+cycles that no later stage reads. The merger's lane slots and the slices'
+burst counters now sit behind clock gates opened by registered windows, the
+partition's MAC products and beam stages load only when read, and the
+partition's clock tree aims at 0.19 ns (specification, section 17). Every
+top output is the same in every cycle under the locked bench, and the
+socket is 3.0's. Five passes led to the layout (run 030). ``make signoff``
+from a clean checkout of ab4d371 gave SIGNOFF PASS as release runs for both
+configurations (run 031). The verdicts are listed below.
 
-==================================  ===============  =====================  =====================  =====================  =====================  =====================
-Target                              Limit            1.1 frozen             1.1 ECO                Metal change (1.2)     Revision (2.0)         Release 3.0 (100 MHz)
-==================================  ===============  =====================  =====================  =====================  =====================  =====================
-partition die                       427,000 um2      426,670 um2            426,670 um2            426,670 um2            426,670 um2            426,670 um2
-top die                             5,170,000 um2    5,162,576 um2          5,162,576 um2          5,162,576 um2          5,162,576 um2          5,162,576 um2
-partition setup, slow corner        0 ns             +0.992 ns              +0.879 ns              +0.879 ns              +0.879 ns              +0.515 ns
-top setup, slow corner              0 ns             +0.488 ns              +0.488 ns              +0.484 ns              +1.572 ns              +0.614 ns
-partition hold, fast corner         0 ns             +0.118 ns              +0.118 ns              +0.118 ns              +0.118 ns              +0.097 ns
-top hold, fast corner               0 ns             +0.087 ns              +0.087 ns              +0.087 ns              +0.125 ns              +0.131 ns
-top transition, pins over the       0.5 ns           0                      0                      110, worst 0.79 ns     0                      0, worst 0.443 ns
-limit at the slow corner                                                                           (open)
-flat timing across both levels      0 ns             +0.566 ns setup,       +0.562 ns setup,       +0.558 ns setup,       +0.517 ns setup,       +0.514 ns setup,
-                                                     +0.087 ns hold         +0.087 ns hold         +0.087 ns hold         +0.125 ns hold         +0.130 ns hold
-register clock to clk mean          0.30 ns          +0.014 ns (ss),        +0.014 ns (ss),        +0.012 ns (ss),        -0.051 ns (ss),        -0.018 ns (ss),
-                                                     -0.004 ns (ff)         -0.004 ns (ff)         -0.004 ns (ff)         -0.015 ns (ff)         -0.018 ns (ff)
-throughput, ordered traffic         160 M vectors/s  160 M vectors/s        160 M vectors/s        160 M vectors/s        160 M vectors/s        200 M vectors/s
-                                    (200 at 10 ns)
-beam latency, no backpressure       8 cycles         6 cycles               6 cycles               6 cycles               6 cycles               6 cycles
-partition power                     no limit         8.99 mW                9.35 mW                9.35 mW                9.35 mW                11.70 mW
-top power (estimate)                no limit         92.86 mW               90.38 mW               90.14 mW               90.26 mW               113.49 mW
-partition utilization               50%              49.6%                  50.0% (49.998%)        50.0% (49.998%)        50.0% (49.998%)        49.8%
-channels between partitions         30 um            29.90 um each          29.90 um each          29.90 um each          29.90 um each          29.90 um each
-static IR drop, partition share     1.0%             0.006%                 0.006%                 0.006%                 0.006%                 0.007%
-static IR drop, top share           2.0%             0.35% (estimate)       0.34% (estimate)       0.34% (estimate)       0.34% (estimate)       0.43% (estimate)
-idle cell power                     15% of busy      9.1%                   9.0%                   9.0%                   9.3%                   9.5%
-partition cells (synthesis)         36,000           12,823                 13,025                 13,025                 13,025                 13,784
-top cells of its own (synthesis)    22,000           13,785                 13,785                 13,857                 13,870                 14,031
-cells as placed, without fill,      about 83,000     78,201                 79,221                 79,221                 85,131                 87,812
-decap and taps (4 partitions
-and the top)
-top scan chains, changes of clock   fewest           1, with 1 lockup       1, with 1 lockup       1, with 1 lockup       1, with 1 lockup       1, with 1 lockup
-                                                     latch                  latch                  latch                  latch                  latch
-top spare cells                     about 1%         240 (1.1%)             240 (1.1%)             240, 36 in use         750 (2.7%)             809 (2.9%)
-==================================  ===============  =====================  =====================  =====================  =====================  =====================
+=====================  ==========================================  ==========
+Configuration          Verdict                                     Run
+=====================  ==========================================  ==========
+``xbf_part_100_lp``    SIGNOFF PASS, release run                   031
+``xbf_top_100_lp``     SIGNOFF PASS, release run                   031
+=====================  ==========================================  ==========
+
+The figures of both release runs are listed below.
+
+==============================  ==================  ==================
+Figure                          xbf_part_100_lp     xbf_top_100_lp
+==============================  ==================  ==================
+setup slack, slow corner        +0.149 ns           +0.742 ns
+hold slack, fast corner         +0.092 ns           +0.116 ns
+cells in synthesis              13,817              14,230 own
+power                           10.81 mW            103.81 mW (estimate)
+static IR drop                  0.007%              0.41% (estimate)
+throughput                      200 M vectors/s     200 M vectors/s
+beam latency                    6 cycles            6 cycles
+coverage, lines and branches    100%, 100%          100%, 100%
+mutants, all and control        93.3%, 100%         100%, 95%
+worst slew, slow corner                             0.459 ns (limit 0.5)
+worst antenna ratio                                 99.3% of the limit
+==============================  ==================  ==================
+
+The standard cells and the SRAMs' Liberty power take 72.56 mW against
+3.0's 82.24 mW, 11.8% less, for a target of 10%. The partitions give
+3.54 mW of the saving and the top's own cells 6.14 mW. The own checks
+passed 19 of 19, with idle power at 5.6% of the busy window's and 88,223
+cells as placed. ``make handoff-lp`` wrote 23 files.
+
+The items below are open at 3.1.
+
+- Two macro inputs stay over the 85% antenna share of specification 16.4,
+  the worst at 97.4% in both checkers, and one clock-tree pin reads
+  0.433 ns in the flow against the 0.43 ns aim (0.459 ns at sign-off).
+- The partition keeps +0.149 ns of setup against 3.0's +0.515 ns.
+- A widened gate window or a dropped load enable changes no output, so
+  only the power figure would show it.
+- The top's placement repair still inserts 3,809 buffers behind the late
+  ``beam_ready`` paths.
+
+9. Figures of the releases                                                                                                                                              
+==========================                                                                                                                                              
+
+The table below gives each target of the specification against the frozen                                                                                               
+and the ECO figures of 1.1 (run 016), the metal change's (run 020), the                                                                                                 
+revision's (run 021) and release 3.0's (run 028).                                                                                                                       
+
+==================================  ===============  =====================  =====================  =====================  =====================  =====================  =====================
+Target                              Limit            1.1 frozen             1.1 ECO                Metal change (1.2)     Revision (2.0)         Release 3.0 (100 MHz)  Release 3.1 (100 MHz)
+==================================  ===============  =====================  =====================  =====================  =====================  =====================  =====================
+partition die                       427,000 um2      426,670 um2            426,670 um2            426,670 um2            426,670 um2            426,670 um2            426,670 um2
+top die                             5,170,000 um2    5,162,576 um2          5,162,576 um2          5,162,576 um2          5,162,576 um2          5,162,576 um2          5,162,576 um2
+partition setup, slow corner        0 ns             +0.992 ns              +0.879 ns              +0.879 ns              +0.879 ns              +0.515 ns              +0.149 ns
+top setup, slow corner              0 ns             +0.488 ns              +0.488 ns              +0.484 ns              +1.572 ns              +0.614 ns              +0.742 ns
+partition hold, fast corner         0 ns             +0.118 ns              +0.118 ns              +0.118 ns              +0.118 ns              +0.097 ns              +0.092 ns
+top hold, fast corner               0 ns             +0.087 ns              +0.087 ns              +0.087 ns              +0.125 ns              +0.131 ns              +0.116 ns
+top transition, pins over the       0.5 ns           0                      0                      110, worst 0.79 ns     0                      0, worst 0.443 ns      0, worst 0.459 ns
+limit at the slow corner                                                                           (open)                                                               
+flat timing across both levels      0 ns             +0.566 ns setup,       +0.562 ns setup,       +0.558 ns setup,       +0.517 ns setup,       +0.514 ns setup,       +0.148 ns setup,
+                                                     +0.087 ns hold         +0.087 ns hold         +0.087 ns hold         +0.125 ns hold         +0.130 ns hold         +0.116 ns hold
+register clock to clk mean          0.30 ns          +0.014 ns (ss),        +0.014 ns (ss),        +0.012 ns (ss),        -0.051 ns (ss),        -0.018 ns (ss),        -0.068 ns (ss),
+                                                     -0.004 ns (ff)         -0.004 ns (ff)         -0.004 ns (ff)         -0.015 ns (ff)         -0.018 ns (ff)         -0.016 ns (ff)
+throughput, ordered traffic         160 M vectors/s  160 M vectors/s        160 M vectors/s        160 M vectors/s        160 M vectors/s        200 M vectors/s        200 M vectors/s
+                                    (200 at 10 ns)                                                                                                                      
+beam latency, no backpressure       8 cycles         6 cycles               6 cycles               6 cycles               6 cycles               6 cycles               6 cycles
+partition power                     no limit         8.99 mW                9.35 mW                9.35 mW                9.35 mW                11.70 mW               10.81 mW
+top power (estimate)                no limit         92.86 mW               90.38 mW               90.14 mW               90.26 mW               113.49 mW              103.81 mW
+partition utilization               50%              49.6%                  50.0% (49.998%)        50.0% (49.998%)        50.0% (49.998%)        49.8%                  49.7%
+channels between partitions         30 um            29.90 um each          29.90 um each          29.90 um each          29.90 um each          29.90 um each          29.90 um each
+static IR drop, partition share     1.0%             0.006%                 0.006%                 0.006%                 0.006%                 0.007%                 0.007%
+static IR drop, top share           2.0%             0.35% (estimate)       0.34% (estimate)       0.34% (estimate)       0.34% (estimate)       0.43% (estimate)       0.41% (estimate)
+idle cell power                     15% of busy      9.1%                   9.0%                   9.0%                   9.3%                   9.5%                   5.6%
+partition cells (synthesis)         36,000           12,823                 13,025                 13,025                 13,025                 13,784                 13,817
+top cells of its own (synthesis)    22,000           13,785                 13,785                 13,857                 13,870                 14,031                 14,230
+cells as placed, without fill,      about 83,000     78,201                 79,221                 79,221                 85,131                 87,812                 88,223
+decap and taps (4 partitions                                                                                                                                            
+and the top)                                                                                                                                                            
+top scan chains, changes of clock   fewest           1, with 1 lockup       1, with 1 lockup       1, with 1 lockup       1, with 1 lockup       1, with 1 lockup       1, with 1 lockup
+                                                     latch                  latch                  latch                  latch                  latch                  latch
+top spare cells                     about 1%         240 (1.1%)             240 (1.1%)             240, 36 in use         750 (2.7%)             809 (2.9%)             827 (3.0%)
+==================================  ===============  =====================  =====================  =====================  =====================  =====================  =====================
 
 The top power figures are those of runs 016, 020, 023 and 028 for the
 five columns. The partition power of the ECO, metal-change and revision
