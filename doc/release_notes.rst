@@ -630,7 +630,7 @@ static IR drop                  0.007%              0.41% (estimate)
 throughput                      200 M vectors/s     200 M vectors/s
 beam latency                    6 cycles            6 cycles
 coverage, lines and branches    100%, 100%          100%, 100%
-mutants, all and control        93.3%, 100%         100%, 95%
+mutants, all and control        86.7%, 100%         100%, 90%
 worst slew, slow corner                             0.459 ns (limit 0.5)
 worst antenna ratio                                 99.3% of the limit
 ==============================  ==================  ==================
