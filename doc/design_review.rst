@@ -1122,10 +1122,9 @@ The cases below were worked through the speed grade's plan without a fault.
        vectors/s.
 
 The power-recovered speed grade was reviewed after its RTL patches and first
-layouts, by reviewers who had no part in its plan, against the speed
-grade's RTL, the locked bench and the layouts of run 030. Items 70 and 71
-come from that review, items 72 to 77 from the layouts and the breakdown of
-run 029.
+layouts, apart from its plan, against the speed grade's RTL, the locked
+bench and the layouts of run 030. Items 70 and 71 come from that review,
+items 72 to 77 from the layouts and the breakdown of run 029.
 
 .. list-table::
    :header-rows: 1
