@@ -651,6 +651,10 @@ The items below are open at 3.1.
   only the power figure would show it.
 - The top's placement repair still inserts 3,809 buffers behind the late
   ``beam_ready`` paths.
+- In the four-state simulator the bench's ``reset_core`` run fails alike on
+  the 3.0 and 3.1 RTL ("AXI read of 0x044 not accepted", cycle 24,479),
+  while Verilator, in which sign-off runs the bench, passes it. The cause
+  was not traced.
 
 9. Figures of the releases                                                                                                                                              
 ==========================                                                                                                                                              
