@@ -1217,7 +1217,8 @@ The checks of the release run (run 031) are listed below.
    * - second build
      - ``make lp-pass`` on another clean clone of the same commit gave
        byte-identical final DEFs of both levels and the same verdicts and
-       figures
+       figures, the mutant shares aside, which its runs count with the
+       extra benches
 
 The checks below were not run, or rest on less than a full check.
 

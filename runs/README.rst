@@ -138,4 +138,11 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
 030    both       power-recovered       +0.149    0.000     +0.092    0           0        top 103.81 mW, partition
                   grade, five passes,                                             (decks)  10.81 mW, 49.7% used
                   the last signed off
+031    all ten    make signoff from a   +0.149    0.000     +0.092    0           0        as runs 016, 019, 021, 027
+                  clean checkout of                                               (decks)  and 030
+                  ab4d371 in three
+                  lanes, nine passed,
+                  the metal change
+                  failed on the lane
+                  1 slew; release 3.1
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
