@@ -293,6 +293,11 @@ include scripts/checks.mk
 -include flow/xbf_top_100_lp/rules.mk
 -include lp/checks.mk
 -include lp/release.mk
+-include rev100/rev100.mk
+-include rev100/tb.mk
+-include flow/xbf_top_100_rev/rules.mk
+-include rev100/checks.mk
+-include rev100/release.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration

@@ -293,7 +293,71 @@ beam port, and at most 18 between the input port and the beam port. While
 ``beam_ready`` is low the beat on the port stays unchanged, samples wait in a
 buffer of 16 per lane behind it, and a vector without a credit waits in the
 skid buffer. A sample that arrives while the port holds a beat goes into the
-next beat, which carries the oldest waiting sample of each lane.
+next beat, which carries the oldest waiting sample of each lane. This holds
+up to release 3.1. Release 3.2 keeps a second beat behind the port beat, as
+described in section 5.1.1.
+
+5.1.1 Backpressure (release 3.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.2 the beam port stage holds up to two beats, the beat on the
+port and a spare beat behind it, that is at most two samples of each lane
+beyond the lane buffer of 16. A beat is formed in every cycle in which the
+spare register is empty, and in no other cycle. It carries in each lane the
+oldest sample waiting in the lane buffer or, when none waits, the sample that
+arrives from the partitions in that cycle. A lane with neither is empty in
+the beat, and a beat with both lanes empty is not kept. Every other sample
+joins the end of its lane buffer, also one that arrives in a cycle in which no
+beat is formed.
+
+The next state of the stage follows from its state in a cycle and from
+``beam_ready`` in that cycle, as listed below. "Taken" means that the port
+beat is transferred in that cycle.
+
+==========  ==========  ==============  ============  ============================================
+Port        Spare       ``beam_ready``  Beat formed   Next cycle
+==========  ==========  ==============  ============  ============================================
+empty       empty       low or high     yes           the formed beat is on the port
+beat        empty       high            yes           the port beat is taken and the formed beat
+                                                      is on the port
+beat        empty       low             yes           the port beat is held and the formed beat is
+                                                      the spare beat
+beat        full        high            no            the port beat is taken and the spare beat is
+                                                      on the port
+beat        full        low             no            both beats are held
+==========  ==========  ==============  ============  ============================================
+
+While ``beam_valid`` is high and ``beam_ready`` is low, every field of the
+beat on the port stays unchanged into the next cycle. The spare register is
+filled in the first cycle of such a stall whose formed beat holds a sample,
+and it keeps that beat until the port beat is taken. A sample that arrives in
+that cycle at an empty lane buffer therefore leaves in the spare beat. When
+``beam_ready`` is high in cycle n with the spare register full, the port beat
+is taken in cycle n and the spare beat is on the port in cycle n+1. No beat
+is formed in cycle n. The next beat is formed in cycle n+1 and is on the port
+in cycle n+2 if the spare beat is taken in cycle n+1, so the beats follow each
+other without a gap while ``beam_ready`` stays high.
+
+In releases up to 3.1 no beat is formed while the port beat is held, so every
+sample that arrives in a stall waits in the lane buffer, and the beat formed
+in the cycle of the transfer is on the port in the next cycle. Both releases
+give the samples of a lane in the same order. The pairing of lane 0 and lane
+1 samples in one beat and the cycle of each beat after a stall differ.
+
+The credits keep their meaning. A lane sample returns its credit when its
+beat is taken with its ``beam_lane_valid`` bit high, and a sample in the spare
+beat still holds its credit. At most 16 samples of a lane are therefore
+between the skid buffer and the beam port, as in earlier releases, and the
+lane buffer never overflows. A core reset empties the spare register together
+with the port beat.
+
+With ``beam_ready`` high the spare register stays empty and a beat is formed
+and put on the port in every cycle. The beam latency is then exactly 6 cycles,
+the full rate of two vectors a cycle is kept, and every event at the ports
+falls in the same cycle as in release 3.1. ``beam_ready`` reaches only the
+clock-gate enables of the port and spare registers, the spare register's
+valid bit and the credit registers. The lane buffers are pushed and popped by
+the state of the spare register alone.
 
 5.2 Visibility dump
 -------------------
