@@ -298,6 +298,7 @@ include scripts/checks.mk
 -include flow/xbf_top_100_rev/rules.mk
 -include rev100/checks.mk
 -include rev100/release.mk
+-include rev100/review.mk
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -306,7 +307,7 @@ include scripts/checks.mk
 # constraint, supply and macro checks, the equivalence of that netlist with
 # the RTL, its layout targets, and the early sign-off on its DEF.
 CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top ci-source-eco \
-  ci-source-rev ci-speed ci-lp
+  ci-source-rev ci-speed ci-lp ci-rev100
 
 ci:
 	scripts/run_steps.sh $(CI_TARGETS)
@@ -365,7 +366,15 @@ ci-lp: lp-lint check-cases-lp check-cases-power part100lp-views $(T100LP_DIR)/sy
 	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --early $(P100LP_DIR)/2_place.def --out $(SIGNOFF_OUT)/xbf_part_100_lp.early
 	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --early $(T100LP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_lp.early
 
-.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed ci-lp
+# The top revision: its lint, the failing cases of its reset and beam port
+# checks, the reset check in traffic on its RTL, the small bench case, and
+# the early sign-off of its top.
+REV100_CI_STEPS ?= rev100-lint check-cases-reset-traffic check-reset-traffic-rtl check-case-bench-phase
+
+ci-rev100: $(REV100_CI_STEPS) $(T100R_DIR)/synth.v $(T100R_PART_LEF)
+	$(SIGNOFF) run signoff/xbf_top_100_rev.toml --early $(T100R_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_rev.early
+
+.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed ci-lp ci-rev100
 
 # The partition at 12 units, which the sign-off bench cannot set.
 PART12_DIR = $(BUILD_DIR)/tests/xbf_part12
@@ -399,8 +408,9 @@ clean-part:
 # checks of the metal change and of the revision, and the hand-off views of
 # all four databases. The speed grade runs in the same order on its own
 # databases, its top with the pins of the ECO top, and so does its
-# power-recovered copy. The three run as lanes side by side once the shared
-# inputs are built.
+# power-recovered copy, followed by the top revision around that copy's
+# partition. The three run as lanes side by side once the shared inputs are
+# built.
 TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top
 SIGNOFF_BARS     = --release
 
@@ -409,13 +419,15 @@ signoff:
 	  $(BUILD_DIR)/xbf_top_rev $(BUILD_DIR)/eco $(BUILD_DIR)/rev $(BUILD_DIR)/kit $(BUILD_DIR)/signoff \
 	  $(BUILD_DIR)/checks $(BUILD_DIR)/checks-eco $(BUILD_DIR)/checks-metal $(BUILD_DIR)/checks-rev $(BUILD_DIR)/handoff \
 	  $(BUILD_DIR)/speed $(BUILD_DIR)/xbf_part_100 $(BUILD_DIR)/xbf_top_100 $(BUILD_DIR)/checks-100 \
-	  $(BUILD_DIR)/lp $(BUILD_DIR)/xbf_part_100_lp $(BUILD_DIR)/xbf_top_100_lp $(BUILD_DIR)/checks-100-lp
+	  $(BUILD_DIR)/lp $(BUILD_DIR)/xbf_part_100_lp $(BUILD_DIR)/xbf_top_100_lp $(BUILD_DIR)/checks-100-lp \
+	  $(BUILD_DIR)/rev100 $(BUILD_DIR)/xbf_top_100_rev $(BUILD_DIR)/checks-rev100
 	scripts/run_steps.sh --lanes $(BUILD_DIR)/lanes --after socket-lp signoff-shared "$(FROZEN_RELEASE_STEPS)" "$(SPEED_RELEASE_STEPS)" \
-	  "$(LP_RELEASE_STEPS)"
+	  "$(LP_RELEASE_STEPS) $(REV100_RELEASE_STEPS)"
 
 # What more than one lane reads: the patched sources, the SRAM views and the
 # routed ECO top, whose pins the revision and both speed grade tops take.
-signoff-shared: $(BUILD_DIR)/xbf_top_eco/final.def $(SPEED_SRC)/applied $(LP_SRC)/applied $(SRAM_LIBS) $(SRAM_LEFS)
+signoff-shared: $(BUILD_DIR)/xbf_top_eco/final.def $(SPEED_SRC)/applied $(LP_SRC)/applied $(REV100_SRC)/applied \
+  $(SRAM_LIBS) $(SRAM_LEFS)
 
 FROZEN_RELEASE_STEPS = part-release top-release part-eco-release top-eco-release top-metal-release top-rev-release \
   checks checks-eco checks-metal checks-rev metal-function rev-function handoff

@@ -1259,3 +1259,143 @@ The cases below were worked on the power-recovered grade without a fault.
        0.04 ns later at the fast corner, and the worst hold out of the
        partitions was +0.284 ns (+0.325 ns in 3.0), into them +0.403 ns.
        The release's figures are the own flat timing check of run 031.
+
+The top revision of the speed grade (release 3.2) was reviewed after its RTL
+patches, against the Interface specification, section 5.1.1, with a bench of
+the merger alone. The bench drives the four partition inputs within the 16
+credits of each lane and checks every cycle of the beam port and of
+``credit_return`` against its own model of the state table. Items 78 to 82
+come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 78
+     - The spare register's clock runs in every stall cycle in which the
+       spare stays empty, because ``skid_load`` lacks the formed beat's
+       valid term. With one beat held and no samples arriving it ran in 99
+       of 100 cycles. The idle clock check does not see it, because its
+       idle stretch needs ``beam_ready`` high.
+     - minor
+     - Fixed: ``skid_load`` also takes ``|lane_valid_next``, the term
+       that ``skid_valid`` already uses. With it all 12 runs of the bench
+       and the 14 runs of the locked bench pass.
+     - ``make review-beam-stage``, a probe of the spare clock in a held
+       stall (not held as a target)
+   * - 79
+     - A spare register loaded in every cycle with a beat on the port
+       (``skid_load`` without ``~beam_ready``) keeps every port the same
+       and passes all 12 runs. The idle clock check does not see it
+       either, because the port is empty at idle.
+     - minor
+     - None in the RTL. As for item 71, such an edit shows only in the
+       power figure.
+     - ``make review-beam-stage`` on that merger
+   * - 80
+     - The Interface specification gives no behaviour for one merger lane
+       in reset while the other runs. A reset of lane 1 alone while the
+       port beat holds lane 1 only leaves ``beam_valid`` high with
+       ``beam_lane_valid`` at 00, against the port table of section 5.1,
+       and the empty beat is then taken. ``beam_valid`` goes with lane 0's
+       reset, as in 3.1.
+     - minor
+     - None in the RTL. Both lane resets are stage registers of the same
+       core reset and change in the same cycle, and in test mode both are
+       the port itself, so the state cannot arise at the top. The
+       specification should state that the two lanes are reset together.
+     - ``make review-beam-stage-cases`` (``beam_stage_lane1_alone``),
+       ``lane1_reset`` in ``make review-beam-stage``
+   * - 81
+     - The testbench's ``reset_core`` run in the four-state simulator stops
+       at the second pass's window read, so the rest of that pass is not
+       run there. Verilator passes the same read only because its register
+       block took the address one ``axi_clk`` edge later (probe lines, case
+       ``bench_axi_phase``), not through a correct handshake.
+       No run therefore checks the second pass as written. The conclusion
+       that the register block has no fault is sound, because
+       ``ar_take`` is ``s_axi_arvalid & s_axi_arready`` and the read is
+       lost at the master's late sample point.
+     - minor
+     - None in the design. The testbench is locked. Reads in and after the
+       SLVERR window from a master that samples correctly are run by the
+       traffic check of item 82.
+     - ``make check-reset-core-fourstate``, ``make check-case-bench-phase``
+   * - 82
+     - The reset check in traffic confirms that every access is answered
+       and every control output is known, and counts beam beats, but it
+       compares no beam or dump content with a model across a reset. A
+       beat held over a core reset is checked only in the merger alone.
+     - minor
+     - None. The merger's own bench compares every beat across 27 core
+       resets entered in mid-stall. The content at the top ports after a
+       core reset is checked by the testbench's first ``reset_core`` pass
+       only.
+     - ``make check-reset-traffic-rtl``, ``reset`` in
+       ``make review-beam-stage``
+
+The cases below were worked on the top revision without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``beam_ready`` high
+     - Every one of 10,790 lane samples is on the port in the cycle after
+       it arrives, the spare register never fills, and at most 2 credits a
+       lane are in use, in both simulators (``make review-beam-stage``).
+   * - ``beam_ready`` toggling every cycle
+     - Each of 2,997 held beats fills the spare register and the spare
+       beat follows on the next cycle, as in the state table. The lane
+       buffers reach 14 samples at the 16-credit bound, and every beat
+       matches the model in both simulators (``make review-beam-stage``).
+   * - Random ``beam_ready`` and long stalls
+     - All five rows of the state table occur (the stall run holds both
+       beats in 4,523 cycles). Samples of each lane leave in order with
+       the clamped data, empty lanes read zero, and a held beat never
+       changes (``make review-beam-stage``).
+   * - Beat held over a core reset
+     - 27 core resets of 16 cycles, each entered with the port and spare
+       registers full and at least 4 samples in each lane buffer, leave
+       the port empty and zero with no unknown value in the four-state
+       simulator, and traffic resumes as the model gives
+       (``make review-beam-stage``).
+   * - Credit return with the spare beat
+     - The bound of 16 still holds. A lane never has more than 16 samples
+       in the port, the spare and its buffer, so a push into a full buffer
+       always comes with a pop, and a buffer reached all 16 slots without
+       an overflow. ``credit_return`` rises exactly one cycle after each
+       taken lane sample and never for a sample in the spare beat. Credits
+       returned at the spare fill, a port register loaded over a held
+       beat and a full spare register reloaded fail 10, 10 and 8 of the 12
+       runs (``make review-beam-stage-cases``).
+   * - Burst counter read through ``open_channel``
+     - The counter's next value is used only at a burst end, which needs a
+       head that continues the open burst, so ``head_local`` then equals
+       ``open_channel``. A restart is taken only with no burst open, and a
+       burst start or an abandon writes no counter. 3.1's slice and the
+       revision's, side by side on the same random inputs for 400,000
+       cycles with 456 burst ends (132 closing), 1,845 abandons and 11
+       restarts in the cycle of a burst start, gave equal outputs in every
+       cycle in both simulators. The west stage's registered ready is not
+       changed by the revision. The side-by-side run is not held as a
+       target.
+   * - Reset in traffic
+     - Each reset alone, from an ``axi_clk`` edge and from between two,
+       passes. Of 519 register accesses 517 are answered and 2 are cut by
+       ``axi_rst_n``, and the reads in the core reset's window are answered
+       with SLVERR
+       (``make check-reset-traffic-rtl``).
+   * - Idle
+     - The idle clock check with the rounding run, in the four-state
+       simulator outside sign-off, probes 47 gated clocks, the two new
+       port gates among them, and no gated clock runs while the ports
+       idle. After the last beat the port clock runs once to load the
+       empty beat and then stops. Neither run is held as a target.

@@ -11,6 +11,7 @@ REV100_TOP_NETLIST   ?= $(BUILD_DIR)/xbf_top_100_rev/final.v
 REV100_PART_NETLIST  ?= $(BUILD_DIR)/xbf_part_100_lp/final.v
 REV100_FOURSTATE_SRC ?= $(BUILD_DIR)/rev100/src
 BENCH_PHASE_CASE      = tests/cases/bench_axi_phase/bench_axi_phase.sv
+REV100_FOURSTATE_LOG  = $(REV100_CHECK_DIR)/reset_core_four_state.$(notdir $(patsubst %/src,%,$(REV100_FOURSTATE_SRC))).log
 
 # ----------------------------------------------------------------------------
 # resets alone in traffic
@@ -70,8 +71,8 @@ check-reset-core-fourstate:
 	@timeout $(CHECK_TIMEOUT) $(CHECK_SIM) -I$(REV100_FOURSTATE_SRC)/tb $(REV100_FOURSTATE_SRC)/model/xbf_model_pkg.sv \
 	  $(REV100_FOURSTATE_SRC)/tb/xbf_tb.sv $(sort $(wildcard $(REV100_FOURSTATE_SRC)/rtl/*.sv)) \
 	  $(wildcard $(REV100_FOURSTATE_SRC)/tb/models/*.v) $(CHECK_SIM_TOP) xbf_tb +test=reset_core +period_ns=10 \
-	  > $(REV100_CHECK_DIR)/reset_core_four_state.log 2>&1; true
-	@log=$(REV100_CHECK_DIR)/reset_core_four_state.log; \
+	  > $(REV100_FOURSTATE_LOG) 2>&1; true
+	@log=$(REV100_FOURSTATE_LOG); \
 	grep -E '^(window read|ERROR|BENCH)' $$log | head -4; \
 	before=$$(grep -B1 -m1 '^ERROR' $$log | head -1); \
 	first=$$(grep -m1 '^ERROR' $$log); \
@@ -85,4 +86,49 @@ check-reset-core-fourstate:
 	fi
 	@echo "reset_core_four_state: PASS: the run fails as known, at the second pass's window read"
 
-.PHONY: check-case-bench-phase check-reset-core-fourstate
+# the same on release 3.1's RTL
+check-reset-core-fourstate-lp: $(LP_SRC)/applied
+	@$(MAKE) --no-print-directory check-reset-core-fourstate REV100_FOURSTATE_SRC=$(LP_SRC)
+
+.PHONY: check-case-bench-phase check-reset-core-fourstate check-reset-core-fourstate-lp
+
+# ----------------------------------------------------------------------------
+# all checks
+# ----------------------------------------------------------------------------
+# The speed grade's own checks on the revision's top and the power-recovered
+# grade's partition, then the revision's own: the placement repair census,
+# each reset alone in traffic on the RTL and the routed netlists, and the
+# socket against the power-recovered grade.
+REV100_PART_SIGNOFF   = $(SIGNOFF_DIR)/xbf_part_100_lp
+REV100_TOP_SIGNOFF    = $(SIGNOFF_DIR)/xbf_top_100_rev
+REV100_SIGNOFF_CONFIG = signoff/xbf_top_100_rev.toml
+REV100_OWN_STEPS      = repair-census-rev check-reset-traffic-rtl check-reset-traffic-gates socket-rev
+
+checks-100-rev: $(REV100_SRC)/applied
+	@$(MAKE) --no-print-directory checks-100 SPEED_CHECK_DIR=$(REV100_CHECK_DIR) SPEED_CHECK_SOURCES=$(REV100_SRC) \
+	  SPEED_PART_DIR=$(P100LP_DIR) SPEED_TOP_DIR=$(T100R_DIR) \
+	  SPEED_PART_SIGNOFF=$(REV100_PART_SIGNOFF) SPEED_TOP_SIGNOFF=$(REV100_TOP_SIGNOFF) \
+	  SPEED_SIGNOFF_CONFIG=$(REV100_SIGNOFF_CONFIG)
+	@scripts/run_steps.sh $(REV100_OWN_STEPS)
+
+# ----------------------------------------------------------------------------
+# socket
+# ----------------------------------------------------------------------------
+# The partition is the power-recovered grade's own database. The top keeps
+# that grade's outline, rows, pins (supply pins among them) and macro places.
+socket-rev:
+	@python3 scripts/def_unchanged.py --macros-only $(T100LP_DIR)/final.def $(T100R_DIR)/final.def
+	@echo "socket: PASS: the revision keeps release 3.1's socket"
+
+# ----------------------------------------------------------------------------
+# full pass
+# ----------------------------------------------------------------------------
+# As lp-pass, on the revision's top around the power-recovered partition.
+REV100_TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top_100_rev
+
+rev-pass: part100lp part100lp-gds top100rev top100rev-gds
+	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --out $(LP_PART_SIGNOFF_OUT) -j 8
+	$(SIGNOFF) run signoff/xbf_top_100_rev.toml --out $(REV100_TOP_SIGNOFF_OUT) -j 8
+	scripts/run_steps.sh checks-100-rev rev100-function
+
+.PHONY: checks-100-rev socket-rev rev-pass

@@ -105,7 +105,7 @@ report_arrivals "tree with offsets"
 # repair
 # ----------------------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$tree_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

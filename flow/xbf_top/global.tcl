@@ -22,7 +22,7 @@ report_worst_slack -min -digits 3
 
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental

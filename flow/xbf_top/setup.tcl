@@ -163,6 +163,8 @@ set clock_max_skew      0.30
 set clock_max_slew      0.20
 set clock_tree_options  {}
 set opt_config          {}
+set tree_setup_options  {}
+set route_setup_options {}
 set clock_delay_cell    sky130_fd_sc_hd__clkbuf_2
 set part_clock_pins     {u_part*/clk}
 set part_delay_cell     sky130_fd_sc_hd__clkbuf_8

@@ -70,7 +70,7 @@ $(eval $(call t100r_stage,3_pins,$(T100R_DIR)/2_grid.odb,$(T100R_PINS),$(T100R_V
 $(eval $(call t100r_stage,4_place,$(T100R_DIR)/3_pins.odb,$(T100R_PLACE),flow/common/scan.tcl flow/xbf_top/scan_domains.tcl \
   flow/xbf_top/spares.tcl $(T100R_VIEWS)))
 $(eval $(call t100r_stage,4_bypass,$(T100R_DIR)/4_place.odb,flow/xbf_top_100/bypass.tcl,$(T100R_VIEWS)))
-$(eval $(call t100r_stage,5_resize,$(T100R_DIR)/4_bypass.odb,flow/common/resize.tcl,$(T100R_VIEWS)))
+$(eval $(call t100r_stage,5_resize,$(T100R_DIR)/4_bypass.odb,flow/xbf_top_100_rev/resize.tcl,$(T100R_VIEWS)))
 $(eval $(call t100r_stage,6_detail,$(T100R_DIR)/5_resize.odb,flow/common/detail.tcl,$(T100R_VIEWS)))
 $(eval $(call t100r_stage,6_spares,$(T100R_DIR)/6_detail.odb,flow/xbf_top_100/spares.tcl,$(T100R_VIEWS)))
 $(eval $(call t100r_stage,7_clock,$(T100R_DIR)/6_spares.odb,flow/xbf_top/clock.tcl,$(T100R_LATE)))
@@ -227,7 +227,8 @@ REPAIR_ENTRY_SLACK   = -0.10
 REPAIR_SETUP_BUFFERS = 1000
 REPAIR_CELLS         = 86000
 
-# $(1) name, $(2) layout folder, $(3) layout environment
+# $(1) name, $(2) layout folder, $(3) layout environment, $(4) "-" where a
+# miss of the limits is only reported
 define repair_census
 $(2)/repair_entry.rpt: $(2)/4_bypass.odb flow/common/repair_entry.tcl
 	DESIGN=xbf_top STAGE=repair_entry STAGE_INPUT=$$< RESULTS=$(2) $(3) \
@@ -236,13 +237,13 @@ $(2)/repair_entry.rpt: $(2)/4_bypass.odb flow/common/repair_entry.tcl
 	@mv $$@.tmp $$@
 
 repair-census-$(1): $(2)/repair_entry.rpt $(2)/5_resize.def $(2)/final.def scripts/repair_paths.py scripts/repair_census.py
-	-python3 scripts/repair_paths.py $(2)/repair_entry.rpt --limit-slack $$(REPAIR_ENTRY_SLACK)
-	-python3 scripts/repair_census.py --stage $(2)/5_resize.def --final $(2)/final.def \
+	$(4)python3 scripts/repair_paths.py $(2)/repair_entry.rpt --limit-slack $$(REPAIR_ENTRY_SLACK)
+	$(4)python3 scripts/repair_census.py --stage $(2)/5_resize.def --final $(2)/final.def \
 	  --partition $$(P100LP_DIR)/final.def --lefs $$(CELL_LEF) $$(SRAM_LEFS) $(2)/views/xbf_part.lef \
 	  --setup-limit $$(REPAIR_SETUP_BUFFERS) --cell-limit $$(REPAIR_CELLS)
 
 .PHONY: repair-census-$(1)
 endef
 
-$(eval $(call repair_census,lp,$(T100LP_DIR),$(T100LP_ENV)))
-$(eval $(call repair_census,rev,$(T100R_DIR),$(T100R_ENV)))
+$(eval $(call repair_census,lp,$(T100LP_DIR),$(T100LP_ENV),-))
+$(eval $(call repair_census,rev,$(T100R_DIR),$(T100R_ENV),))

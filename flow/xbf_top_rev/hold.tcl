@@ -78,6 +78,13 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# A configuration that keeps setup slack in hand on the extracted wires
+# repairs the failing paths first, since the hold repair below may take
+# setup slack.
+if {[info exists routed_setup_margin]} {
+  repair_timing -setup -setup_margin $routed_setup_margin {*}$routed_setup_options
+}
+
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that were there before, in their old masters, are locked while the
