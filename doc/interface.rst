@@ -381,6 +381,29 @@ banks keep accumulating the other channels, and a channel whose dump has not
 been read when its next integration starts holds the sums of that burst in
 its partition. The inputs stop when the partition can hold no more.
 
+5.2.1 Backpressure (release 3.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.2 the dump port holds up to two visibilities, the beat on the
+port and a spare beat behind it. A visibility leaves its bank, and is seen by
+the weight updater, in a cycle in which the spare register is empty, a bank
+holds one and the updater can take it. It goes on the port when the port is
+empty or its beat is taken in that cycle, and into the spare register when
+the port beat is held. While the spare register is full no visibility leaves
+a bank. When ``dump_ready`` is high with the spare register full, the port
+beat is taken and the spare beat is on the port in the next cycle, and the
+next visibility may leave its bank in that next cycle.
+
+In releases up to 3.1 no visibility leaves a bank while the port beat is
+held. In both releases the beats of one bank leave in the same order. Under
+backpressure, release 3.2 takes one visibility more from the banks before it
+stops, so the updater sees it earlier and the interleaving of beats from
+different banks may differ. With
+``dump_ready`` high, every event at the ports falls in the same cycle as in
+release 3.1. ``dump_ready`` reaches only the clock-gate enables of the port
+and spare registers and the spare register's valid bit, and the banks and
+the updater see the spare register's state alone.
+
 6. Registers
 ============
 

@@ -21,3 +21,9 @@ set route_slew_margin 15
 source $::env(PNR_HOOKS)
 set routed_setup_margin  0.10
 set routed_setup_options [failing_paths_repair_options]
+
+# The routed wires read up to 0.9 ns more than the global routes on the
+# longest paths (dump_ready into the weight store's clock gate, vec_tag into
+# the partitions), so the repair on global routes keeps 0.40 ns in hand on
+# the paths it changes.
+set route_setup_margin 0.40
