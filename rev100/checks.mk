@@ -126,9 +126,9 @@ socket-rev:
 # As lp-pass, on the revision's top around the power-recovered partition.
 REV100_TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/xbf_top_100_rev
 
-rev-pass: part100lp part100lp-gds top100rev top100rev-gds
+rev100-pass: part100lp part100lp-gds top100rev top100rev-gds
 	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --out $(LP_PART_SIGNOFF_OUT) -j 8
 	$(SIGNOFF) run signoff/xbf_top_100_rev.toml --out $(REV100_TOP_SIGNOFF_OUT) -j 8
 	scripts/run_steps.sh checks-100-rev rev100-function
 
-.PHONY: checks-100-rev socket-rev rev-pass
+.PHONY: checks-100-rev socket-rev rev100-pass
