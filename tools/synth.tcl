@@ -42,8 +42,13 @@ foreach module $env(SYNTH_KEEP) {
 }
 
 # Enables of wide registers get test-enabled clock gates; the flow ties
-# their test pins to scan_en.
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8
+# their test pins to scan_en. SYNTH_GATE_EXCEPT names registers that keep
+# their enable multiplexers.
+set gate_options {}
+if {[info exists env(SYNTH_GATE_EXCEPT)] && [llength $env(SYNTH_GATE_EXCEPT)]} {
+  set gate_options [list -except $env(SYNTH_GATE_EXCEPT)]
+}
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8 {*}$gate_options
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
