@@ -369,7 +369,7 @@ ci-lp: lp-lint check-cases-lp check-cases-power part100lp-views $(T100LP_DIR)/sy
 # The top revision: its lint, the failing cases of its reset and beam port
 # checks, the reset check in traffic on its RTL, the small bench case, and
 # the early sign-off of its top.
-REV100_CI_STEPS ?= rev100-lint check-cases-reset-traffic check-reset-traffic-rtl check-case-bench-phase
+REV100_CI_STEPS ?= rev100-lint check-cases-reset-traffic check-reset-traffic-rtl check-case-bench-phase review-beam-stage-cases
 
 ci-rev100: $(REV100_CI_STEPS) $(T100R_DIR)/synth.v $(T100R_PART_LEF)
 	$(SIGNOFF) run signoff/xbf_top_100_rev.toml --early $(T100R_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_rev.early

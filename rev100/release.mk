@@ -75,10 +75,13 @@ handoff-rev100: $(REV100_HANDOFF_FILES) $(REV100_HANDOFF)/xbf_top_flat.v
 # ----------------------------------------------------------------------------
 # After the power-recovered grade's steps, whose partition release run the
 # top's level check reads: the top's release run, the own checks, the
-# function checks, the bench phase case, the known core-reset failure in the
-# four-state simulator on 3.1's and the revision's RTL, and the views.
-REV100_RELEASE_STEPS = top100rev-release checks-100-rev rev100-function check-case-bench-phase \
-  check-reset-core-fourstate-lp check-reset-core-fourstate check-cases-reset-traffic handoff-rev100
+# function checks, the mutant proof, the bench phase case, the known
+# core-reset failure in the four-state simulator on 3.1's and the revision's
+# RTL, the failing case of the reset check, the beam stage bench with its
+# failing cases, and the views.
+REV100_RELEASE_STEPS = top100rev-release checks-100-rev rev100-function mutant-slice-channel-rev100 check-case-bench-phase \
+  check-reset-core-fourstate-lp check-reset-core-fourstate check-cases-reset-traffic review-beam-stage review-beam-stage-cases \
+  handoff-rev100
 
 # ----------------------------------------------------------------------------
 # mutant proof

@@ -27,3 +27,12 @@ set routed_setup_options [failing_paths_repair_options]
 # the partitions), so the repair on global routes keeps 0.40 ns in hand on
 # the paths it changes.
 set route_setup_margin 0.40
+
+# ----------------------------------------------------------------------------
+# antennas
+# ----------------------------------------------------------------------------
+# The macro inputs over 85% of their limit are read by sign-off's checker and
+# driven from a buffer beside the pin in a stage of their own, so the routed
+# rounds repair the nets that break the rules alone. A round for a few macro
+# inputs repaired every net over 70% of its limit, with 1,103 diodes.
+unset -nocomplain antenna_check_share

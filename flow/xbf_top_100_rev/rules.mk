@@ -12,12 +12,18 @@ T100R_VIEWS      = $(T100R_SDC) $(T100R_LEFS) $(SRAM_LIBS) $(T100R_PART_DIR)/xbf
 T100R_LATE       = $(T100R_VIEWS) $(T100R_PART_VIEWS) flow/xbf_top/open.tcl flow/xbf_top/arrival.tcl
 T100R_ROUTE      = flow/xbf_top_100_rev/route.tcl
 T100R_BASE       = $(FLOW_BASE) flow/xbf_top/setup.tcl $(REV_SETTINGS) flow/xbf_top_100/settings.tcl $(T100LP_SETTINGS) $(T100R_SETTINGS) \
-  flow/xbf_top_100/flow.sdc flow/xbf_top_100/route.tcl $(T100LP_ROUTE) $(T100R_ROUTE)
+  flow/xbf_top_100/flow.sdc flow/xbf_top_100_rev/flow.sdc flow/xbf_top_100/route.tcl $(T100LP_ROUTE) $(T100R_ROUTE)
 T100R_ENV        = FLOW_SETTINGS=$(T100R_SETTINGS) FLOW_ROUTE_SETTINGS=$(T100R_ROUTE) TOP_MACRO_LEFS="$(T100R_LEFS)" \
   TOP_PART_VIEW_DIR=$(T100R_PART_DIR) TOP_SRAM_LIBS="$(SRAM_LIBS)"
 
 # patched sources of the revision, made by rev100/rev100.mk
 T100R_SYNTH_RTL  = $(REV100_SRC)/rtl
+
+# The register block's write registers keep their enable multiplexers. The
+# revision's synthesis gave them three clock gates on axi_clk, enabled
+# straight from s_axi_wvalid, and the gate-level runs in Verilator then
+# read every register one write late.
+T100R_GATE_EXCEPT = u_regs.*
 
 $(T100R_PART_LEF): $(T100R_PART_DIR)/xbf_part.lef flow/xbf_top/gate_area.awk
 	@mkdir -p $(@D)
@@ -29,11 +35,11 @@ $(T100R_PART_LEF): $(T100R_PART_DIR)/xbf_part.lef flow/xbf_top/gate_area.awk
 $(T100R_DIR)/synth.sum: $(REV100_SRC)/applied $(T100R_SDC) $(SRAM_LIBS) \
   tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D)
-	@STAMP_TEXT="$(T100R_SYNTH_RTL) $$(cat $(T100R_SYNTH_RTL)/*.sv | sha256sum)" $(STAMP) $@ $(filter-out FORCE,$^)
+	@STAMP_TEXT="$(T100R_SYNTH_RTL) except $(T100R_GATE_EXCEPT) $$(cat $(T100R_SYNTH_RTL)/*.sv | sha256sum)" $(STAMP) $@ $(filter-out FORCE,$^)
 
 $(T100R_DIR)/synth.v: $(T100R_DIR)/synth.sum
 	@mkdir -p $(@D)
-	SYNTH_TOP=xbf_top SYNTH_RTL=$(T100R_SYNTH_RTL)/xbf_top.sv SYNTH_LIBRARY=$(T100R_SYNTH_RTL) SYNTH_SDC=$(T100R_SDC) SYNTH_KEEP= \
+	SYNTH_TOP=xbf_top SYNTH_RTL=$(T100R_SYNTH_RTL)/xbf_top.sv SYNTH_LIBRARY=$(T100R_SYNTH_RTL) SYNTH_SDC=$(T100R_SDC) SYNTH_KEEP= SYNTH_GATE_EXCEPT="$(T100R_GATE_EXCEPT)" \
 	  SYNTH_BLACKBOXES=xbf_part SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	  SYNTH_NETLIST=$@ SYNTH_HINTS=$(T100R_DIR)/hints \
 	  $(SYNTH) > $(T100R_DIR)/synth.log 2>&1 || (tail -20 $(T100R_DIR)/synth.log; false)
@@ -78,15 +84,32 @@ $(eval $(call t100r_stage,8_global,$(T100R_DIR)/7_clock.odb,flow/xbf_top/global.
 $(eval $(call t100r_stage,9_route,$(T100R_DIR)/8_global.odb,flow/common/route.tcl,$(T100R_VIEWS) $(TOP_ROUTE)))
 $(eval $(call t100r_stage,10_repair,$(T100R_DIR)/9_route.odb,flow/xbf_top/repair.tcl,$(T100R_LATE) $(TOP_ROUTE)))
 $(eval $(call t100r_stage,10_hold,$(T100R_DIR)/10_repair.odb,flow/xbf_top_rev/hold.tcl,$(T100R_LATE) $(TOP_ROUTE)))
-$(eval $(call t100r_stage,11_holes,$(T100R_DIR)/10_hold.odb,flow/xbf_top_rev/holes.tcl,$(T100R_DIR)/10_hold.holes $(T100R_VIEWS)))
+$(eval $(call t100r_stage,10_inputs,$(T100R_DIR)/10_hold.odb,flow/xbf_top_100_rev/macro_inputs.tcl,$(T100R_DIR)/10_hold.pins \
+  $(T100R_VIEWS) $(TOP_ROUTE)))
+$(eval $(call t100r_stage,11_holes,$(T100R_DIR)/10_inputs.odb,flow/xbf_top_rev/holes.tcl,$(T100R_DIR)/10_inputs.holes $(T100R_VIEWS)))
 $(eval $(call t100r_stage,12_fill,$(T100R_DIR)/11_holes.odb,flow/common/fill.tcl,$(T100R_VIEWS) $(TOP_ROUTE)))
 $(eval $(call t100r_stage,final,$(T100R_DIR)/12_fill.odb,flow/common/finish.tcl,$(T100R_VIEWS) $(TOP_ROUTE)))
 $(T100R_DIR)/3_pins.odb: export PIN_SOURCE_DEF = $(T100R_PIN_SOURCE)
-$(T100R_DIR)/11_holes.odb: export HOLES = $(T100R_DIR)/10_hold.holes
+$(T100R_DIR)/10_inputs.odb: export MACRO_INPUT_PINS = $(T100R_DIR)/10_hold.pins
+$(T100R_DIR)/11_holes.odb: export HOLES = $(T100R_DIR)/10_inputs.holes
 $(T100R_DIR)/spares.txt: $(T100R_DIR)/4_place.odb
 
+# macro inputs over 85% of their antenna limit in either checker, the
+# flow's or sign-off's, which the next stage drives from a buffer beside the
+# pin
+$(T100R_DIR)/10_hold.pins: $(T100R_DIR)/10_hold.def flow/xbf_top_100/antenna_ratios.tcl scripts/antenna_macro_pins.py \
+  scripts/antenna_ratios.py $(T100R_LEFS)
+	RATIO_LEFS="$(T100R_LEFS)" RATIO_DEF=$< RATIO_REPORT=$@.flow.rpt \
+	  $(PNR) flow/xbf_top_100/antenna_ratios.tcl > $@.flow.log 2>&1 || (tail -20 $@.flow.log; false)
+	RATIO_LEFS="$(T100R_LEFS)" RATIO_DEF=$< RATIO_REPORT=$@.signoff.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/xbf_top_100/antenna_ratios.tcl > $@.signoff.log 2>&1 \
+	  || (tail -20 $@.signoff.log; false)
+	python3 scripts/antenna_macro_pins.py $@.flow.rpt $@.signoff.rpt --macros xbf_part $(SRAMS) --share 0.85 > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
 # holes in the routed metal that the deck's hole area rules would flag
-$(T100R_DIR)/10_hold.holes: $(T100R_DIR)/10_hold.def flow/xbf_top/holes.py $(PLATFORM_DIR)/sky130hd.lyt $(T100R_LEFS)
+$(T100R_DIR)/10_inputs.holes: $(T100R_DIR)/10_inputs.def flow/xbf_top/holes.py $(PLATFORM_DIR)/sky130hd.lyt $(T100R_LEFS)
 	$(KLAYOUT) -zz -r flow/xbf_top/holes.py -rd def_file=$< -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(T100R_LEFS)" \
 	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd top=xbf_top -rd out=$@.tmp > $@.log 2>&1 || (tail -20 $@.log; false)
 	@grep '^holes:' $@.log

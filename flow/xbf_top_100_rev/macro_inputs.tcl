@@ -1,0 +1,106 @@
+# ============================================================================
+# macro_inputs.tcl : buffers beside macro inputs over their antenna share
+# ============================================================================
+set ::clock_tree_built 1
+source flow/xbf_top/open.tcl
+source flow/$design/route.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+if {[info exists post_route_slew_limit]} {
+  set_max_transition $post_route_slew_limit [current_design]
+}
+set_placement_padding -masters $tie_cells -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# pins
+# ----------------------------------------------------------------------------
+# The two checkers read partition inputs apart, sign-off's with the block's
+# own partial areas, so a long wire into such a pin can pass the flow and
+# break the share at sign-off, or the other way round. Each listed pin is
+# driven from a buffer beside it instead, which leaves the pin a short wire
+# and the long one on a cell input that both checkers read alike.
+set pins_by_net [dict create]
+set file [open $::env(MACRO_INPUT_PINS)]
+while {[gets $file line] >= 0} {
+  if {[llength $line] >= 2} {
+    dict lappend pins_by_net [lindex $line 1] [lindex $line 0]
+  }
+}
+close $file
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+set count 0
+dict for {net pins} $pins_by_net {
+  set iterm [$block findITerm [lindex $pins 0]]
+  lassign [$iterm getAvgXY] found x y
+  set name antenna_input_$count
+  set buffer [insert_buffer -buffer_cell $macro_input_buffer -load_pins [get_pins $pins] \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  puts "macro inputs: $name beside [join $pins { }] on $net"
+  incr count
+}
+
+# Cells that were there before are locked while the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# incremental route
+# ----------------------------------------------------------------------------
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "macro inputs: $count buffers added, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+
+set route_options [list \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer    $route_top_layer \
+  -output_drc           $results/$stage.drc.rpt \
+  -droute_end_iter      64 \
+  -verbose              1]
+if {$count > 0} {
+  detailed_route {*}$route_options
+}
+
+set antennas [check_antennas]
+for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
+  puts "macro inputs: antenna round $round on $antennas nets"
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  detailed_route {*}$route_options
+  set antennas [check_antennas]
+}
+puts "macro inputs: $antennas nets break the antenna rules after routing"
+
+source flow/common/close.tcl
