@@ -1399,3 +1399,78 @@ The cases below were worked on the top revision without a fault.
        port gates among them, and no gated clock runs while the ports
        idle. After the last beat the port clock runs once to load the
        empty beat and then stops. Neither run is held as a target.
+
+The layouts of the revision (run 032) gave the flow findings below, after
+the review above. The dump port's spare beat and the reset synchronizer's
+kept net came after the review, and the dump port was not worked by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 83
+     - With no failing end at placement the setup repair of all paths
+       still sized and buffered some 13,000 cells for its own margin, at
+       placement (8,184 buffers) and again after the tree (8,384).
+     - major
+     - Both repairs size cells alone, with no buffering and no buffer
+       removal. A later step rebuffered 1,394 nets when only buffering
+       was left out.
+     - ``make repair-census-rev``, run 032
+   * - 84
+     - With the registered beam port, ``dump_ready`` was the late port
+       left: it steered the banks' snoop, the updater and 76 dump
+       registers, and missed by up to 1.08 ns after the tree.
+     - major
+     - A spare visibility behind gated port registers, as at the beam
+       port (Interface specification, section 5.2.1). The 14 bench runs
+       pass.
+     - ``make rev100-runs``, run 032
+   * - 85
+     - One synthesis of the revision merged the bypass of ``axi_rst_n``
+       into the weight store's hand-over logic (an ``a21oi`` of the port
+       and the second stage). Sign-off's crossing check found the port at
+       two ``clk`` registers in the functional mode. Keeping the
+       synchronizer's boundary gave a consensus ``a222oi`` with the same
+       fault.
+     - major
+     - The synchronizer's bypass output is a kept net, which synthesis
+       maps to a plain multiplexer with the port at no other cell.
+     - sign-off's ``crossings``, run 032
+   * - 86
+     - Synthesis gave the register block's write registers three clock
+       gates on ``axi_clk`` enabled straight from ``s_axi_wvalid``. The
+       netlist is equal to the RTL, but in sign-off's gate-level runs in
+       Verilator every register read returned the value before the last
+       write, from every start state.
+     - major
+     - The register block keeps its enable multiplexers
+       (``SYNTH_GATE_EXCEPT``). The four-state simulator passed the same
+       netlist, so the fault lies in the gate-level model's ordering at a
+       gate whose enable changes with its clock's edge; it was not
+       reduced further.
+     - sign-off's ``gatesim``, run 032
+   * - 87
+     - The two antenna checkers read partition inputs apart by up to 0.31
+       of the limit (sign-off's 116% at ``u_part1/vec_data[53]`` on met2,
+       the flow's under 85%), as sign-off's adds the block's own partial
+       areas. A routed round for a few such pins repaired every net over
+       70% of its limit with 1,103 diodes.
+     - major
+     - A stage of its own drives every macro input over 85% in either
+       checker from a buffer beside the pin (16 in the release layout),
+       and the routed rounds repair violations alone.
+     - ``make top100rev-correlate``, run 032
+   * - 88
+     - With the test inputs free, the layout timed the reset ports through
+       each synchronizer's test leg into the logic that reads the reset,
+       at the functional bound of 8 ns, which no sign-off mode applies to
+       that leg.
+     - minor
+     - The layout bounds those paths at the shift mode's 10 ns.
+     - ``make repair-census-rev``, run 032

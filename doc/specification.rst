@@ -2472,3 +2472,53 @@ Sign-off holds every clock pin to 150 ps at the typical corner, and aims of
 0.30 ns read 204 ps and 178 ps there (run 030). The partition's repair on
 global routes changes the cells of failing paths alone, which keeps the
 gates of section 17.2 within 50% of the outline.
+
+18. Top revision of the speed grade
+===================================
+
+The top revision is release 3.1's top with registered-ready stages at its
+two output ports, and it is laid out around release 3.1's partition
+database. Its ports, pins, register map, ID value, budgets, reset lengths,
+beam latency of 6 cycles and throughput are release 3.1's, and it fits the
+same socket. With ``beam_ready`` and ``dump_ready`` high every output is the
+same in every cycle as in release 3.1. Under backpressure each output port
+holds one more beat (Interface specification, sections 5.1.1 and 5.2.1). It
+is signed off as ``xbf_top_100_rev`` with the limits of ``xbf_top_100_lp``
+and the partition's own run. The RTL is 3.1's with four patches
+(``rev100/rtl``), which make applies to a copy.
+
+18.1 Port stages
+----------------
+
+A late input port reaches only clock-gate enables and valid bits, and the
+buffers behind the ports are moved by registered state alone.
+
+===============  ===========================================================
+Port             Registered-ready stage
+===============  ===========================================================
+``beam_ready``   spare beat behind the port register; lane buffers pushed
+                 and popped by the spare register's state; port and spare
+                 registers behind clock gates
+``dump_ready``   spare visibility behind the port register; banks and
+                 updater served while the spare register is empty; port and
+                 spare registers behind clock gates
+west streams     a burst end steps the counter of the registered open
+                 channel, not the head's; the stream's skid buffer already
+                 has a registered ``ready``
+===============  ===========================================================
+
+The merger's lane buffers store the lane's channel, 0 to 11, in place of the
+partition bit and the partition's channel, so that no adder follows the
+slot read. The four new clock gates are ``sdlclkp_4`` cells with
+``scan_en`` at their test enable, and each is closed while the ports idle.
+
+18.2 Layout
+-----------
+
+The setup repairs at placement and after the tree size cells alone, and
+those on global routes and on the extracted wires of the hold stage change
+the cells of failing paths alone, with 0.10 ns kept in hand on the
+extracted wires. The repair on global routes keeps the routed aim of 15% of
+each slew limit. The reset synchronizer's bypass output is a kept net, so
+that synthesis merges neither leg of it into the logic that reads the
+reset.

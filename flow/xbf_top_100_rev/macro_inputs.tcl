@@ -20,11 +20,11 @@ set_placement_padding -masters $tie_cells -left 1 -right 1
 # break the share at sign-off, or the other way round. Each listed pin is
 # driven from a buffer beside it instead, which leaves the pin a short wire
 # and the long one on a cell input that both checkers read alike.
-set pins_by_net [dict create]
+set pins {}
 set file [open $::env(MACRO_INPUT_PINS)]
 while {[gets $file line] >= 0} {
   if {[llength $line] >= 2} {
-    dict lappend pins_by_net [lindex $line 1] [lindex $line 0]
+    lappend pins [lindex $line 0]
   }
 }
 close $file
@@ -34,16 +34,21 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# One buffer for each pin, since the pins of one net may lie in different
+# partitions.
 global_route -start_incremental
 set count 0
-dict for {net pins} $pins_by_net {
-  set iterm [$block findITerm [lindex $pins 0]]
+set buffers {}
+foreach pin $pins {
+  set iterm [$block findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   set name antenna_input_$count
-  set buffer [insert_buffer -buffer_cell $macro_input_buffer -load_pins [get_pins $pins] \
+  set buffer [insert_buffer -buffer_cell $macro_input_buffer -load_pins [get_pins $pin] \
     -location [list [um $x] [um $y]] -buffer_name $name -net_name $name]
   set_dont_touch $buffer
-  puts "macro inputs: $name beside [join $pins { }] on $net"
+  set net [$iterm getNet]
+  lappend buffers [[[$net getFirstOutput] getInst] getName] [$net getName]
+  puts "macro inputs: [lindex $buffers end-1] beside $pin"
   incr count
 }
 
@@ -102,5 +107,26 @@ for {set round 1} {$round <= $antenna_rounds && $antennas > 0} {incr round} {
   set antennas [check_antennas]
 }
 puts "macro inputs: $antennas nets break the antenna rules after routing"
+
+# ----------------------------------------------------------------------------
+# slews of the new buffers
+# ----------------------------------------------------------------------------
+# Each new buffer's pins, on extracted wires at the slow corner, against the
+# routed limit. A pin over it ends the stage.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules_dir/[dict get $extraction_rules slow]
+write_spef $results/$stage.slow.spef
+read_spef -corner slow $results/$stage.slow.spef
+set worst 0.0
+foreach {cell net} $buffers {
+  foreach pin [concat [get_pins -of_objects [get_cells $cell]] [get_pins -of_objects [get_nets $net]]] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+  }
+}
+puts [format "macro inputs: worst slew %.3f ns at the new buffers" $worst]
+if {$worst > $post_route_slew_limit} {
+  error [format "macro inputs: slew %.3f ns over %.3f ns at a new buffer" $worst $post_route_slew_limit]
+}
 
 source flow/common/close.tcl
