@@ -137,6 +137,27 @@ xbf_top_100_lp,setup_slack_ns,0.741997
 xbf_top_100_lp,synth_cells,14230
 xbf_top_100_lp,timed_endpoints,21187
 xbf_top_100_lp,wire_length_um,2.16562e+06
+xbf_top_100_rev,bench_beam_latency_cycles,6
+xbf_top_100_rev,bench_busy_end_ns,316135
+xbf_top_100_rev,bench_busy_start_ns,239335
+xbf_top_100_rev,bench_cycles,40365
+xbf_top_100_rev,bench_idle_end_ns,399185
+xbf_top_100_rev,bench_idle_start_ns,379185
+xbf_top_100_rev,bench_mvectors_per_s,160
+xbf_top_100_rev,cell_area_um2,296962
+xbf_top_100_rev,core_area_um2,3.01434e+06
+xbf_top_100_rev,die_area_um2,5.16258e+06
+xbf_top_100_rev,excepted_endpoints,3462
+xbf_top_100_rev,exceptions,8
+xbf_top_100_rev,hold_slack_ns,0.123836
+xbf_top_100_rev,max_delays_ns,18
+xbf_top_100_rev,mvectors_per_s_at_clock,200
+xbf_top_100_rev,period_ns,10
+xbf_top_100_rev,power_mw,103.245
+xbf_top_100_rev,setup_slack_ns,0.975703
+xbf_top_100_rev,synth_cells,14769
+xbf_top_100_rev,timed_endpoints,21911
+xbf_top_100_rev,wire_length_um,2.22191e+06
 xbf_top_eco,bench_beam_latency_cycles,6
 xbf_top_eco,bench_busy_end_ns,372569
 xbf_top_eco,bench_busy_start_ns,276569

@@ -54,8 +54,11 @@ REGIONS = [
 REGIONS = [(re.compile(pattern), region) for pattern, region in REGIONS]
 
 # A mux is recognized by its function, so its cone may hold the buffers and
-# inverters of the select and of both data inputs.
-CONE_CELLS  = 64
+# inverters of the select and of both data inputs. On the 100 MHz top
+# revision the cone of merger lane 1's bypass holds 65 to 70 cells, with a
+# hold buffer between the stage and the mux and the repaired trees of
+# test_mode and core_rst_n.
+CONE_CELLS  = 96
 CONE_LEAVES = 8
 CHAIN_CELLS = 1000
 SHOWN       = 3
