@@ -34,9 +34,22 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# pins over the routed slew aim
+# The hold stage adds its cells after the last slew repair, and a few of
+# their nets read up to 0.436 ns on the extracted wires against the aim of
+# 0.425 ns. They are repaired here on extracted wires, ahead of the new
+# buffers.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules_dir/[dict get $extraction_rules slow]
+write_spef $results/$stage.repair.slow.spef
+read_spef -corner slow $results/$stage.repair.slow.spef
+puts "macro inputs: [sta::max_slew_violation_count] pins over the slew aim before the repair"
+
+global_route -start_incremental
+repair_design
+
 # One buffer for each pin, since the pins of one net may lie in different
 # partitions.
-global_route -start_incremental
 set count 0
 set buffers {}
 foreach pin $pins {
@@ -52,10 +65,13 @@ foreach pin $pins {
   incr count
 }
 
-# Cells that were there before are locked while the new ones are legalized.
+# Cells that were there before, in their old masters, are locked while the
+# new and resized ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -70,7 +86,8 @@ foreach inst $locked {
 # ----------------------------------------------------------------------------
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -85,7 +102,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "macro inputs: $count buffers added, [dict size $touched] nets routed again"
+puts "macro inputs: $count buffers beside pins, [expr {[llength [$block getInsts]] - [dict size $masters] - $count}] more cells, [dict size $touched] nets routed again"
 
 global_route -end_incremental
 
@@ -95,7 +112,7 @@ set route_options [list \
   -output_drc           $results/$stage.drc.rpt \
   -droute_end_iter      64 \
   -verbose              1]
-if {$count > 0} {
+if {[dict size $touched] > 0} {
   detailed_route {*}$route_options
 }
 
@@ -125,6 +142,7 @@ foreach {cell net} $buffers {
   }
 }
 puts [format "macro inputs: worst slew %.3f ns at the new buffers" $worst]
+puts "macro inputs: [sta::max_slew_violation_count] pins over the slew aim after the repair"
 if {$worst > $post_route_slew_limit} {
   error [format "macro inputs: slew %.3f ns over %.3f ns at a new buffer" $worst $post_route_slew_limit]
 }
