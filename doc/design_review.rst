@@ -1474,3 +1474,14 @@ kept net came after the review, and the dump port was not worked by it.
      - minor
      - The layout bounds those paths at the shift mode's 10 ns.
      - ``make repair-census-rev``, run 032
+   * - 89
+     - The hold stage adds its cells after the last slew repair, and on the
+       revision three of their nets read 0.436 ns on extracted wires
+       against the routed aim of 0.425 ns of specification 16.4. On the
+       first layout with macro-input buffers one buffer served two pins of
+       a net in different partitions and left 1.24 ns at sign-off.
+     - major
+     - The macro-input stage repairs slews on extracted wires ahead of its
+       buffers, puts one buffer beside each pin, and stops on a new
+       buffer's pin over the aim.
+     - sign-off's ``electrical``, run 032

@@ -1232,3 +1232,138 @@ The checks below were not run, or rest on less than a full check.
   layout declares paths from both false, as in 3.0.
 - The partition keeps +0.149 ns of setup at the slow corner, against
   +0.515 ns in 3.0.
+
+15. Top revision of the speed grade (release 3.2)
+=================================================
+
+Release 3.2 is release 3.1's top with registered-ready stages at the beam
+and dump ports, laid out around release 3.1's partition database, which it
+reads unchanged (specification, section 18). Its ports, pins, register map,
+ID value, budgets, reset lengths, beam latency of 6 cycles and throughput
+are those of section 14, and it fits the same socket. Its sign-off
+configuration is ``xbf_top_100_rev``, with the limits of
+``xbf_top_100_lp``, and the partition's is ``xbf_part_100_lp``. The RTL is
+3.1's with four patches in ``rev100/rtl``.
+
+15.1 What changed at the ports
+------------------------------
+
+With ``beam_ready`` and ``dump_ready`` held high every output is the same
+in every cycle as in release 3.1. Under backpressure each port holds one
+more beat behind the one it offers, so a stalled port takes one more beat
+from the design before it stops, and the beats after a stall leave in other
+cycles (Interface specification, sections 5.1.1 and 5.2.1). The beats of a
+lane or of a bank keep their order, the credits keep their meaning, and
+every valid/ready rule of section 5 holds. A receiver that reads beats by
+the handshake alone sees no difference. One that counts cycles after a
+stall, or pairs the samples of the two beam lanes by cycle, must follow
+section 5.1.1.
+
+=========================  ================================================
+Item                       Change from release 3.1
+=========================  ================================================
+beam port                  spare beat behind the port register; the lane
+                           buffers move by the spare register's state
+dump port                  spare visibility behind the port register; the
+                           banks and the updater are served while it is
+                           empty
+port registers             behind four new clock gates (``sdlclkp_4``,
+                           ``scan_en`` at the test enable)
+slice counters             stepped from the registered open channel
+lane buffer slots          hold the lane's channel, 0 to 11
+reset synchronizers        bypass output kept as a net
+layout                     setup repairs by sizing at placement and after
+                           the tree, macro inputs over 85% of their antenna
+                           limit driven from a buffer beside the pin
+=========================  ================================================
+
+15.2 Power and cells
+--------------------
+
+The figures of the release runs of 3.2 (run 033) are compared below with
+3.1 (run 031). The SRAMs stay at 6.25 mW each, so the top's figures are
+estimates.
+
+==========================  ====================  ====================
+Figure                      3.1                   3.2
+==========================  ====================  ====================
+top power                   103.81 mW (estimate)  @TOPPOWER@
+partition power             10.81 mW              10.81 mW
+idle cell power             5.6% of busy          @IDLE@
+cells as placed             88,223                85,093
+setup repair buffers, top   3,809                 0
+setup slack, slow corner    +0.742 ns             @SETUP@
+hold slack, fast corner     +0.116 ns             @HOLD@
+==========================  ====================  ====================
+
+15.3 Erratum
+------------
+
+None. The testbench's ``reset_core`` run fails in a four-state simulator on
+every release from 2.0 on, at a window read started between ``axi_clk``
+edges in the first cycle after a core reset. The register block takes that
+address and answers SLVERR as section 6 gives, and the testbench misses the
+handshake at its late sample point (run 032). No register or output goes
+unknown, and the own check of each reset alone in traffic passes on the RTL
+and the routed netlists of 3.1 and 3.2. The testbench is locked, and its
+fix follows this release.
+
+15.4 Hand-off files and socket
+------------------------------
+
+``make handoff-rev100`` writes the set ``rev100`` in
+``build/handoff/rev100/``, with the 23 files of the speed grade's set from
+``build/xbf_part_100_lp`` and ``build/xbf_top_100_rev``. The partition's
+files are 3.1's. ``make socket-rev`` compares the top's final DEF with
+3.1's: outline, rows, pins (supply pins among them) and the places of the
+four partitions and five SRAMs, entry by entry. The own checks
+``macros_held`` and ``feed_points`` hold them to the 1.1 ECO top and the
+power configuration.
+
+15.5 Checks run and not run
+---------------------------
+
+The checks of the release run (run 033) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - sign-off of ``xbf_part_100_lp``
+     - @PARTVERDICT@
+   * - sign-off of ``xbf_top_100_rev``
+     - @TOPVERDICT@
+   * - own checks (``make checks-100-rev``)
+     - @CHECKS@
+   * - function at 10 ns (``make rev100-function``)
+     - every target passed on the patched RTL and on both routed
+       netlists, among them the workload at 200 M vectors/s and a beam
+       latency of 6 cycles
+   * - beam stage alone (``make review-beam-stage``)
+     - 12 runs of the merger against a model of section 5.1.1 of the
+       Interface specification, in Verilator and in the four-state
+       simulator, and three failing mergers that its runs catch
+   * - core reset in the four-state simulator
+     - the testbench's known failure, held by
+       ``make check-reset-core-fourstate`` on 3.1's and 3.2's RTL, and the
+       small case ``make check-case-bench-phase``
+   * - mutant proof
+     - slice 2's ``burst_end`` proved equivalent on the revision's slice
+       (``make mutant-slice-channel-rev100``)
+   * - second build
+     - @SECOND@
+
+The checks below were not run, or rest on less than a full check.
+
+- The dump port's spare beat has no bench of its own. The locked bench's
+  ``dump_stall`` run and the 14 runs cover it at the top.
+- The own check of resets in traffic compares no beam or dump content with
+  a model across a reset, and runs one fixed random sequence.
+- The sign-off decks' density rules were not run, and the SRAM figures rest
+  on typical-only views.
+- The equivalence checks hold ``scan_en`` and ``test_mode`` at 0, and the
+  layout declares paths from both false, as in 3.0.
+- 120 standard-cell pins read over 90% of their antenna limit in both
+  checkers, the worst 99.8%, with the routed rounds on violations alone.

@@ -703,3 +703,56 @@ five columns. The partition power of the ECO, metal-change and revision
 columns is that of the ECO partition in run 016, which those releases keep.
 The 80 MHz tops take each SRAM at 5 mW and the speed grade's at 6.25 mW, so
 the top power and IR drop rest on that assumption.
+
+10. Release 3.2
+===============
+
+Release 3.2 is commit 34cd374, a base-layer revision of the speed grade's
+top around release 3.1's partition, signed off as ``xbf_top_100_rev`` with
+the limits of ``xbf_top_100_lp``. On 3.1's placed top the setup repair met
+502 failing ends, 466 of them behind ``beam_ready``, which steered some 700
+register enables through ten levels of logic, and the rest behind the west
+skid heads, and it inserted 3,809 buffers (run 032). The beam and dump
+ports now have a spare beat behind gated port registers, so that a late
+ready reaches only gate enables and valid bits, and the slices step their
+burst counters from the registered open channel (specification, section
+18). With both ready inputs high every output is the same in every cycle
+as in 3.1. Under backpressure each port holds one more beat (Interface
+specification, sections 5.1.1 and 5.2.1). The layout's setup repairs size
+cells alone where 3.1's buffered, and macro inputs over 85% of their
+antenna limit in either checker get a buffer beside the pin. The traced
+four-state failure of the testbench's ``reset_core`` run lies in the
+testbench, not the design (run 032). ``make signoff`` from a clean checkout
+of 34cd374 gave SIGNOFF PASS as release runs for ``xbf_part_100_lp`` and
+``xbf_top_100_rev`` (run 033).
+
+The figures of the top's release run are listed below against 3.1's.
+
+==============================  ==================  ==================
+Figure                          3.1 (run 031)       3.2 (run 033)
+==============================  ==================  ==================
+setup slack, slow corner        +0.742 ns           @SETUP@
+hold slack, fast corner         +0.116 ns           @HOLD@
+cells in synthesis              14,230 own          @SYNTH@ own
+power                           103.81 mW           @POWER@
+                                (estimate)          (estimate)
+static IR drop                  0.41% (estimate)    @IR@ (estimate)
+idle cell power                 5.6% of busy        @IDLE@ of busy
+cells as placed                 88,223              @CELLS@
+setup repair buffers            3,809               0
+entry slack of the repair       -1.128 ns           -0.099 ns
+coverage, lines and branches    100%, 100%          100%, 100%
+mutants, all and control        100%, 90%           @MUT@
+throughput, beam latency        200 M vectors/s,    200 M vectors/s,
+                                6 cycles            6 cycles
+==============================  ==================  ==================
+
+The items below are open at 3.2.
+
+- The testbench's ``reset_core`` run fails in the four-state simulator at
+  the window read that it starts between ``axi_clk`` edges, on every
+  release from 2.0. The bench is locked, and its fix follows 3.2.
+- The routed antenna rounds repair violations alone, so 120 standard-cell
+  pins read over 90% of their limit, the worst 99.8%, in both checkers.
+- The dump port's spare beat is covered by the locked bench's runs alone.
+- The partition keeps +0.149 ns of setup, as in 3.1.

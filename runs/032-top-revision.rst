@@ -140,11 +140,11 @@ failing ends at the repair's entry            502            6
 entry slack                                   -1.128 ns      -0.099 ns
 setup repair buffers, after placement         3,818          0
 setup repair buffers, final                   3,809          0
-electrical repair buffers, final              4,399          5,505
+electrical repair buffers, final              4,399          5,506
 of them of size 12 or 16                      908            1,330
 antenna diodes                                2,083          901
 hold buffers                                  840            1,011
-top cells as placed                           27,955         24,823
+top cells as placed                           27,955         24,825
 cells as placed (4 partitions and the top)    88,223         85,091
 flow setup slack, slow corner                 +0.742 ns      +0.867 ns
 ============================================  =============  =============
@@ -192,9 +192,17 @@ Margin (flow of the release layout)    3.1           3.2
 =====================================  ============  ============
 worst macro input, either checker      97.4%         84.9%
 worst standard-cell pin                99.3%         99.8%
-worst clock-tree pin, slow corner      0.433 ns      0.405 ns
+clock pins over 0.43 ns, slow corner   1, 0.433 ns   0, 0.405 ns
+data pins over 0.425 ns, slow corner   1, 0.426 ns   0
 =====================================  ============  ============
 
+The same stage first repairs, on extracted wires, the pins over the routed
+slew aim of 0.425 ns, which the hold stage's cells had left on three nets
+(0.436 ns). One buffer beside two pins of one net in different partitions
+left 1.24 ns at sign-off on the first such layout, so each pin takes a
+buffer of its own, and the stage stops if a new buffer's pin exceeds the
+aim.
+
 The worst standard-cell pin is the input of one of the new buffers, which
-both checkers read alike. With the routed rounds on violations alone, 121
+both checkers read alike. With the routed rounds on violations alone, 120
 standard-cell pins read over 90% of their limit against 15 before.

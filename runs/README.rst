@@ -145,4 +145,12 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   the metal change
                   failed on the lane
                   1 slew; release 3.1
+032    top        top revision of the   +0.976    0.000     +0.124    0           0        top 103.24 mW, 85,093 cells
+                  speed grade, ten                                                (decks)  as placed, 0 setup repair
+                  layouts, the last                                                        buffers
+                  signed off
+033    all        make signoff from a   @S@       0.000     @H@       0           0        as runs 016, 019, 021, 027,
+       eleven     clean checkout of                                               (decks)  030 and 032
+                  34cd374 in three
+                  lanes; release 3.2
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
