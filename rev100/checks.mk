@@ -116,7 +116,7 @@ checks-100-rev: $(REV100_SRC)/applied
 # ----------------------------------------------------------------------------
 # The partition is the power-recovered grade's own database. The top keeps
 # that grade's outline, rows, pins (supply pins among them) and macro places.
-socket-rev:
+socket-rev: $(T100LP_DIR)/final.def $(T100R_DIR)/final.def
 	@python3 scripts/def_unchanged.py --macros-only $(T100LP_DIR)/final.def $(T100R_DIR)/final.def
 	@echo "socket: PASS: the revision keeps release 3.1's socket"
 
