@@ -1287,13 +1287,13 @@ estimates.
 ==========================  ====================  ====================
 Figure                      3.1                   3.2
 ==========================  ====================  ====================
-top power                   103.81 mW (estimate)  @TOPPOWER@
+top power                   103.81 mW (estimate)  103.24 mW (estimate)
 partition power             10.81 mW              10.81 mW
-idle cell power             5.6% of busy          @IDLE@
+idle cell power             5.6% of busy          4.9% of busy
 cells as placed             88,223                85,093
 setup repair buffers, top   3,809                 0
-setup slack, slow corner    +0.742 ns             @SETUP@
-hold slack, fast corner     +0.116 ns             @HOLD@
+setup slack, slow corner    +0.742 ns             +0.976 ns
+hold slack, fast corner     +0.116 ns             +0.124 ns
 ==========================  ====================  ====================
 
 15.3 Erratum
@@ -1332,11 +1332,17 @@ The checks of the release run (run 033) are listed below.
    * - Check
      - Result
    * - sign-off of ``xbf_part_100_lp``
-     - @PARTVERDICT@
+     - SIGNOFF PASS as a release run, record included, setup +0.149 ns,
+       hold +0.092 ns, final DEF equal to run 031's
    * - sign-off of ``xbf_top_100_rev``
-     - @TOPVERDICT@
+     - SIGNOFF PASS as a release run, record included, setup +0.976 ns,
+       hold +0.124 ns, 103.24 mW (estimate)
    * - own checks (``make checks-100-rev``)
-     - @CHECKS@
+     - 19 of 19 on the final netlists and parasitics of both release runs,
+       among them scan shift of all 24 chains, the four-state reset check
+       and flat timing across both levels, then the repair census, each
+       reset alone in traffic on the RTL and the routed netlists, and the
+       socket
    * - function at 10 ns (``make rev100-function``)
      - every target passed on the patched RTL and on both routed
        netlists, among them the workload at 200 M vectors/s and a beam
@@ -1353,7 +1359,11 @@ The checks of the release run (run 033) are listed below.
      - slice 2's ``burst_end`` proved equivalent on the revision's slice
        (``make mutant-slice-channel-rev100``)
    * - second build
-     - @SECOND@
+     - ``make rev100-pass`` on another clean clone gave the same final DEFs
+       of both levels and SIGNOFF PASS for both. Its socket step failed on
+       3.1's top, which that target did not build; with the dependency
+       added after the release commit (136ea12) the own checks passed 19
+       of 19 and the four revision steps there
 
 The checks below were not run, or rest on less than a full check.
 

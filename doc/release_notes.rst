@@ -731,18 +731,18 @@ The figures of the top's release run are listed below against 3.1's.
 ==============================  ==================  ==================
 Figure                          3.1 (run 031)       3.2 (run 033)
 ==============================  ==================  ==================
-setup slack, slow corner        +0.742 ns           @SETUP@
-hold slack, fast corner         +0.116 ns           @HOLD@
-cells in synthesis              14,230 own          @SYNTH@ own
-power                           103.81 mW           @POWER@
+setup slack, slow corner        +0.742 ns           +0.976 ns
+hold slack, fast corner         +0.116 ns           +0.124 ns
+cells in synthesis              14,230 own          14,769 own
+power                           103.81 mW           103.24 mW
                                 (estimate)          (estimate)
-static IR drop                  0.41% (estimate)    @IR@ (estimate)
-idle cell power                 5.6% of busy        @IDLE@ of busy
-cells as placed                 88,223              @CELLS@
+static IR drop                  0.41% (estimate)    0.41% (estimate)
+idle cell power                 5.6% of busy        4.9% of busy
+cells as placed                 88,223              85,093
 setup repair buffers            3,809               0
 entry slack of the repair       -1.128 ns           -0.099 ns
 coverage, lines and branches    100%, 100%          100%, 100%
-mutants, all and control        100%, 90%           @MUT@
+mutants, all and control        100%, 90%           100%, 85%
 throughput, beam latency        200 M vectors/s,    200 M vectors/s,
                                 6 cycles            6 cycles
 ==============================  ==================  ==================

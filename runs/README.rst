@@ -149,7 +149,7 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
                   speed grade, ten                                                (decks)  as placed, 0 setup repair
                   layouts, the last                                                        buffers
                   signed off
-033    all        make signoff from a   @S@       0.000     @H@       0           0        as runs 016, 019, 021, 027,
+033    all        make signoff from a   +0.149    0.000     +0.092    0           0        as runs 016, 019, 021, 027,
        eleven     clean checkout of                                               (decks)  030 and 032
                   34cd374 in three
                   lanes; release 3.2
