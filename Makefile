@@ -303,14 +303,21 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-# The flow's part: the partition through global placement with its
-# constraint, supply and macro checks, the equivalence of that netlist with
-# the RTL, its layout targets, and the early sign-off on its DEF.
-CI_TARGETS += ci-flow top-early check-cases test-final-checks test-part12 ci-source-part ci-source-top ci-source-eco \
-  ci-source-rev ci-speed ci-lp ci-rev100
+# The steps run in three lanes side by side once the inputs that several of
+# them read are built: the 1.1 flow and its cases, the source groups of the
+# 80 MHz configurations, and the 100 MHz grades. The flow's part is the
+# partition through global placement with its constraint, supply and macro
+# checks, the equivalence of that netlist with the RTL, its layout targets,
+# and the early sign-off on its DEF.
+CI_LANES = "ci-flow top-early check-cases test-final-checks test-part12" \
+  "ci-source-part ci-source-top ci-source-eco ci-source-rev" "ci-speed ci-lp ci-rev100"
 
 ci:
-	scripts/run_steps.sh $(CI_TARGETS)
+	scripts/run_steps.sh --lanes $(BUILD_DIR)/ci-lanes ci-shared $(CI_LANES)
+
+ci-shared: $(METAL_SRC)/applied $(SPEED_SRC)/applied $(LP_SRC)/applied $(REV100_SRC)/applied $(SRAM_LIBS) $(SRAM_LEFS)
+
+.PHONY: ci ci-shared
 
 ci-flow: part-checks part-equiv test-checks $(PART_DIR)/2_place.layout_checked part-early
 
