@@ -622,7 +622,7 @@ databases are compared below.
      - as specified
      - unchanged
    * - Beam latency
-     - 6 cycles
+     - 6 cycles in ordered traffic (interface specification, section 5.1)
      - unchanged
    * - Registers, reset values, BEAM_SHIFT clamp to 8, ID
      - as specified

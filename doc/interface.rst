@@ -180,8 +180,10 @@ written all eight weights of c, or the swap came from a commit alone) and the
 first burst of c that completes after the event with burst index 0 has
 passed the products stage of its partition. The shadow set then becomes
 active and is loaded into the partition's weight cache. Until the load is
-done, a burst start of c is held at the input (the stream's ``ready`` stays
-low while that vector is at its head).
+done, a burst start of c waits at the head of its stream's skid buffer
+(section 5.1), and the stream's ``ready`` is low once the buffer is full. The
+hold acts when the dump is held back by ``dump_ready``, and also when the next
+burst of c follows its index-0 burst before the update has ended.
 
 The weights derived from integration k are therefore used from the second
 burst (index 1) of integration k+1 on, in every input order. A swap never
@@ -285,9 +287,15 @@ reset (section 7.2), when it is a burst start held for a swap, when its
 partition holds 63 vectors of the open burst while the sums of its previous
 burst are still in the partition, and when its lane has no credit. A
 vector that is dropped leaves the skid buffer in its first cycle at the head.
+The beam latency is therefore 6 cycles in the order of section 4.2 and at most
+8 in any order while ``beam_ready`` is high, and a vector that waits in the
+skid buffer for a swap hold or for its partition's previous sums leaves later
+by that wait, which the dump traffic sets.
 
 Each lane has 16 credits. A vector takes one when it leaves the skid buffer
 for a partition, and the credit returns when its sample leaves the beam port.
+A credit returned by a beat taken in cycle n can be taken by a vector leaving
+the skid buffer from cycle n+2 on.
 At most 16 samples of a lane are therefore between the skid buffer and the
 beam port, and at most 18 between the input port and the beam port. While
 ``beam_ready`` is low the beat on the port stays unchanged, samples wait in a
@@ -352,8 +360,8 @@ lane buffer never overflows. A core reset empties the spare register together
 with the port beat.
 
 With ``beam_ready`` high the spare register stays empty and a beat is formed
-and put on the port in every cycle. The beam latency is then exactly 6 cycles,
-the full rate of two vectors a cycle is kept, and every event at the ports
+and put on the port in every cycle. The beam latency is then that of section
+5.1, the full rate of two vectors a cycle is kept, and every event at the ports
 falls in the same cycle as in release 3.1. ``beam_ready`` reaches only the
 clock-gate enables of the port and spare registers, the spare register's
 valid bit and the credit registers. The lane buffers are pushed and popped by
@@ -421,7 +429,12 @@ write may arrive in either order or together. ``awprot`` and ``arprot`` are
 ignored. A write uses ``wstrb`` on every register; bytes whose strobe is low
 keep their value. An address that is not in the map below, or that is not a
 multiple of 4, gives SLVERR; a read of it returns zero and a write changes
-nothing. All ready signals are low while ``axi_rst_n`` is active.
+nothing. A read of a WO register returns zero and a write of an RO register
+changes nothing, both with OKAY. A read that overlaps a write of the same
+register, from the write's first handshake to its response, returns the value
+before or after that write, and a WGT_DATA read taken while a WGT_ADDR write
+awaits its response may use either address. All ready signals are low while
+``axi_rst_n`` is active.
 
 6.2 Map
 -------
@@ -477,7 +490,8 @@ change while a channel is closed and not yet dumped.
 -----------------
 
 WGT_DATA reaches the weight store. WGT_ADDR is read when the access is taken
-(the address handshake for a read, both handshakes for a write).
+(the address handshake for a read, both handshakes for a write). Section 6.1
+gives the address of a read beside a WGT_ADDR write.
 
 - A write of WGT_DATA writes the shadow word of (channel, pair), with
   ``wstrb`` as a byte mask. It never writes the active set.
@@ -488,7 +502,8 @@ WGT_DATA reaches the weight store. WGT_ADDR is read when the access is taken
 The updater has priority on the weight store, and a window write waits while
 a cache load reads the same word, so a window access may take several cycles.
 A window write to the shadow set of a channel between its close and its swap,
-with the update enabled, races the updater; the word then holds either value.
+with the update enabled, races the updater; each station's half of the word
+(bits 15:0 and 31:16) then holds either value.
 
 6.4 Restart
 -----------
@@ -675,11 +690,15 @@ cfg_beam_shift    in    4      BEAM_SHIFT, registered in the partition
 ================  ====  =====  ===============================================
 
 ``vec_ready`` is low in the cycle after each transfer (two cycles with 12
-units), from the cycle after ``rst_n`` falls until reset ends, and while a burst is one vector from its end
-and the previous burst's sums have not all been taken. A ``vec_first`` vector
-restarts the accumulators, so an open burst is abandoned. At the 64th vector
-of a burst the 36 sums are copied to a dump buffer, which sends 72 words in
-order. The tag is returned unchanged with the burst's sums. The top uses bit 0
+units), from the cycle after ``rst_n`` falls until reset ends, and while a
+burst is one vector from its end and the previous burst's sums have not all
+been taken. ``vec_ready`` is first high in cycle 2 after ``rst_n`` rises,
+counted as in section 7.2, and in cycle 1 with ``test_mode`` high. A
+``vec_first`` vector restarts the accumulators, so an open burst is abandoned.
+At the 64th vector of a burst the 36 sums are copied to a dump buffer, which
+sends 72 words in order. With the sum port empty, word 0 is offered 7 cycles
+after the 64th vector's transfer at the pins with 18 units, and 8 with 12
+units. The tag is returned unchanged with the burst's sums. The top uses bit 0
 for burst index 0 (write, not add) and bit 1 for the last burst of an
 integration (close).
 

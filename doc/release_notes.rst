@@ -467,7 +467,7 @@ cell area                       198,429 um2         289,652 um2
 power                           11.70 mW            113.44 mW (estimate)
 static IR drop                  0.007%              0.43% (estimate)
 throughput                      200 M vectors/s     200 M vectors/s
-beam latency                    6 cycles            6 cycles
+beam latency, ordered           6 cycles            6 cycles
 coverage, lines and branches    100%, 100%          100%, 100%
 mutants, all and control        86.7%, 95%          100%, 85%
 ==============================  ==================  ==================
@@ -566,7 +566,7 @@ cell area                       198,429 um2         293,833 um2
 power                           11.70 mW            113.49 mW (estimate)
 static IR drop                  0.007%              0.43% (estimate)
 throughput                      200 M vectors/s     200 M vectors/s
-beam latency                    6 cycles            6 cycles
+beam latency, ordered           6 cycles            6 cycles
 coverage, lines and branches    100%, 100%          100%, 100%
 mutants, all and control        86.7%, 95%          100%, 85%
 worst slew, slow corner                             0.443 ns (limit 0.5)
@@ -628,7 +628,7 @@ cells in synthesis              13,817              14,230 own
 power                           10.81 mW            103.81 mW (estimate)
 static IR drop                  0.007%              0.41% (estimate)
 throughput                      200 M vectors/s     200 M vectors/s
-beam latency                    6 cycles            6 cycles
+beam latency, ordered           6 cycles            6 cycles
 coverage, lines and branches    100%, 100%          100%, 100%
 mutants, all and control        86.7%, 100%         100%, 90%
 worst slew, slow corner                             0.459 ns (limit 0.5)
@@ -680,7 +680,7 @@ register clock to clk mean          0.30 ns          +0.014 ns (ss),        +0.0
                                                      -0.004 ns (ff)         -0.004 ns (ff)         -0.004 ns (ff)         -0.015 ns (ff)         -0.018 ns (ff)         -0.016 ns (ff)
 throughput, ordered traffic         160 M vectors/s  160 M vectors/s        160 M vectors/s        160 M vectors/s        160 M vectors/s        200 M vectors/s        200 M vectors/s
                                     (200 at 10 ns)                                                                                                                      
-beam latency, no backpressure       8 cycles         6 cycles               6 cycles               6 cycles               6 cycles               6 cycles               6 cycles
+beam latency, ordered traffic       8 cycles         6 cycles               6 cycles               6 cycles               6 cycles               6 cycles               6 cycles
 partition power                     no limit         8.99 mW                9.35 mW                9.35 mW                9.35 mW                11.70 mW               10.81 mW
 top power (estimate)                no limit         92.86 mW               90.38 mW               90.14 mW               90.26 mW               113.49 mW              103.81 mW
 partition utilization               50%              49.6%                  50.0% (49.998%)        50.0% (49.998%)        50.0% (49.998%)        49.8%                  49.7%
@@ -703,6 +703,11 @@ five columns. The partition power of the ECO, metal-change and revision
 columns is that of the ECO partition in run 016, which those releases keep.
 The 80 MHz tops take each SRAM at 5 mW and the speed grade's at 6.25 mW, so
 the top power and IR drop rest on that assumption.
+
+The beam latency is 6 cycles in the order of section 4.2 of the interface
+specification and at most 8 in any order while ``beam_ready`` is high. A
+vector that waits in the skid buffer for a swap hold or for its partition's
+previous sums leaves later by that wait, which the dump traffic sets.
 
 10. Release 3.2
 ===============
@@ -743,8 +748,8 @@ setup repair buffers            3,809               0
 entry slack of the repair       -1.128 ns           -0.099 ns
 coverage, lines and branches    100%, 100%          100%, 100%
 mutants, all and control        100%, 90%           100%, 85%
-throughput, beam latency        200 M vectors/s,    200 M vectors/s,
-                                6 cycles            6 cycles
+throughput, beam latency,       200 M vectors/s,    200 M vectors/s,
+ordered traffic                 6 cycles            6 cycles
 ==============================  ==================  ==================
 
 The items below are open at 3.2.

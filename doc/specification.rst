@@ -44,7 +44,12 @@ process and cells              sky130A, sky130_fd_sc_hd
 core clock                     80 MHz (12.5 ns)
 register clock                 40 MHz, divided from the core clock
 sustained throughput           2 vectors a cycle, 160 M vectors/s
-beam latency                   6 cycles, port to port
+beam latency                   6 cycles port to port in the order of the
+                               interface specification, section 4.2, and at
+                               most 8 in any order while ``beam_ready`` is
+                               high, plus any wait in the skid buffer for a
+                               swap hold or for a partition's previous sums
+                               (section 9.2)
 partitions                     4 x ``xbf_part``, 6 channels and 18 MAC units each
 memories                       4 banks of 512 x 32, one weight store of 256 x 32
 estimated size                 18,000 cells a partition, 11,000 in the top
@@ -291,9 +296,11 @@ Each lane has 16 credits. The west stage sends a vector to a partition only if
 the vector's lane has a credit, and takes the credit with the transfer. A
 credit returns, through a register, when the lane's sample leaves the output
 register. Samples in flight and waiting therefore stay at 16 a lane or fewer,
-and the FIFO cannot overflow. At full rate with ``beam_ready`` high a credit is
-back 6 cycles after it was taken, so at most 7 credits a lane are in use and
-the credits do not slow ordered traffic.
+and the FIFO cannot overflow. At full rate with ``beam_ready`` high the sample
+of a vector that leaves the skid buffer in cycle t is taken at the port in
+cycle t+5, and its credit can be taken again from cycle t+7 on (interface
+specification, section 5.1). At most 7 credits a lane are then in use, so the
+credits do not slow ordered traffic.
 
 3.8 Visibility banks
 --------------------
@@ -1188,8 +1195,12 @@ Stage  Register                                   Sample or vector in
 6      merger output register (top ``beam_*``)    t+6
 =====  =========================================  ======================
 
-The latency is 6 cycles against a limit of 8. The two spare cycles cover a
-vector that waits in the skid buffer when a stream does not interleave. The
+The latency is 6 cycles in the order of section 4.2 of the interface
+specification and at most 8 in any order while ``beam_ready`` is high. The
+limit is 8 cycles, and its two spare cycles cover a vector that waits in the
+skid buffer when a stream does not interleave. A vector that waits in the skid
+buffer for a swap hold (section 9.5) or for its partition's previous sums
+(section 9.4) leaves later by that wait, which the dump traffic sets. The
 workload reports the latency as a figure, and a goal of the sign-off limits
 holds it to 8.
 
@@ -1258,9 +1269,12 @@ update enabled, and the updater's last write follows within a few cycles. That
 channel's index-0 burst ends at E + 1,408 and arms the swap. The four words are
 loaded in about 8 cycles once the shadow set is ready, and the channel's second
 burst starts at E + 1,408 + 640 = E + 2,048. The hold therefore has about 600
-cycles of margin and does not act in ordered traffic. It acts only when the
-dump is held back by ``dump_ready``, and then delays that channel's second
-burst until the load ends. If up to four partitions arm loads in the same
+cycles of margin and does not act in ordered traffic. It acts when the dump is
+held back by ``dump_ready``, and also when the next burst of a channel follows
+its index-0 burst before the update has ended, as when a stream sends the
+bursts of one channel back to back. It then delays that burst until the load
+ends. The held burst start waits at the head of the skid buffer, and the
+stream's ``ready`` is low once the buffer is full. If up to four partitions arm loads in the same
 cycle, port 1 serves them one after the other, 16 cycles in all.
 
 9.6 Cells and area
