@@ -303,14 +303,16 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-# The steps run in three lanes side by side once the inputs that several of
-# them read are built: the 1.1 flow and its cases, the source groups of the
-# 80 MHz configurations, and the 100 MHz grades. The flow's part is the
-# partition through global placement with its constraint, supply and macro
-# checks, the equivalence of that netlist with the RTL, its layout targets,
-# and the early sign-off on its DEF.
-CI_LANES = "ci-flow top-early check-cases test-final-checks test-part12" \
-  "ci-source-part ci-source-top ci-source-eco ci-source-rev" "ci-speed ci-lp ci-rev100"
+# CI checks the levels that the last release ships, the partition
+# xbf_part_100_lp and the top xbf_top_100_rev. The steps run in four lanes
+# side by side once the inputs that several of them read are built: the
+# partition's flow and the top's early sign-off, the source groups of both
+# levels, the lint and failing cases of the project's own checks, and the
+# source groups of the older configurations.
+CI_CASES = test-checks test-final-checks check-cases test-part12 rev100-output-unit eco-test-checks check-cases-rev \
+  speed-check-cases check-cases-100 check-cases-lp check-cases-power rev100-lint check-cases-reset-traffic \
+  check-reset-traffic-rtl check-case-bench-phase review-beam-stage-cases
+CI_LANES = "ci-flow ci-top-early" "ci-source-part ci-source-top" "$(CI_CASES)" "$(CI_OLDER:%=ci-older-%)"
 
 ci:
 	scripts/run_steps.sh --lanes $(BUILD_DIR)/ci-lanes ci-shared $(CI_LANES)
@@ -319,85 +321,62 @@ ci-shared: $(METAL_SRC)/applied $(SPEED_SRC)/applied $(LP_SRC)/applied $(REV100_
 
 .PHONY: ci ci-shared
 
-ci-flow: part-checks part-equiv test-checks $(PART_DIR)/2_place.layout_checked part-early
+# The shipped partition through global placement with its constraint, supply
+# and macro checks, the equivalence of that netlist with its patched RTL, its
+# floorplan check and the early sign-off on its DEF.
+SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
+
+ci-flow: part100lp-checks part100lp-equiv part100lp-layout-check
+	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --early $(P100LP_DIR)/2_place.def --out $(SIGNOFF_OUT)/xbf_part_100_lp.early
+
+# The shipped top's constraints on its synthesized netlist, with the views of
+# the partition laid out to the end.
+ci-top-early: part100lp-views $(T100R_DIR)/synth.v $(T100R_PART_LEF)
+	$(SIGNOFF) run signoff/xbf_top_100_rev.toml --early $(T100R_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_rev.early
 
 # Sign-off groups that need only the sources, each level in a folder of its
 # own because a run empties its folder.
-SIGNOFF_OUT    = $(BUILD_DIR)/signoff-ci
 SOURCE_GROUPS ?= lock,design,bench,coverage,mutants
 
 ci-source-part:
-	$(SIGNOFF) run signoff/xbf_part.toml --only $(SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part
+	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --only $(SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_100_lp
 
 ci-source-top:
-	$(SIGNOFF) run signoff/xbf_top.toml --only $(SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top
+	$(SIGNOFF) run signoff/xbf_top_100_rev.toml --only $(SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100_rev
 
-# The top's constraints on its synthesized netlist, with the partition's
-# views taken from its clock stage.
-top-early: $(TOP_DIR)/synth.v part-views
-	$(SIGNOFF) run signoff/xbf_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top.early
+# The older configurations' source groups: all five for the 1.x levels, and
+# the lock, design and bench for the later ones.
+CI_OLDER              = xbf_part xbf_top xbf_part_eco xbf_top_eco xbf_top_metal xbf_top_rev xbf_part_100 xbf_top_100 \
+  xbf_top_100_lp
+OLDER_GROUPS          = lock,design,bench
+OLDER_GROUPS_xbf_part = $(SOURCE_GROUPS)
+OLDER_GROUPS_xbf_top  = $(SOURCE_GROUPS)
 
-# The ECO's patched sources: the exhaustive test of the output stage, the
-# tests that must fail on the frozen stage, and the lock, design and bench
-# groups of both ECO levels.
-ECO_SOURCE_GROUPS ?= lock,design,bench
+ci-older-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(or $(OLDER_GROUPS_$*),$(OLDER_GROUPS)) --out $(SIGNOFF_OUT)/$*
 
-ci-source-eco: eco-unit eco-test-checks eco-metal-unit eco-metal-test-checks
-	$(SIGNOFF) run signoff/xbf_part_eco.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_eco
-	$(SIGNOFF) run signoff/xbf_top_eco.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_eco
-	$(SIGNOFF) run signoff/xbf_top_metal.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_metal
+.PHONY: ci-flow ci-top-early ci-source-part ci-source-top
 
-# The revision's patched sources: the failing cases of its own checks and the
-# lock, design and bench groups.
-REV_CI_STEPS ?= check-cases-rev
-
-ci-source-rev: $(BUILD_DIR)/rev/src/applied $(REV_CI_STEPS)
-	$(SIGNOFF) run signoff/xbf_top_rev.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_rev
-
-# The speed grade: its partition laid out to its views, which take seconds,
-# the early sign-off of both levels, the failing cases of its own checks, and
-# the lock, design and bench groups of both configurations.
-SPEED_CI_STEPS ?= speed-check-cases check-cases-100
-
-ci-speed: part100-views $(T100_DIR)/synth.v $(T100_PART_LEF) $(SPEED_CI_STEPS)
-	$(SIGNOFF) run signoff/xbf_part_100.toml --early $(P100_DIR)/2_place.def --out $(SIGNOFF_OUT)/xbf_part_100.early
-	$(SIGNOFF) run signoff/xbf_top_100.toml --early $(T100_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100.early
-	$(SIGNOFF) run signoff/xbf_part_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_part_100
-	$(SIGNOFF) run signoff/xbf_top_100.toml --only $(ECO_SOURCE_GROUPS) --out $(SIGNOFF_OUT)/xbf_top_100
-
-# The power-recovered grade: its lint, the failing cases of its socket and
-# power checks, its partition laid out to its views and the early sign-off
-# of both levels. Its bench on the patched RTL runs in the release steps,
-# which keeps CI within its time.
-ci-lp: lp-lint check-cases-lp check-cases-power part100lp-views $(T100LP_DIR)/synth.v $(T100LP_PART_LEF)
-	$(SIGNOFF) run signoff/xbf_part_100_lp.toml --early $(P100LP_DIR)/2_place.def --out $(SIGNOFF_OUT)/xbf_part_100_lp.early
-	$(SIGNOFF) run signoff/xbf_top_100_lp.toml --early $(T100LP_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_lp.early
-
-# The top revision: its lint, the failing cases of its reset and beam port
-# checks, the reset check in traffic on its RTL, the small bench case, and
-# the early sign-off of its top.
-REV100_CI_STEPS ?= rev100-lint check-cases-reset-traffic check-reset-traffic-rtl check-case-bench-phase review-beam-stage-cases
-
-ci-rev100: $(REV100_CI_STEPS) $(T100R_DIR)/synth.v $(T100R_PART_LEF)
-	$(SIGNOFF) run signoff/xbf_top_100_rev.toml --early $(T100R_DIR)/synth.v --out $(SIGNOFF_OUT)/xbf_top_100_rev.early
-
-.PHONY: ci-source-part ci-source-top ci-source-eco ci-source-rev top-early ci-speed ci-lp ci-rev100
-
-# The partition at 12 units, which the sign-off bench cannot set.
-PART12_DIR = $(BUILD_DIR)/tests/xbf_part12
-
-test-part12:
+# The partition at 12 units, which the sign-off bench cannot set: the
+# shipped partition with the model of the ECO's output stage, and the frozen
+# partition with its own model. Arguments: target, folder, model, RTL.
+define part12_test
+$(1):
 	@mkdir -p $(BUILD_DIR)/tests
-	verilator --binary --timing -Wno-fatal --top-module xbf_part12_tb -Mdir $(PART12_DIR) -o sim \
-	  model/xbf_model_pkg.sv tests/xbf_part12_tb.sv $(RTL) tb/models/*.v > $(PART12_DIR).build.log 2>&1 \
-	  || (tail -20 $(PART12_DIR).build.log; false)
-	$(PART12_DIR)/sim +seed=1 > $(PART12_DIR).seed1.log 2>&1
-	$(PART12_DIR)/sim +seed=2 > $(PART12_DIR).seed2.log 2>&1
-	grep -h -v '^- ' $(PART12_DIR).seed1.log $(PART12_DIR).seed2.log | grep -c '^BENCH PASS' | grep -qx 2 \
-	  || (tail -5 $(PART12_DIR).seed*.log; false)
-	@echo "xbf_part at 12 units: BENCH PASS on seeds 1 and 2"
+	verilator --binary --timing -Wno-fatal --top-module xbf_part12_tb -Mdir $(2) -o sim \
+	  $(3) tests/xbf_part12_tb.sv $(4) tb/models/*.v > $(2).build.log 2>&1 \
+	  || (tail -20 $(2).build.log; false)
+	$(2)/sim +seed=1 > $(2).seed1.log 2>&1
+	$(2)/sim +seed=2 > $(2).seed2.log 2>&1
+	grep -h -v '^- ' $(2).seed1.log $(2).seed2.log | grep -c '^BENCH PASS' | grep -qx 2 \
+	  || (tail -5 $(2).seed*.log; false)
+	@echo "xbf_part at 12 units: BENCH PASS on seeds 1 and 2 ($(1))"
 
-.PHONY: test-part12
+.PHONY: $(1)
+endef
+
+$(eval $(call part12_test,test-part12,$(BUILD_DIR)/tests/xbf_part12,$(ECO_SRC)/model/xbf_model_pkg.sv,$(REV100_RTL)))
+$(eval $(call part12_test,test-part12-frozen,$(BUILD_DIR)/tests/xbf_part12_frozen,model/xbf_model_pkg.sv,$(RTL)))
 
 clean-part:
 	rm -rf $(PART_DIR)
@@ -437,7 +416,7 @@ signoff-shared: $(BUILD_DIR)/xbf_top_eco/final.def $(SPEED_SRC)/applied $(LP_SRC
   $(SRAM_LIBS) $(SRAM_LEFS)
 
 FROZEN_RELEASE_STEPS = part-release top-release part-eco-release top-eco-release top-metal-release top-rev-release \
-  checks checks-eco checks-metal checks-rev metal-function rev-function handoff
+  checks checks-eco checks-metal checks-rev metal-function rev-function eco-unit test-part12-frozen handoff
 
 top-signoff-run: top-signoff
 	$(SIGNOFF) run signoff/xbf_top.toml --out $(TOP_SIGNOFF_OUT) -j 8

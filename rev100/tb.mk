@@ -23,3 +23,17 @@ rev100-runs: $(REV100_SRC)/applied
 	@$(MAKE) --no-print-directory speed-unit speed-runs $(REV100_SPEED)
 
 .PHONY: rev100-function rev100-runs
+
+# ----------------------------------------------------------------------------
+# output stage alone
+# ----------------------------------------------------------------------------
+# The ECO's exhaustive test of the output stage, on the revision's copy.
+$(eval $(call eco_unit_bench,unit_rev100,$(REV100_SRC)/rtl/xbf_beam_output.sv))
+$(REV100_SRC)/rtl/xbf_beam_output.sv: $(REV100_SRC)/applied ;
+
+rev100-output-unit: $(ECO_BUILD)/unit_rev100/sim
+	$(ECO_BUILD)/unit_rev100/sim > $(ECO_BUILD)/unit_rev100.log 2>&1 || (tail -5 $(ECO_BUILD)/unit_rev100.log; false)
+	@grep -v '^- ' $(ECO_BUILD)/unit_rev100.log | tail -2
+	@grep -v '^- ' $(ECO_BUILD)/unit_rev100.log | tail -1 | grep -qx 'BENCH PASS'
+
+.PHONY: rev100-output-unit

@@ -64,6 +64,18 @@ $(P100LP_DIR)/2_place.checked: $(P100LP_DIR)/2_place.odb flow/common/checks.tcl 
 	@grep '^checks:' $(P100LP_DIR)/2_place.checks.log
 	@touch $@
 
+# equivalence of the placed netlist with the patched RTL
+$(P100LP_DIR)/2_place.equiv: $(P100LP_DIR)/2_place.v $(P100LP_DIR)/synth.v tools/equiv.sh
+	$(EQUIV_RUN) $(P100LP_DIR)/equiv.2_place xbf_part $< $(P100LP_DIR)/hints $(LIB_SLOW) $(P100LP_RTL_DIR)
+	@touch $@
+
+# floorplan, pins, layers, scan chains and spares of the placed partition
+$(P100LP_DIR)/2_place.layout_checked: $(P100LP_DIR)/2_place.def scripts/check_part_layout.tcl $(P100LP_BASE)
+	CHECK_SETUP=flow/xbf_part/setup.tcl CHECK_DEF=$< $(P100LP_ENV) $(LAYOUT_CHECK) > $(P100LP_DIR)/2_place.layout_check.log 2>&1 \
+	  || (grep -E 'FAIL|Error' $(P100LP_DIR)/2_place.layout_check.log; false)
+	@grep '^check_part_layout' $(P100LP_DIR)/2_place.layout_check.log
+	@touch $@
+
 # ----------------------------------------------------------------------------
 # final database, timing, paths, GDS and views
 # ----------------------------------------------------------------------------
@@ -121,13 +133,15 @@ $(P100LP_DIR)/xbf_part.lef: $(P100LP_DIR)/xbf_part.slow.lib
 # ----------------------------------------------------------------------------
 .PHONY: part100lp-synth part100lp-place part100lp-resize part100lp-detail part100lp-clock part100lp-checks
 .PHONY: part100lp-groute part100lp-route part100lp-final part100lp-timing part100lp-paths part100lp-gds
-.PHONY: part100lp-views part100lp-picture part100lp
+.PHONY: part100lp-views part100lp-picture part100lp part100lp-equiv part100lp-layout-check
 part100lp-synth:   $(P100LP_DIR)/synth.v
 part100lp-place:   $(P100LP_DIR)/2_place.odb
 part100lp-resize:  $(P100LP_DIR)/3_resize.odb
 part100lp-detail:  $(P100LP_DIR)/4_detail.odb
 part100lp-clock:   $(P100LP_DIR)/5_clock.odb
 part100lp-checks:  $(P100LP_DIR)/2_place.checked
+part100lp-equiv:   $(P100LP_DIR)/2_place.equiv
+part100lp-layout-check: $(P100LP_DIR)/2_place.layout_checked
 part100lp-groute:  $(P100LP_DIR)/6_groute.odb
 part100lp-route:   $(P100LP_DIR)/7_route.odb
 part100lp-final:   $(P100LP_DIR)/final.odb $(P100LP_DIR)/final.checked
