@@ -65,5 +65,19 @@ log_file: 'eqcheck.log'
 JOB
 
 cd "$folder"
-eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -3 run.log
+
+# exit 1 only for a proven difference, 2 for a run without a verdict
+verdict=$(python3 -c 'import json; print(json.load(open("report.json"))["verdict"])' 2> /dev/null || echo none)
+if [ "$status" -eq 0 ] && [ "$verdict" = EQUIVALENT ]; then
+  echo "equiv: PASS"
+  exit 0
+fi
+if [ "$status" -eq 1 ] && [ "$verdict" = NOT-EQUIVALENT ]; then
+  echo "equiv: FAIL, not equivalent"
+  exit 1
+fi
+echo "equiv: FAIL, no proof (exit $status, verdict $verdict)"
+exit 2
