@@ -312,7 +312,7 @@ include scripts/checks.mk
 CI_CASES = test-checks test-final-checks check-cases test-part12 rev100-output-unit eco-test-checks check-cases-rev \
   speed-check-cases check-cases-100 check-cases-lp check-cases-power rev100-lint check-cases-reset-traffic \
   check-reset-traffic-rtl check-case-bench-phase review-beam-stage-cases
-CI_LANES = "ci-flow ci-top-early" "ci-source-part ci-source-top" "$(CI_CASES)" "$(CI_OLDER:%=ci-older-%)"
+CI_LANES = "ci-flow part100lp-equiv-case ci-top-early" "ci-source-part ci-source-top" "$(CI_CASES)" "$(CI_OLDER:%=ci-older-%)"
 
 ci:
 	scripts/run_steps.sh --lanes $(BUILD_DIR)/ci-lanes ci-shared $(CI_LANES)
@@ -323,7 +323,8 @@ ci-shared: $(METAL_SRC)/applied $(SPEED_SRC)/applied $(LP_SRC)/applied $(REV100_
 
 # The shipped partition through global placement with its constraint, supply
 # and macro checks, the equivalence of that netlist with its patched RTL, its
-# floorplan check and the early sign-off on its DEF.
+# floorplan check and the early sign-off on its DEF. The equivalence's
+# failing case follows as a step of its own.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 
 ci-flow: part100lp-checks part100lp-equiv part100lp-layout-check

@@ -69,6 +69,19 @@ $(P100LP_DIR)/2_place.equiv: $(P100LP_DIR)/2_place.v $(P100LP_DIR)/synth.v tools
 	$(EQUIV_RUN) $(P100LP_DIR)/equiv.2_place xbf_part $< $(P100LP_DIR)/hints $(LIB_SLOW) $(P100LP_RTL_DIR)
 	@touch $@
 
+# The placed netlist against the 1.x RTL, whose output stage truncates, must
+# fail with a proven difference.
+part100lp-equiv-case: $(P100LP_DIR)/2_place.v tools/equiv.sh
+	@status=0; \
+	$(EQUIV_RUN) $(P100LP_DIR)/equiv_case xbf_part $< $(P100LP_DIR)/hints $(LIB_SLOW) rtl \
+	  > $(P100LP_DIR)/equiv_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qx 'equiv: FAIL, not equivalent' $(P100LP_DIR)/equiv_case.log; then \
+	  tail -20 $(P100LP_DIR)/equiv_case.log; \
+	  echo "part100lp-equiv-case: FAIL, the 1.x RTL was not found to differ (exit $$status)"; \
+	  exit 1; \
+	fi; \
+	echo "part100lp-equiv-case: the placed netlist fails against the 1.x RTL as it must"
+
 # floorplan, pins, layers, scan chains and spares of the placed partition
 $(P100LP_DIR)/2_place.layout_checked: $(P100LP_DIR)/2_place.def scripts/check_part_layout.tcl $(P100LP_BASE)
 	CHECK_SETUP=flow/xbf_part/setup.tcl CHECK_DEF=$< $(P100LP_ENV) $(LAYOUT_CHECK) > $(P100LP_DIR)/2_place.layout_check.log 2>&1 \
@@ -133,7 +146,7 @@ $(P100LP_DIR)/xbf_part.lef: $(P100LP_DIR)/xbf_part.slow.lib
 # ----------------------------------------------------------------------------
 .PHONY: part100lp-synth part100lp-place part100lp-resize part100lp-detail part100lp-clock part100lp-checks
 .PHONY: part100lp-groute part100lp-route part100lp-final part100lp-timing part100lp-paths part100lp-gds
-.PHONY: part100lp-views part100lp-picture part100lp part100lp-equiv part100lp-layout-check
+.PHONY: part100lp-views part100lp-picture part100lp part100lp-equiv part100lp-equiv-case part100lp-layout-check
 part100lp-synth:   $(P100LP_DIR)/synth.v
 part100lp-place:   $(P100LP_DIR)/2_place.odb
 part100lp-resize:  $(P100LP_DIR)/3_resize.odb
