@@ -304,15 +304,16 @@ include scripts/checks.mk
 # continuous integration
 # ----------------------------------------------------------------------------
 # CI checks the levels that the last release ships, the partition
-# xbf_part_100_lp and the top xbf_top_100_rev. The steps run in four lanes
+# xbf_part_100_lp and the top xbf_top_100_rev. The steps run in five lanes
 # side by side once the inputs that several of them read are built: the
 # partition's flow and the top's early sign-off, the source groups of both
 # levels, the lint and failing cases of the project's own checks, and the
-# source groups of the older configurations.
+# source groups of the older configurations in two lanes.
 CI_CASES = test-checks test-final-checks check-cases test-part12 rev100-output-unit eco-test-checks check-cases-rev \
   speed-check-cases check-cases-100 check-cases-lp check-cases-power rev100-lint check-cases-reset-traffic \
   check-reset-traffic-rtl check-case-bench-phase review-beam-stage-cases
-CI_LANES = "ci-flow part100lp-equiv-case ci-top-early" "ci-source-part ci-source-top" "$(CI_CASES)" "$(CI_OLDER:%=ci-older-%)"
+CI_LANES = "ci-flow part100lp-equiv-case ci-top-early" "ci-source-part ci-source-top" "$(CI_CASES)" \
+  "$(CI_OLDER_FROZEN:%=ci-older-%)" "$(CI_OLDER_LATER:%=ci-older-%)"
 
 ci:
 	scripts/run_steps.sh --lanes $(BUILD_DIR)/ci-lanes ci-shared $(CI_LANES)
@@ -347,8 +348,8 @@ ci-source-top:
 
 # The older configurations' source groups: all five for the 1.x levels, and
 # the lock, design and bench for the later ones.
-CI_OLDER              = xbf_part xbf_top xbf_part_eco xbf_top_eco xbf_top_metal xbf_top_rev xbf_part_100 xbf_top_100 \
-  xbf_top_100_lp
+CI_OLDER_FROZEN       = xbf_part xbf_top
+CI_OLDER_LATER        = xbf_part_eco xbf_top_eco xbf_top_metal xbf_top_rev xbf_part_100 xbf_top_100 xbf_top_100_lp
 OLDER_GROUPS          = lock,design,bench
 OLDER_GROUPS_xbf_part = $(SOURCE_GROUPS)
 OLDER_GROUPS_xbf_top  = $(SOURCE_GROUPS)
