@@ -104,12 +104,8 @@ The items below were open at 1.0 or rest on less than a full check.
 - The sign-off decks' density rules were not run. SRAM timing, power and IR
   figures rest on the typical-only views and are estimates.
 
-CI at 1.0 runs the partition's flow through placement with its constraint,
-supply, equivalence and layout checks, the early sign-off of both levels,
-the bad input cases of the own checks, the partition at 12 units, and the
-sign-off groups that need only the sources (lock, design, bench, coverage
-and mutants) at both levels. The make targets that build and check the
-frozen and ECO databases of 1.0 and 1.1 are listed below.
+The make targets that build and check the frozen and ECO databases of 1.0
+and 1.1 are listed below.
 
 ==============================  ===================================================
 Target                          Builds
@@ -184,9 +180,6 @@ The items below were open at 1.1 or rest on less than a full check.
 - The sign-off decks' density rules were not run. SRAM timing, power and IR
   figures rest on the typical-only views and are estimates.
 
-CI adds the ECO's output-stage test with the lock, design and bench groups
-of both ECO levels.
-
 4. Metal change on 1.1 (planned as 1.2)
 =======================================
 
@@ -249,9 +242,8 @@ The items below were open at the metal change.
   other pin of their tie cells. Each kept its wire, and only the contact on
   the tie cell and a short met1 branch changed.
 
-CI adds the lock, design and bench groups of the metal change, whose clamp
-tests must fail on the 1.1 sources and pass on its own. Its make targets are
-listed below.
+The metal change's clamp tests must fail on the 1.1 sources and pass on its
+own. Its make targets are listed below.
 
 ==============================  ===================================================
 Target                          Builds
@@ -334,10 +326,8 @@ The items below were open at 2.0 or rest on less than a full check.
   now stand beside the partition pins, and the flat timing of that path
   keeps 0.517 ns at the slow corner, against 1.748 ns in 1.1. Removal of the
   local reset stages keeps at least 0.180 ns at the fast corner (run 021).
-- The revision has no early check in CI. It needs the ECO partition's timing
-  views, which exist only after the routed partition and its ECO stage, and
-  CI builds the partition through placement. CI runs the revision's lock,
-  design and bench groups and the cases of its own checks.
+- The revision's constraints are checked in its release run alone. CI runs
+  its lock, design and bench groups and the cases of its own checks.
 - The metal stage's marker filter accepts a branch net's marks on a
   partition pin's own metal, which the revision's trial needed. The existing
   failing case of the filter still fails, but the new acceptance has no case
@@ -507,10 +497,9 @@ The items below are open or rest on less than a full check.
 - The density rules were not run, and the SRAM figures rest on typical
   views.
 
-CI runs the speed grade's partition laid out to its views, the early
-sign-off of both levels, the failing cases of its own checks and the lock,
-design and bench groups of both configurations. The make targets of the
-speed grade are listed below.
+CI runs the lock, design and bench groups of both configurations and the
+failing cases of the speed grade's own checks. The make targets of the speed
+grade are listed below.
 
 ==============================  ===================================================
 Target                          Builds

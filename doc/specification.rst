@@ -1910,13 +1910,17 @@ pending list with its figure. The timing checks in both modes at
 the slow and fast corners cover items 6, 14 and 17 of the design review record,
 and the macro, grid and IR checks of the top cover item 5.
 
-On every landing CI runs the sign-off command on the lock, the design and the
-bench, with mutants from the first landing whose bench passes and coverage from
-RTL freeze on. It runs the flow through global placement of the partition,
-which fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply, and the equivalence checker then proves
-that netlist equal to the RTL. CI also runs the early sign-off on each level
-and the floorplan check.
+On every landing CI checks the levels that the last release ships, the
+partition ``xbf_part_100_lp`` and the top ``xbf_top_100_rev``, on their patched
+RTL. It runs the sign-off command on the lock, the design, the bench, coverage
+and mutants of both. It runs the flow through global placement of that
+partition, which fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply, and the equivalence checker
+then proves that netlist equal to the partition's RTL. CI also runs the
+floorplan check and the early sign-off of both levels and the failing cases of
+the project's own checks. For the older configurations CI runs the source
+groups alone, all five for the 1.x levels and the lock, design and bench for
+the later ones. Their flows run in ``make signoff``.
 
 Figures that rest on the typical-only SRAM views are marked as estimates
 wherever they are reported: the SRAM read paths, the top's timing through the

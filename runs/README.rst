@@ -153,4 +153,9 @@ Run    Level      Stage reached         WNS (ns)  TNS (ns)  Hold      Overflow  
        eleven     clean checkout of                                               (decks)  030 and 032
                   34cd374 in three
                   lanes; release 3.2
+034    both       CI on the shipped     n/a       n/a       n/a       n/a         n/a      3.1 partition placed, as run
+                  levels: 3.1                                                              030
+                  partition placed
+                  and proved, groups
+                  of both levels
 =====  =========  ====================  ========  ========  ========  ==========  =======  ===============================
