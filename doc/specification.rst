@@ -2180,7 +2180,7 @@ core clock                     80 MHz (12.5 ns)       100 MHz (10.0 ns)
 register clock                 40 MHz                 50 MHz
 scan shift                     20 MHz                 20 MHz
 sustained throughput           160 M vectors/s        200 M vectors/s
-beam latency                   6 cycles               6 cycles
+beam latency, ordered traffic  6 cycles               6 cycles
 RTL                            commit 83cdad9         the same, unpatched
 =============================  =====================  =====================
 
